@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second set of cases was
+raised against the plan later. Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A config packet for a target with a half-covered open block waits for that block to close, which
+       needs a later packet, so exp_ready stays low for good. After a FLUSH, a config could take effect
+       while closed blocks of its target still wait for read-out under the old record.
+     - high
+     - A TARGET packet closes its target's open blocks itself and waits until the target holds no
+       block and the encoder is empty.
+     - test=ordering
+   * - R2
+     - After FLUSH the cache still holds up to 256 tiles' fields, so memory keeps the previous pass's
+       codes. A later metadata base change sends old lines to the new surface.
+     - high
+     - FLUSH and METADATA_BASE drain the encoder and walk all 256 lines, writing back and
+       invalidating each valid one. Later packets wait.
+     - test=ordering (metadata image compared after FLUSH and after a base change)
+   * - R3
+     - rst_n while the first beat of a burst has been accepted leaves L2 with half a burst. exp_ready
+       stayed high in the first reset cycle. A sequencer reset to off under a high req drops ack.
+     - high
+     - A started burst finishes first and bursts start only with both beats held. The raw rst_n feeds
+       the exp_ready flop. The sequencer resets to the state that req implies.
+     - test=reset
+   * - R4
+     - A block written compressed is later hit by an overdrawn quad, written raw with strobes, and its
+       field becomes 0, so 56 of 64 pixels read back wrong. No merge is possible without an L2 read
+       path.
+     - high
+     - The interface specification states the contract. Where the field is held, err_partial_overwrite
+       is set. The undetected case is stated.
+     - test=partial
+   * - R5
+     - A double-bit error found during the power-down walk is flagged inside the DCC domain, then the
+       clamps and the power-up reset lose it.
+     - medium
+     - Sticky flags live in the default domain, set from clamped pulses, cleared only by reset.
+     - test=power (double error injected before a power-down)
+   * - R6
+     - At W = 16 the raw path would also read 16 bytes a cycle, halving a raw RGBA16F fill.
+     - high
+     - The raw path reads 32 bytes a cycle at every W. W sizes only the encoder read, the encoder and
+       the return bus.
+     - test=raw (FIGURE raw_rate_pct)
+   * - R7
+     - One L2 stall costs two port cycles with a single-port queue macro.
+     - medium
+     - A three-entry flop FIFO between the macro and the output stage, with the macro read ahead.
+     - test=backpressure
+   * - R8
+     - The size rule compared the first synthesis with a total that included buffers added later.
+     - medium
+     - 50,000 is the synthesized logic-cell count, as the sign-off size check counts it.
+     - runs/synthesis.rst
+   * - R9
+     - An incompressible compressed RGBA16 float fill needs 66 beats a tile on a port that carries 64.
+     - medium
+     - The interface specification states the exception. The sustained rate holds where the output fits
+       the port.
+     - test=workload and test=raw, both measured
+   * - R10
+     - Four updates of one tile in four cycles push the last write past 6 cycles, and two updates two
+       cycles apart read stale data.
+     - medium
+     - One update every two cycles, reads and writes in alternate phases, forwarding from every update
+       in flight and the last written, a two-entry write-back buffer.
+     - test=metadata
+   * - R11
+     - The listed export fields add up to 550 pins where the requirements speak of about 560.
+     - medium
+     - The fields are those the requirements list. Pin spacing and timing are planned for 560.
+     - doc/interface.rst port table, and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After an L2 stall, beats that bypass into the flop FIFO overtake beats waiting in the queue
+       macro. Keeping order by writing every beat to the macro halves the rate.
+     - high
+     - The bypass is taken only while the macro holds no beat and no read is in flight. While the
+       macro holds beats its reads have priority and new beats are stalled when a read is due.
+     - test=backpressure (order and port occupancy after stalls)
+   * - S2
+     - A config, FLUSH or power-down takes effect while a quad of its target is still in the format
+       pipeline, so the quad lands under the new record or opens a block that nothing closes.
+     - high
+     - The packet control counts quads between itself and their slot write and waits for zero before
+       closing blocks.
+     - test=ordering (config directly behind a quad of its target), test=power
+   * - S3
+     - A FLUSH while VDD_DCC is off waits for a metadata walk in an unpowered domain and blocks the
+       export port.
+     - high
+     - With the domain off, FLUSH and METADATA_BASE skip the encoder wait and the walk.
+     - test=power (FLUSH and METADATA_BASE while off)
+   * - S4
+     - At power-on the write port's output stage can hold a random started burst, which rst_n lets
+       finish, so garbage reaches L2.
+     - high
+     - A power-on reset input, por_n, clears the output stage at once. rst_n alone still lets a started
+       burst finish.
+     - test=reset (por_n mid-burst), four-state reset check on the netlist
+   * - S5
+     - A metadata base change with open compressed blocks sends their later updates to the new surface.
+     - high
+     - METADATA_BASE performs the whole FLUSH sequence, then loads the base.
+     - test=ordering
+   * - S6
+     - The forwarding register of the last written update restores fields that a walk has invalidated.
+     - medium
+     - Each forwarding entry has a valid bit, cleared on invalidation, replacement, walk and domain
+       reset.
+     - test=ordering (same tile on both sides of a base change)
