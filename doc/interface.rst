@@ -210,8 +210,8 @@ Every conversion from FP32 rounds to nearest, ties to even.
   input's sign bit.
 * The 11-bit and 10-bit floats have no sign bit, 5 exponent bits (bias 15) and 6 or 5 mantissa bits,
   with subnormals. Negative inputs, -0 and -Inf give 0. Overflow gives infinity (exponent all ones,
-  mantissa 0). A NaN gives the exponent all ones and the top mantissa bit set (0x7E0 for 11 bits,
-  0x3F0 for 10 bits).
+  mantissa 0). A NaN of either sign gives the exponent all ones and the top mantissa bit set (0x7E0
+  for 11 bits, 0x3F0 for 10 bits).
 * FP32 subnormal inputs are taken at their value.
 
 Blocks and addresses
@@ -357,8 +357,10 @@ every later packet waits behind it.
      - Performs the whole FLUSH first, then loads the new base. No update or write-back of the old
        surface lands in the new one.
    * - ECC_INJECT
-     - Waits like FLUSH but closes nothing and does not walk. The mask applies to the first state word
-       written after it, and only to that word.
+     - Waits until every quad ahead of it has been merged and the encoder and metadata update are idle.
+       It closes nothing and does not walk. The mask applies to the first state word written after it,
+       and only to that word, so a test sends it after a FLUSH to aim it at a known update. While the
+       DCC domain is off the packet has no effect.
    * - Back-to-back blocks of one tile (different targets) and repeated updates of one field
      - Each update sees every earlier one, at any spacing.
    * - L2 writes of different addresses
@@ -380,7 +382,8 @@ The exception: a compressed fill of RGBA16 float targets whose blocks do not com
 beats and 2 metadata beats a tile on a port that carries 64, so it runs at most at 64/66 of the export
 rate.
 
-The write port sends one beat in every cycle that l2w_ready is high and a beat is queued.
+The write port sends a beat in every cycle that l2w_ready is high and a whole burst, or the second
+beat of a started burst, is queued.
 
 Write port protocol
 -------------------
@@ -402,7 +405,7 @@ Resets
        reset. Every packet in flight, open block, queue entry and metadata line is discarded and
        every target record returns to its reset value. A burst of which the first beat has been sent
        is finished first, when L2 is ready, and l2w_valid then stays low until the write port is out of
-       reset. The sticky error flags clear. The power sequencer restarts in the state that
+       reset. A first beat that L2 has not taken is withdrawn. The sticky error flags clear. The power sequencer restarts in the state that
        pwr_dcc_req implies: with req high the DCC domain is reset behind closed clamps and ack stays
        high; with req low the domain is off and ack is low.
    * - por_n low
@@ -437,4 +440,6 @@ fault tolerance in SoC, thesis abstract, reference list: the March tests of van 
 12 macros at once, with four data backgrounds. bist_done falls when the run starts and rises when it
 ends. bist_fail is valid while bist_done is high. The macros have no spare columns, so no repair is
 made. A run is started only from an idle block, and the block must be reset with rst_n before it is used
-again, since the run overwrites every macro. While the DCC domain is off, bist_fail bits 8 and 9 read 1.
+again, since the run overwrites every macro. bist_done is low after reset, falls on the second edge
+after bist_start is sampled high, and a run takes 10,246 cycles. While the DCC domain is off, bist_fail
+bits 8 and 9 read 1, and after a power-up they mean nothing until the next run.
