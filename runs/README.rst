@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS; before layout it is the synthesis
+estimate, which counts the buffers that placement will build. Figures that include the SRAM macros
+rest on their typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First synthesis, W = 32 (80,479 logic cells)
+     - synthesis
+     - +5
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 16,218
+     - synthesis.rst
+   * - First synthesis, W = 16 (71,925 logic cells)
+     - synthesis
+     - +3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 15,083
+     - synthesis.rst
+   * - First synthesis, W = 64 (85,287 logic cells)
+     - synthesis
+     - +4
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 16,903
+     - synthesis.rst
