@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # DESIGN
 # The encoder width must equal the RTL default, because the testbench cannot override parameters.
-ENCODER_BYTES ?= 32
+ENCODER_BYTES ?= 16
 
 # SHARED WITH THE FLOW
 SYNTH_DIR ?= build/synth

@@ -1,6 +1,6 @@
 // G-buffer packing writer: export intake to L2 write port, with the switched DCC domain.
 module gbuffer_writer #(
-    parameter ENCODER_BYTES = 32
+    parameter ENCODER_BYTES = 16
 ) (
     input          clk,
     input          rst_n,
