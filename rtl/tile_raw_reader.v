@@ -49,12 +49,27 @@ module tile_raw_reader (
   reg         out_last;
   reg [511:0] out_data;
 
+  // SECOND BEAT HELD BACK
+  reg         hold_valid;
+  reg [255:0] hold_data;
+  reg [27:0]  hold_addr;
+  reg [15:0]  hold_strobe;
+  reg [4:0]   hold_slot;
+  reg         hold_last;
+
   // CAPTURE AND ISSUE
-  // A row that arrives while the burst register is still busy is dropped
-  // and read again in our next cycle, since the other reader overwrites the
-  // bank output flops in between.
-  wire out_leaving = out_valid & out_beat & raw_ready;
-  wire capture = own & flight_valid & (~out_valid | out_leaving);
+  // A row is taken while at most one beat is left after this cycle's
+  // transfer. That beat, always the second of its burst, moves to the hold
+  // register and goes out first, so a stall that ends in a cycle we do not
+  // own costs no beat.
+  // A row that finds no room is dropped and read again in our next cycle,
+  // since the other reader overwrites the bank output flops in between.
+  wire hold_leaving = hold_valid & raw_ready;
+  wire out_sending = ~hold_valid & out_valid & raw_ready;
+  wire out_leaving = out_sending & out_beat;
+  wire out_room = ~out_valid | out_beat | (raw_ready & ~hold_valid);
+  wire capture = own & flight_valid & out_room;
+  wire hold_load = capture & out_valid & ~out_leaving;
   wire flight_free = ~flight_valid | capture;
   wire issue = own & flight_free & block_valid;
 
@@ -122,7 +137,7 @@ module tile_raw_reader (
     end else if (capture) begin
       out_valid <= 1'b1;
       out_beat <= 1'b0;
-    end else if (out_valid && raw_ready) begin
+    end else if (out_sending) begin
       out_valid <= ~out_beat;
       out_beat <= 1'b1;
     end
@@ -132,7 +147,7 @@ module tile_raw_reader (
   always @(posedge clk) begin
     if (capture)
       out_upper <= flight_row[0];
-    else if (out_valid && raw_ready)
+    else if (out_sending)
       out_upper <= ~out_upper;
   end
 
@@ -146,13 +161,36 @@ module tile_raw_reader (
     end
   end
 
-  assign raw_valid = out_valid;
-  assign raw_data = out_upper ? out_data[511:256] : out_data[255:0];
-  assign raw_addr = out_addr;
-  assign raw_strobe = out_strobe;
-  assign raw_last = out_beat;
+  // HOLD
+  wire second_upper = out_beat ? out_upper : ~out_upper;
 
-  assign free_valid = out_leaving & out_last;
-  assign free_slot = out_slot;
+  always @(posedge clk) begin
+    if (!rst_n)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= hold_load | (hold_valid & ~raw_ready);
+  end
+
+  always @(posedge clk) begin
+    if (capture) begin
+      hold_data <= second_upper ? out_data[511:256] : out_data[255:0];
+      hold_addr <= out_addr;
+      hold_strobe <= out_strobe;
+      hold_slot <= out_slot;
+      hold_last <= out_last;
+    end
+  end
+
+  // PORT
+  wire [255:0] out_half = out_upper ? out_data[511:256] : out_data[255:0];
+
+  assign raw_valid = hold_valid | out_valid;
+  assign raw_data = hold_valid ? hold_data : out_half;
+  assign raw_addr = hold_valid ? hold_addr : out_addr;
+  assign raw_strobe = hold_valid ? hold_strobe : out_strobe;
+  assign raw_last = hold_valid | out_beat;
+
+  assign free_valid = (hold_leaving & hold_last) | (out_leaving & out_last);
+  assign free_slot = hold_valid ? hold_slot : out_slot;
 
 endmodule
