@@ -30,8 +30,7 @@ endif
 # The checks of the flow run on its last layout once placement has written one.
 EARLY_INPUT := $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 
-include tools/synth.mk
-include tools/eqcheck.mk
+include tools/tools.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -58,7 +57,7 @@ early: $(EARLY_INPUT)
 
 ci: bench
 	$(MAKE) place check_floorplan
-	$(MAKE) early eqcheck
+	$(MAKE) early equivalence
 
 signoff: synth final bumps
 	signoff run $(SIGNOFF_CONFIG)
@@ -66,7 +65,7 @@ signoff: synth final bumps
 help:
 	@echo "make synth        synthesis at ENCODER_BYTES=$(ENCODER_BYTES) into $(SYNTH_DIR)"
 	@echo "make floorplan | place | cts | route | final    layout flow"
-	@echo "make eqcheck      equivalence of the last netlist with the RTL"
+	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make bench        sign-off of the design and testbench"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
 	@echo "make ci           what CI runs"

@@ -14,7 +14,7 @@ What was run
 
 * ``make synth`` at W = 16, 32 and 64, on the RTL as committed with the DCC domain
   (block encoder, metadata update and Hsiao SEC-DED).
-* ``make eqcheck`` on the W = 32 netlist and on the flow's placed, scan-stitched netlist made from
+* ``make equivalence`` on the W = 32 netlist and on the flow's placed, scan-stitched netlist made from
   it: both equivalent to the RTL (exit 0), with ``scan_en`` held at 0 and 4 cycles of ``rst_n`` and
   ``por_n`` low. The first attempt named no reset and ended with no answer, because without a reset
   the netlist may start in states that the RTL never reaches.

@@ -1,0 +1,92 @@
+FLOW_BUILD_DIR ?= build/flow
+SYNTH_NETLIST ?= build/synth/gbuffer_writer.v
+SDC_FUNC ?= constraints/func.sdc
+SDC_DCC_OFF ?= constraints/dcc_off.sdc
+LIMITS_FILE ?= signoff/gbuffer_writer.limits.toml
+PYTHON_EXE ?= /opt/eda/bin/python
+export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF LIMITS_FILE
+
+# STAGES
+# Each stage reads the one before it. A stage reruns when the content of its
+# script, of its other inputs or of any earlier stage's inputs changes: the
+# .inputs file is rewritten only when its sums differ, and the layout of the
+# stage before is an order-only prerequisite.
+FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place
+
+floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(SYNTH_NETLIST)
+macros_INPUTS := flow/macros.tcl $(FLOW_BUILD_DIR)/floorplan.inputs
+region_INPUTS := flow/region.tcl $(FLOW_BUILD_DIR)/macros.inputs
+pins_INPUTS := flow/pins.tcl $(FLOW_BUILD_DIR)/region.inputs
+tapcell_INPUTS := flow/tapcell.tcl $(FLOW_BUILD_DIR)/pins.inputs
+pdn_INPUTS := flow/pdn.tcl $(FLOW_BUILD_DIR)/tapcell.inputs
+scan_swap_INPUTS := flow/scan_swap.tcl $(FLOW_BUILD_DIR)/pdn.inputs
+global_place_INPUTS := flow/global_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_swap.inputs
+scan_stitch_INPUTS := flow/scan_stitch.tcl $(FLOW_BUILD_DIR)/global_place.inputs
+detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_stitch.inputs
+timing_func_INPUTS := flow/report_timing.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/detail_place.inputs
+timing_dcc_off_INPUTS := flow/report_timing.tcl $(SDC_DCC_OFF) $(FLOW_BUILD_DIR)/detail_place.inputs
+ir_INPUTS := flow/ir.tcl $(SDC_FUNC) $(LIMITS_FILE) $(FLOW_BUILD_DIR)/detail_place.inputs
+picture_INPUTS := scripts/layout_image.py $(FLOW_BUILD_DIR)/detail_place.inputs
+
+.PHONY: flow_force
+.PRECIOUS: $(FLOW_BUILD_DIR)/%.inputs $(FLOW_BUILD_DIR)/%.odb
+$(FLOW_BUILD_DIR)/%.inputs: flow_force
+	@mkdir -p $(FLOW_BUILD_DIR)/logs
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each .inputs file waits for its plain inputs, so that make builds them
+# first, and for the .inputs of the stage before.
+$(foreach stage,$(FLOW_STAGES) timing_func timing_dcc_off ir picture,\
+  $(eval $(FLOW_BUILD_DIR)/$(stage).inputs: $(filter-out $(FLOW_BUILD_DIR)/%,$($(stage)_INPUTS)) \
+    $(filter $(FLOW_BUILD_DIR)/%.inputs,$($(stage)_INPUTS))))
+
+macros_FROM := floorplan
+region_FROM := macros
+pins_FROM := region
+tapcell_FROM := pins
+pdn_FROM := tapcell
+scan_swap_FROM := pdn
+global_place_FROM := scan_swap
+scan_stitch_FROM := global_place
+detail_place_FROM := scan_stitch
+$(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),\
+  $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb))
+
+# Layouts and netlists come with the database of their stage.
+$(FLOW_BUILD_DIR)/%.def: $(FLOW_BUILD_DIR)/%.odb ;
+$(FLOW_BUILD_DIR)/detail_place.v: $(FLOW_BUILD_DIR)/detail_place.odb ;
+FLOW_PLACED_DEF := $(FLOW_BUILD_DIR)/detail_place.def
+FLOW_PLACED_NETLIST := $(FLOW_BUILD_DIR)/detail_place.v
+
+# TARGETS
+.PHONY: floorplan place timing ir layout_png check_floorplan check_floorplan_fails cts route final $(filter-out floorplan,$(FLOW_STAGES))
+floorplan: $(FLOW_BUILD_DIR)/pdn.odb
+place: timing
+timing: $(FLOW_BUILD_DIR)/reports/detail_place_func.rpt $(FLOW_BUILD_DIR)/reports/detail_place_dcc_off.rpt
+ir: $(FLOW_BUILD_DIR)/ir/summary.rpt
+layout_png: $(FLOW_BUILD_DIR)/layout.png
+$(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(eval $(stage): $(FLOW_BUILD_DIR)/$(stage).odb))
+
+# The flow ends at detailed placement so far.
+cts route final:
+	@echo "the layout flow has no $@ stage yet; it ends at detail_place" >&2; exit 1
+
+# PICTURE AND CHECKS
+$(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
+	LAYOUT_DEF=$(FLOW_BUILD_DIR)/detail_place.def LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
+
+check_floorplan: $(FLOW_BUILD_DIR)/detail_place.odb
+	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must refuse a layout with one tile bank flipped.
+check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
+	mkdir -p $(FLOW_BUILD_DIR)/cases
+	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CASE_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def \
+	  openroad -no_splash -exit tests/cases/check_floorplan_flipped_macro.tcl
+	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; fi
+	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
+
+include tools/pnr.mk
