@@ -3,7 +3,7 @@
 
 EQCHECK_NETLIST ?= $(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	tools/eqcheck.sh $(EQCHECK_NETLIST) $(SYNTH_DIR) $(ENCODER_BYTES)
 
-.PHONY: eqcheck
+.PHONY: equivalence

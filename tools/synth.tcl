@@ -37,6 +37,10 @@ set_reset_inputs {rst_n por_n}
 # Every unit keeps its name as a prefix in the flat netlist, so that cells can be counted by unit.
 set_keep_hierarchy -all -across
 
+# The DCC domain and its clamps keep their borders, so that no gate of the switched domain lands
+# outside its region and no clamp merges into the logic that reads it.
+set_keep_hierarchy -in_place dcc_domain dcc_clamp
+
 # DESIGN
 read_rtl -top $top -parameter ENCODER_BYTES=$encoder_bytes [lsort [glob rtl/*.v]]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
