@@ -44,3 +44,12 @@ rest on their typical-only view and are estimates.
      - not routed
      - 16,903
      - synthesis.rst
+   * - First placement, W = 16 (75,297 logic cells)
+     - detailed placement
+     - +9.8 (func and dcc_off)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 35,196 core
+     - placement.rst
