@@ -2,6 +2,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP := gbuffer_writer
+
+# MACHINE
+# The kit's flow platform and the Python with the layout module, where the machine does not set them.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # DESIGN

@@ -2,16 +2,17 @@ FLOW_BUILD_DIR ?= build/flow
 SYNTH_NETLIST ?= build/synth/gbuffer_writer.v
 SDC_FUNC ?= constraints/func.sdc
 SDC_DCC_OFF ?= constraints/dcc_off.sdc
+SDC_FLOW ?= constraints/flow.sdc
 LIMITS_FILE ?= signoff/gbuffer_writer.limits.toml
 PYTHON_EXE ?= /opt/eda/bin/python
-export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF LIMITS_FILE
+export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF SDC_FLOW LIMITS_FILE
 
 # STAGES
 # Each stage reads the one before it. A stage reruns when the content of its
 # script, of its other inputs or of any earlier stage's inputs changes: the
 # .inputs file is rewritten only when its sums differ, and the layout of the
 # stage before is an order-only prerequisite.
-FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place
+FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place cts
 
 floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(SYNTH_NETLIST)
 macros_INPUTS := flow/macros.tcl $(FLOW_BUILD_DIR)/floorplan.inputs
@@ -23,6 +24,7 @@ scan_swap_INPUTS := flow/scan_swap.tcl $(FLOW_BUILD_DIR)/pdn.inputs
 global_place_INPUTS := flow/global_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_swap.inputs
 scan_stitch_INPUTS := flow/scan_stitch.tcl $(FLOW_BUILD_DIR)/global_place.inputs
 detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_stitch.inputs
+cts_INPUTS := flow/cts.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
 timing_func_INPUTS := flow/report_timing.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/detail_place.inputs
 timing_dcc_off_INPUTS := flow/report_timing.tcl $(SDC_DCC_OFF) $(FLOW_BUILD_DIR)/detail_place.inputs
 ir_INPUTS := flow/ir.tcl $(SDC_FUNC) $(LIMITS_FILE) $(FLOW_BUILD_DIR)/detail_place.inputs
@@ -50,6 +52,7 @@ scan_swap_FROM := pdn
 global_place_FROM := scan_swap
 scan_stitch_FROM := global_place
 detail_place_FROM := scan_stitch
+cts_FROM := detail_place
 $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),\
   $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb))
 
@@ -68,9 +71,8 @@ ir: $(FLOW_BUILD_DIR)/ir/summary.rpt
 layout_png: $(FLOW_BUILD_DIR)/layout.png
 $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(eval $(stage): $(FLOW_BUILD_DIR)/$(stage).odb))
 
-# The flow ends at detailed placement so far.
-cts route final:
-	@echo "the layout flow has no $@ stage yet; it ends at detail_place" >&2; exit 1
+route final:
+	@echo "the layout flow has no $@ stage yet; it ends at cts" >&2; exit 1
 
 # PICTURE AND CHECKS
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb

@@ -26,8 +26,11 @@ proc liberty_files {corner} {
   return $files
 }
 
-proc read_libraries {{corner SS}} {
+# From the clock tree on, repair sees the slow corner for setup and the fast
+# one for hold in one session. The macros' one typical view serves both.
+proc read_libraries {{corners SS}} {
   global platform cell_lefs macro_masters
+  set ::corners $corners
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -35,16 +38,25 @@ proc read_libraries {{corner SS}} {
   foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
   }
-  foreach lib [liberty_files $corner] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [liberty_files $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # STAGES
 # DFFHQx4 has no scan twin, and clock gates come from the RTL alone.
-proc open_stage {name {corner SS}} {
+proc open_stage {name {corners SS}} {
   global build_dir
-  read_libraries $corner
+  read_libraries $corners
   read_db $build_dir/$name.odb
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 }
@@ -57,12 +69,14 @@ proc save_stage {name} {
 
 # WIRES
 # M8 and M9 carry supply only, but the kit gives them no resistance, which
-# the drop analysis needs.
+# the drop analysis needs. The kit's clock wire estimate (51 ohm/um) is far
+# above the M5 that the tree is routed on (19 ohm/um).
 proc set_wire_model {} {
   global platform
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
@@ -273,4 +287,142 @@ proc assign_domains {old_names} {
     set pending $waiting
   }
   puts "DOMAINS $total new cells, $joined of them in region $region_name"
+}
+
+proc new_instances {old_names} {
+  set known [dict create]
+  foreach name $old_names {
+    dict set known $name 1
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# A new cell that feeds only cells of the region joins it too, leaves first,
+# so that the tree behind the domain's clock gate and the hold buffers in
+# front of its flops are powered with them.
+proc assign_load_domains {old_names} {
+  global region_name
+  set group [[ord::get_db_block] findGroup $region_name]
+  set pending {}
+  foreach inst [new_instances $old_names] {
+    if {[$inst getGroup] ne $group} {
+      lappend pending $inst
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set waiting {}
+    foreach inst $pending {
+      set inside 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach pin [$net getITerms] {
+          if {$pin eq $iterm || ![$pin isInputSignal]} {
+            continue
+          }
+          incr loads
+          if {[[$pin getInst] getGroup] ne $group} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside && $loads} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+      } else {
+        lappend waiting $inst
+      }
+    }
+    set pending $waiting
+  }
+  puts "DOMAINS $joined new cells join region $region_name by their loads"
+}
+
+# Cells of the default domain that repair or the tree left over the region
+# would stop legalisation, so each goes to the nearer open edge of the
+# region, its west edge or its top.
+proc clear_region {} {
+  global region_name region_keepout
+  set block [ord::get_db_block]
+  set group [$block findGroup $region_name]
+  set box [[lindex [[$block findRegion $region_name] getBoundaries] 0] getBox]
+  set gap [dbu [expr {$region_keepout + 0.5}]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq $group || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {![$box overlaps [$cell getBox]]} {
+      continue
+    }
+    set west [expr {[$cell xMax] - [$box xMin] + $gap}]
+    set north [expr {[$box yMax] - [$cell yMin] + $gap}]
+    if {$west < $north} {
+      $inst setLocation [expr {[$box xMin] - $gap - ([$cell xMax] - [$cell xMin])}] [$cell yMin]
+    } else {
+      $inst setLocation [$cell xMin] [expr {[$box yMax] + $gap}]
+    }
+    incr moved
+  }
+  puts "DOMAINS $moved default-domain cells moved off region $region_name"
+}
+
+# REPORTS
+# Slack by corner, the tree's skew and latency, and the electrical checks, in
+# the log and in reports/STAGE.rpt.
+proc report_stage {stage} {
+  global build_dir corners
+  set report $build_dir/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  set file [open $report w]
+  puts $file [format "stage %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f ps" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  close $file
+  puts [format "TIMING %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f ps" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  foreach corner $corners {
+    foreach delay {max min} {
+      with_output_to_variable slack [list report_checks -path_delay $delay -scenes $corner -format slack_only]
+      set worst none
+      regexp {clk\s+(-?[0-9.]+)} $slack -> worst
+      puts "TIMING $stage $corner $delay worst $worst ps"
+      set file [open $report a]
+      puts $file "corner $corner $delay worst $worst ps"
+      close $file
+    }
+  }
+  with_output_to_variable text report_design_area
+  puts "AREA $stage $text"
+  report_design_area >> $report
+  if {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagated]} {
+    report_clock_skew -digits 1 >> $report
+    report_clock_skew -hold -digits 1 >> $report
+    report_clock_latency -digits 1 >> $report
+    with_output_to_variable text report_clock_skew -digits 1
+    puts $text
+    with_output_to_variable text report_clock_latency -digits 1
+    puts $text
+  }
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
