@@ -229,11 +229,34 @@ The floorplan follows the data flow from north to south.
    +------------------------------------------------------------------+
     west: clk, rst_n, por_n, pwr_*, err_*, scan_*, test_mode, bist_*     south: l2w_*
 
+The outline is derived from the synthesized netlist. The core must hold the standard cells after
+the scan swap (12,337 um2 for the W = 16 netlist), grown by 15% for the clock tree and repair, and
+the 4,593 um2 of macros, at 54% utilisation less half a point for the taps:
+
+.. code-block:: text
+
+   core = (12,337 x 1.15 + 4,593) / 0.535 = 35,105 um2
+   3:2 core with a 1.08 um (four-row) margin, height rounded to whole row pairs:
+   die  = 232.47 x 154.98 um, core 35,196 um2
+
+Placement then reads 49.4%, and the tree and repair are expected to bring it to about 54%. The
+VDD_DCC region is sized the same way from the cells of u_dcc and its two macros, on the width from the
+bank row's halo and keep-out to the core's east edge, rounded to an even number of rows. It comes to
+about 30% of the core.
+
 * Macros are placed in R0 or MY only, since their pins are on the left edge on M4. Each keeps a halo
   with room for about five hold buffers on every input pin.
 * The region is a rectangle on the east side, between the banks and the burst writer, so the W-byte bus
   runs east and returns south-west. Its top and bottom edges lie on VSS rails, and keep-outs at its left
   and right edges stop an n-well from crossing the boundary. No default-domain cell is placed in it.
+* The eight banks sit in MY and R0 pairs, each pair's pin edges facing a channel of 10.5 um that
+  holds five hold buffers a pin and one scan flop an output. The burst queues sit in the south-west
+  corner and the two metadata macros in the region's south-west corner, next to the burst writer.
+* Export pins use 560 slots on M5 across the north edge, pixels 0 and 1 on the left, the 38 control
+  pins in the middle and pixels 2 and 3 on the right. The write port's pins sit on M5 on the south
+  edge between the queues and the region, each strobe bit beside its byte. The 40 west pins
+  alternate M4 and M6 above the bank row.
+* Taps are spaced every 25 um, so no cell is more than 12.5 um from a tap against the kit's 30 um.
 * Signals route on M1 to M7. M8 and M9 carry only power.
 
 Power grid and IR drop
@@ -243,6 +266,13 @@ Bumps sit on a 40 um array, offset 20 um from the die's lower-left corner, alter
 checkerboard. Each supply site over the region carries VDD_DCC. Each bump is taken as a 16 um square pad
 on M9 that feeds the M9 straps it crosses. The grid is rails on M1 and M2, sparse stripes on M5 to M7 and
 meshes on M8 and M9 tied to the bump sites. The region has its own VDD_DCC grid, and VSS is one net.
+
+The straps are 0.12 um every 5.4 um on M5, 0.288 um every 5.4 um on M6, 0.544 um every 10.8 um on
+M7 and 1.6 um every 8 um on M8 and M9, with VSS and supply straps interleaved so that each 16 um pad
+covers two straps of its own net. Macros in the default domain get extra M5 straps every 2.16 um.
+Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 0.114 um, since the kit's
+default arrays break the via spacing rules there. The die holds 24 bump sites: 12 VSS, 9 VDD and 3
+VDD_DCC.
 
 The specification's limit is 3% on each rail at 1.25 times the power of the compressed fill workload.
 Static drop is linear in current, so each rail is held to 2.4% at the workload's own power. Macro power
