@@ -350,4 +350,24 @@ module metadata_update (
 
     assign busy = !pipe_idle || wb_valid[0] || walk_active;
 
+    // ASSERTIONS
+    // An update taken six cycles ago must have been written to its line, with its tag, in one of
+    // the six cycles since. A reset inside the window drops the update, so it is not checked.
+    // The window test uses === so that the unknown history before reset skips the check in
+    // four-state simulation. Keep every $past inside the assertion, the only place the RTL may
+    // call a system function.
+    wire [26:0] update_taken = {upd_issue, upd_block};
+    wire [26:0] update_written = {ram_we, tag_wdata[17:0], ram_addr};
+
+    always @(posedge clk) begin
+        update_write_bound: assert (!($past(upd_issue, 6) === 1'b1
+                && {rst_n, $past(rst_n, 1), $past(rst_n, 2), $past(rst_n, 3), $past(rst_n, 4), $past(rst_n, 5), $past(rst_n, 6)} === 7'h7f)
+            || $past(update_taken, 6) == update_written
+            || $past(update_taken, 6) == $past(update_written, 1)
+            || $past(update_taken, 6) == $past(update_written, 2)
+            || $past(update_taken, 6) == $past(update_written, 3)
+            || $past(update_taken, 6) == $past(update_written, 4)
+            || $past(update_taken, 6) == $past(update_written, 5));
+    end
+
 endmodule

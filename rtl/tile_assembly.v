@@ -395,12 +395,22 @@ module tile_assembly #(
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (do_alloc) begin
-      record_base[26*a_target +: 26] <= a_addr - a_block;
-      record_format[2*a_target +: 2] <= a_format;
+  // TARGET RECORDS
+  // Each record has its own enable rather than a write through a part select
+  // with a variable base. Yosys writes such a select out as one that starts
+  // below bit 0, and Verilator reads that as zero.
+  wire [25:0] alloc_base = a_addr - a_block;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : records
+      always @(posedge clk) begin
+        if (do_alloc && a_target == g) begin
+          record_base[26*g +: 26] <= alloc_base;
+          record_format[2*g +: 2] <= a_format;
+        end
+      end
     end
-  end
+  endgenerate
 
   // READ-OUT LISTS
   // Closed slots wait in two linked lists in close order, one a path.
