@@ -1,0 +1,31 @@
+// Four SLVT cells of ten (40%), and four tap cells that would bring the share under 32% if counted.
+module slvt_share_over (a, b, y);
+ input a;
+ input b;
+ output y;
+
+ wire n1;
+ wire n2;
+ wire n3;
+ wire n4;
+ wire n5;
+ wire n6;
+ wire n7;
+ wire n8;
+ wire n9;
+
+ TAPCELL_ASAP7_75t_R TAP_0 ();
+ TAPCELL_ASAP7_75t_R TAP_1 ();
+ TAPCELL_ASAP7_75t_R TAP_2 ();
+ TAPCELL_ASAP7_75t_R TAP_3 ();
+ NAND2xp5_ASAP7_75t_SL \u_core.g1  (.A(a), .B(b), .Y(n1));
+ INVx1_ASAP7_75t_SL \u_core.g2  (.A(n1), .Y(n2));
+ BUFx2_ASAP7_75t_SL \u_core.g3  (.A(n2), .Y(n3));
+ INVx1_ASAP7_75t_SL \u_core.g4  (.A(n3), .Y(n4));
+ INVx1_ASAP7_75t_R g5 (.A(n4), .Y(n5));
+ INVx1_ASAP7_75t_R g6 (.A(n5), .Y(n6));
+ INVx1_ASAP7_75t_R g7 (.A(n6), .Y(n7));
+ BUFx2_ASAP7_75t_L g8 (.A(n7), .Y(n8));
+ BUFx2_ASAP7_75t_L g9 (.A(n8), .Y(n9));
+ BUFx2_ASAP7_75t_L g10 (.A(n9), .Y(y));
+endmodule
