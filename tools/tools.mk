@@ -1,2 +1,3 @@
 include tools/synth.mk
 include tools/eqcheck.mk
+include tools/netlist_checks.mk
