@@ -442,4 +442,6 @@ ends. bist_fail is valid while bist_done is high. The macros have no spare colum
 made. A run is started only from an idle block, and the block must be reset with rst_n before it is used
 again, since the run overwrites every macro. bist_done is low after reset, falls on the second edge
 after bist_start is sampled high, and a run takes 10,246 cycles. While the DCC domain is off, bist_fail
-bits 8 and 9 read 1, and after a power-up they mean nothing until the next run.
+bits 8 and 9 read 1, and after a power-up they mean nothing until the next run. In test mode the clock
+of the DCC domain runs and its clamps are open whatever pwr_dcc_req is, so a run started in test mode
+also tests the two metadata macros while the domain is off, and bits 8 and 9 give their result.

@@ -184,6 +184,8 @@ module gbuffer_writer_tb;
   int epoch = 0;
   bit previous_request = 1;
   bit previous_ack = 0;
+  bit request_rose = 0;
+  longint request_rise = 0;
   bit previous_double = 0;
   bit previous_partial = 0;
   int single_pulses = 0;
@@ -260,6 +262,20 @@ module gbuffer_writer_tb;
         record_event(EVENT_POWER_DOWN, none, 0);
       if (!in_reset && pwr_dcc_ack && !previous_ack && !model.domain_on)
         record_event(EVENT_POWER_UP, none, 1);
+
+      // the domain spends 16 cycles in reset before its clamps open and ack rises
+      if (request_rose && pwr_dcc_ack && !previous_ack) begin
+        $display("cycle %0d: pwr_dcc_ack rose %0d cycles after pwr_dcc_req", cycle, cycle - request_rise);
+        if (cycle - request_rise < 16)
+          fail($sformatf("pwr_dcc_ack rose %0d cycles after pwr_dcc_req, before the 16 cycles of domain reset", cycle - request_rise));
+        request_rose = 0;
+      end
+      if (in_reset)
+        request_rose = 0;
+      else if (pwr_dcc_req && !previous_request) begin
+        request_rose = 1;
+        request_rise = cycle;
+      end
     end
     previous_request = pwr_dcc_req;
     previous_ack = pwr_dcc_ack;

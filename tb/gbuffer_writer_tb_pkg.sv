@@ -30,12 +30,15 @@ package gbuffer_writer_tb_pkg;
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_CORNER = 1;
   localparam int STYLE_SPAN = 2;
+  localparam int STYLE_PEAK = 3;
 
   class block_style;
     int kind;
     int fmt;
     int widths [4];
     int unsigned low [4];
+    int high_pixel [4];    // STYLE_PEAK: the one pixel at the top of the span
+    int low_pixel [4];     // STYLE_PEAK: the one pixel at the bottom
     bit [31:0] alpha;
     int offset;
   endclass
@@ -156,7 +159,6 @@ package gbuffer_writer_tb_pkg;
       block_style style;
       int left;
       int channel;
-      int unsigned top;
       style = new();
       style.kind = STYLE_SPAN;
       style.fmt = fmt;
@@ -175,18 +177,52 @@ package gbuffer_writer_tb_pkg;
         end
         channel = (channel + 1) % channel_count(fmt);
       end
+      for (int c = 0; c < channel_count(fmt); c++)
+        style.low[c] = random_low(fmt, c, style.widths[c]);
+      return style;
+    endfunction
+
+    // Bottom of a span of width bits that stays below infinity and on one sign
+    function int unsigned random_low(int fmt, int channel, int width);
+      int unsigned top;
+      int unsigned low;
+      case (fmt)
+        FORMAT_R11G11B10:
+          top = (31 << (channel_width(fmt, channel) - 5)) - (1 << width);
+        FORMAT_RGBA16F:
+          top = 16'h7C00 - (1 << width);
+        default:
+          top = (1 << channel_width(fmt, channel)) - (1 << width);
+      endcase
+      low = random.word() % (top + 1);
+      if (fmt == FORMAT_RGBA16F && random.chance(25))
+        low |= 16'h8000;
+      return low;
+    endfunction
+
+    // Every channel at the middle of its span, but for one pixel at the top and one at the bottom,
+    // so that the channel's minimum and maximum come from those two pixels alone. The spans keep
+    // the block within class 3.
+    function block_style peak_style(int fmt, int position);
+      block_style style;
+      int pixels;
+      int widest;
+      style = new();
+      style.kind = STYLE_PEAK;
+      style.fmt = fmt;
+      style.alpha = random_input();
+      style.offset = 0;
+      pixels = pixels_per_block(fmt);
+      widest = ((1536 - 128) / pixels) / channel_count(fmt);
+      for (int c = 0; c < 4; c++) begin
+        style.widths[c] = 0;
+        style.low[c] = 0;
+        style.high_pixel[c] = (position + 13 * c) % pixels;
+        style.low_pixel[c] = (position + 13 * c + pixels / 2 + 5) % pixels;
+      end
       for (int c = 0; c < channel_count(fmt); c++) begin
-        case (fmt)
-          FORMAT_R11G11B10:
-            top = (31 << (channel_width(fmt, c) - 5)) - (1 << style.widths[c]);
-          FORMAT_RGBA16F:
-            top = 16'h7C00 - (1 << style.widths[c]);
-          default:
-            top = (1 << channel_width(fmt, c)) - (1 << style.widths[c]);
-        endcase
-        style.low[c] = random.word() % (top + 1);
-        if (fmt == FORMAT_RGBA16F && random.chance(25))
-          style.low[c] |= 16'h8000;
+        style.widths[c] = 2 + random.below((widest < span_limit(fmt, c) ? widest : span_limit(fmt, c)) - 1);
+        style.low[c] = random_low(fmt, c, style.widths[c]);
       end
       return style;
     endfunction
@@ -234,6 +270,19 @@ package gbuffer_writer_tb_pkg;
             rgba[32 * c +: 32] = random_input();
           STYLE_CORNER:
             rgba[32 * c +: 32] = corner_values[(style.offset + 7 * index + 13 * c) % corner_values.size()];
+          STYLE_PEAK: begin
+            if (c >= channel_count(style.fmt))
+              rgba[32 * c +: 32] = style.alpha;
+            else begin
+              if (index == style.high_pixel[c])
+                value = style.low[c] + (1 << style.widths[c]) - 1;
+              else if (index == style.low_pixel[c])
+                value = style.low[c];
+              else
+                value = style.low[c] + (1 << (style.widths[c] - 1)) - 1;
+              rgba[32 * c +: 32] = channel_input(style.fmt, c, value);
+            end
+          end
           default: begin
             if (c >= channel_count(style.fmt))
               rgba[32 * c +: 32] = style.alpha;

@@ -148,6 +148,7 @@
   // Per target: corner values, random values, and P at each side of every class limit
   task automatic run_formats();
     block_style styles [8][$];
+    block_style peaks [4];
     int limits [6];
     int blocks;
     int fmt;
@@ -182,6 +183,17 @@
     for (int c = 0; c < 4; c++)
       if (model.class_count[c] == 0)
         fail($sformatf("no block of class %0d was made", c));
+
+    // each channel's maximum and minimum placed at every pixel position, in every format
+    for (int position = 0; position < 64; position++) begin
+      for (int t = 0; t < 4; t++)
+        peaks[t] = source.peak_style(target_format[t], position);
+      for (int q = 0; q < 16; q++)
+        for (int t = 0; t < 4; t++)
+          if (position < pixels_per_block(target_format[t]) && q < quads_per_block(target_format[t]))
+            send(block_quad(t, position % 32, 2 + position / 32, q, 4'hF, peaks[t]));
+    end
+    flush_and_check("channel extremes at every pixel position");
 
     // block, burst and metadata addresses wrap at the top of the address space
     configure(3, FORMAT_RGBA16F, 1, 'h3FF_FFFE, 8);
@@ -450,6 +462,9 @@
   endtask
 
   task automatic run_metadata();
+    bit sender_done;
+    block_style style;
+
     configure_metadata_targets(0);
     set_metadata_base('h50_0000);
     preload_tiles('h50_0000, 0, 64, 6);
@@ -477,6 +492,29 @@
       send_tile(4, 9, style_for_class(FORMAT_RGBA8, c));
     flush_and_check("metadata updates");
 
+    // FLUSH and METADATA_BASE right behind blocks whose misses write back, while L2 stalls
+    ready_low = 1;
+    sender_done = 0;
+    fork
+      begin
+        close_together(5, 0, 3, 1);
+        close_together(261, 0, 3, 2);
+        flush();
+        close_together(6, 4, 7, 3);
+        close_together(262, 4, 6, 1);
+        set_metadata_base('h52_0000);
+        close_together(6, 0, 1, 2);
+        close_together(262, 2, 3, 3);
+        set_metadata_base('h50_0000);
+        sender_done = 1;
+      end
+    join_none
+    tick(300);
+    ready_low = 0;
+    while (!sender_done)
+      tick();
+    flush_and_check("FLUSH and METADATA_BASE behind pending write-backs");
+
     // a single-bit error found by the FLUSH walk
     inject(30'h10);
     send_tile(0, 20, style_for_class(FORMAT_RGBA16F, 1));
@@ -496,6 +534,16 @@
     send_tile(1, 41, style_for_class(FORMAT_RGBA16F, 3));
     send_tile(5, 40, style_for_class(FORMAT_RGBA8, 1));
     flush_and_check("double-bit error found by an update");
+
+    // ECC_INJECT with a block of another target still open, which it neither closes nor waits for
+    style = style_for_class(FORMAT_RGBA8, 2);
+    for (int q = 0; q < 6; q++)
+      send(block_quad(4, 12, 0, q, 4'hF, style));
+    inject(30'h0000_0200);
+    send_tile(1, 13, style_for_class(FORMAT_RGBA16F, 1));
+    for (int q = 6; q < 16; q++)
+      send(block_quad(4, 12, 0, q, 4'hF, style));
+    flush_and_check("ECC_INJECT with a block open");
 
     // a double-bit error found when another tile evicts the line
     pulse_reset();
@@ -738,7 +786,7 @@
 
   // MEMORY SELF-TEST
 
-  task automatic run_self_test(bit [11:0] expected, string label);
+  task automatic start_self_test(string label);
     int waited;
     bist_start = 1;
     waited = 0;
@@ -750,6 +798,10 @@
       fail($sformatf("%s: bist_done did not fall when the run started", label));
     tick(2);
     bist_start = 0;
+  endtask
+
+  task automatic finish_self_test(bit [11:0] expected, string label);
+    int waited;
     waited = 0;
     while (!bist_done && waited < 200000) begin
       tick();
@@ -764,6 +816,11 @@
       fail($sformatf("%s: bist_fail is %03h, expected %03h", label, bist_fail, expected));
   endtask
 
+  task automatic run_self_test(bit [11:0] expected, string label);
+    start_self_test(label);
+    finish_self_test(expected, label);
+  endtask
+
   task automatic run_bist();
     tick(10);
     run_self_test(12'h000, "self-test with both domains on");
@@ -774,6 +831,23 @@
     if (!bist_done || bist_fail != 12'h300)
       fail($sformatf("with the domain off after a passing run, bist_done is %0d and bist_fail %03h, expected 1 and 300", bist_done, bist_fail));
     run_self_test(12'h300, "self-test with the domain off");
+
+    // Test mode clocks the DCC collars with the domain off. The first run drops test mode part way
+    // through and leaves those collars in the middle of a run, so the second run passes only if it
+    // clocks them from its start.
+    test_mode = 1;
+    tick(4);
+    start_self_test("self-test that leaves test mode");
+    tick(1500);
+    test_mode = 0;
+    finish_self_test(12'h300, "self-test that leaves test mode");
+    test_mode = 1;
+    tick(4);
+    run_self_test(12'h000, "self-test in test mode with the domain off");
+    test_mode = 0;
+    tick(4);
+    if (bist_fail != 12'h300)
+      fail($sformatf("after test mode with the domain off, bist_fail is %03h, expected 300", bist_fail));
     power_up();
 
     pulse_reset();
