@@ -56,7 +56,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -72,7 +72,7 @@ help:
 	@echo "make synth        synthesis at ENCODER_BYTES=$(ENCODER_BYTES) into $(SYNTH_DIR)"
 	@echo "make floorplan | place | cts | route | final    layout flow"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
-	@echo "make bench        sign-off of the design and testbench"
+	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
