@@ -12,7 +12,8 @@ export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF SDC_FLOW LIMITS_FILE
 # script, of its other inputs or of any earlier stage's inputs changes: the
 # .inputs file is rewritten only when its sums differ, and the layout of the
 # stage before is an order-only prerequisite.
-FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place cts
+FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place \
+  cts global_route detail_route eco fill final
 
 floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(SYNTH_NETLIST)
 macros_INPUTS := flow/macros.tcl $(FLOW_BUILD_DIR)/floorplan.inputs
@@ -24,7 +25,12 @@ scan_swap_INPUTS := flow/scan_swap.tcl $(FLOW_BUILD_DIR)/pdn.inputs
 global_place_INPUTS := flow/global_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_swap.inputs
 scan_stitch_INPUTS := flow/scan_stitch.tcl $(FLOW_BUILD_DIR)/global_place.inputs
 detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_stitch.inputs
-cts_INPUTS := flow/cts.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
+cts_INPUTS := flow/cts.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
+global_route_INPUTS := flow/global_route.tcl $(FLOW_BUILD_DIR)/cts.inputs
+detail_route_INPUTS := flow/detail_route.tcl $(FLOW_BUILD_DIR)/global_route.inputs
+eco_INPUTS := flow/eco.tcl $(FLOW_BUILD_DIR)/detail_route.inputs
+fill_INPUTS := flow/fill.tcl $(FLOW_BUILD_DIR)/eco.inputs
+final_INPUTS := flow/final.tcl $(FLOW_BUILD_DIR)/fill.inputs
 timing_func_INPUTS := flow/report_timing.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/detail_place.inputs
 timing_dcc_off_INPUTS := flow/report_timing.tcl $(SDC_DCC_OFF) $(FLOW_BUILD_DIR)/detail_place.inputs
 ir_INPUTS := flow/ir.tcl $(SDC_FUNC) $(LIMITS_FILE) $(FLOW_BUILD_DIR)/detail_place.inputs
@@ -53,33 +59,90 @@ global_place_FROM := scan_swap
 scan_stitch_FROM := global_place
 detail_place_FROM := scan_stitch
 cts_FROM := detail_place
+global_route_FROM := cts
+detail_route_FROM := global_route
+eco_FROM := detail_route
+fill_FROM := eco
+final_FROM := fill
 $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),\
   $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb))
 
 # Layouts and netlists come with the database of their stage.
 $(FLOW_BUILD_DIR)/%.def: $(FLOW_BUILD_DIR)/%.odb ;
 $(FLOW_BUILD_DIR)/detail_place.v: $(FLOW_BUILD_DIR)/detail_place.odb ;
+$(FLOW_BUILD_DIR)/final.v: $(FLOW_BUILD_DIR)/final.odb ;
 FLOW_PLACED_DEF := $(FLOW_BUILD_DIR)/detail_place.def
 FLOW_PLACED_NETLIST := $(FLOW_BUILD_DIR)/detail_place.v
+FLOW_FINAL_DEF := $(FLOW_BUILD_DIR)/final.def
+FLOW_FINAL_GDS := $(FLOW_BUILD_DIR)/final.gds
 
 # TARGETS
-.PHONY: floorplan place timing ir layout_png check_floorplan check_floorplan_fails cts route final $(filter-out floorplan,$(FLOW_STAGES))
+.PHONY: floorplan place timing ir layout_png final_png check_floorplan check_final check_floorplan_fails route gds handoff \
+  $(filter-out floorplan,$(FLOW_STAGES))
 floorplan: $(FLOW_BUILD_DIR)/pdn.odb
 place: timing
 timing: $(FLOW_BUILD_DIR)/reports/detail_place_func.rpt $(FLOW_BUILD_DIR)/reports/detail_place_dcc_off.rpt
 ir: $(FLOW_BUILD_DIR)/ir/summary.rpt
 layout_png: $(FLOW_BUILD_DIR)/layout.png
-$(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(eval $(stage): $(FLOW_BUILD_DIR)/$(stage).odb))
+$(foreach stage,$(filter-out floorplan final,$(FLOW_STAGES)),$(eval $(stage): $(FLOW_BUILD_DIR)/$(stage).odb))
+route: $(FLOW_BUILD_DIR)/detail_route.odb
+final: $(FLOW_BUILD_DIR)/final.odb gds handoff
+gds: $(FLOW_FINAL_GDS)
+final_png: $(FLOW_BUILD_DIR)/final.png
 
-route final:
-	@echo "the layout flow has no $@ stage yet; it ends at cts" >&2; exit 1
+# GDS
+# The final DEF is streamed with the kit's cell layouts. The fake SRAMs have
+# none and stay black boxes.
+$(FLOW_FINAL_GDS): scripts/def_to_gds.py $(FLOW_BUILD_DIR)/final.odb
+	GDS_DEF=$(FLOW_FINAL_DEF) GDS_TOP=gbuffer_writer GDS_OUT=$@ GDS_ALLOW_EMPTY='^fake' \
+	  $(PYTHON_EXE) scripts/def_to_gds.py
+
+# HAND-OFF VIEWS
+# The timing views are written from the functional constraints without
+# set_driving_cell, since the model would count the clock port's driver
+# into every arc.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_DIR := $(FLOW_BUILD_DIR)/handoff_sdc
+HANDOFF_VIEWS := $(HANDOFF_DIR)/gbuffer_writer.lef $(HANDOFF_DIR)/gbuffer_writer.v $(HANDOFF_DIR)/gbuffer_writer.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).lib $(HANDOFF_DIR)/gbuffer_writer_$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/sdc/,func.sdc dcc_off.sdc shift.sdc clock.sdc ports.sdc)
+export HANDOFF_DIR
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/gbuffer_writer.v: $(FLOW_BUILD_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/gbuffer_writer.gds: $(FLOW_FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_SDC_DIR)/func.sdc: constraints/func.sdc constraints/clock.sdc constraints/ports.sdc
+	@mkdir -p $(dir $@)
+	cp constraints/func.sdc constraints/clock.sdc $(dir $@)
+	grep -v set_driving_cell constraints/ports.sdc > $(dir $@)ports.sdc
+
+$(HANDOFF_DIR)/gbuffer_writer_%.spef: $(HANDOFF_DIR)/gbuffer_writer_%.lib ;
 
 # PICTURE AND CHECKS
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD_DIR)/detail_place.def LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
 
+$(FLOW_BUILD_DIR)/final.png: scripts/layout_image.py $(FLOW_BUILD_DIR)/final.odb
+	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
+
 check_floorplan: $(FLOW_BUILD_DIR)/detail_place.odb
 	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same targets hold for the routed layout, with the tree's and repair's
+# cells in their domains.
+check_final: $(FLOW_BUILD_DIR)/final.odb
+	CHECK_DEF=$(FLOW_FINAL_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a layout with one tile bank flipped.
 check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb

@@ -105,10 +105,11 @@ proc drop_driver {net} {
 }
 
 # CLAMP
-# Scan outputs of the region leave through a NOR gate with QN of the clamp
-# flop, which is high while the clamps are closed, so that they never float
-# while the domain is off. The flop is found by name, as in the dcc_off
-# constraints. The gate inverts the chain once more, as every flop does.
+# Scan outputs of the region leave through a NOR gate that is closed while the
+# clamps are, so that they never float while the domain is off. The clamps open
+# in test mode, as the RTL clamps do, so the gate's enable is QN of the clamp
+# flop AND-ed with an inverted test_mode. The flop is found by name, as in the
+# dcc_off constraints. The gate inverts the chain once more, as every flop does.
 set clamp_flops {}
 foreach inst [$block getInsts] {
   if {[string match *clamp_open* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst getGroup] ne $region_group} {
@@ -118,8 +119,24 @@ foreach inst [$block getInsts] {
 if {[llength $clamp_flops] != 1} {
   error "expected one clamp enable flop, found [llength $clamp_flops]"
 }
-set clamp_closed [[[lindex $clamp_flops 0] findITerm QN] getNet]
-puts "SCAN clamps closed by [[lindex $clamp_flops 0] getName]"
+set clamp_flop [lindex $clamp_flops 0]
+lassign [centre $clamp_flop] clamp_x clamp_y
+
+set test_mode_low [odb::dbNet_create $block scan_clamp_test_mode_n]
+set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] scan_clamp_test_inverter]
+[$inverter findITerm A] connect [port_net test_mode]
+[$inverter findITerm Y] connect $test_mode_low
+$inverter setLocation $clamp_x $clamp_y
+$inverter setPlacementStatus PLACED
+
+set clamp_closed [odb::dbNet_create $block scan_clamp_closed]
+set enable_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_clamp_enable]
+[$enable_gate findITerm A] connect [[$clamp_flop findITerm QN] getNet]
+[$enable_gate findITerm B] connect $test_mode_low
+[$enable_gate findITerm Y] connect $clamp_closed
+$enable_gate setLocation $clamp_x $clamp_y
+$enable_gate setPlacementStatus PLACED
+puts "SCAN clamps closed by [$clamp_flop getName] outside test mode"
 
 # STITCH
 set scan_enable [port_net scan_en]

@@ -19,19 +19,22 @@ config.lef_files = [os.path.join(platform, name) for name in [
 ]]
 config.read_lef_with_def = False
 config.produce_regions = True
+config.produce_special_routing = False
 source = db.Layout()
 source.read(os.environ["LAYOUT_DEF"], options)
 top = source.top_cell()
 
 # DRAWING
 # The picture is drawn afresh from the placed instances: one layer each for
-# the cells, the taps, the macros, the region and the pins.
+# the cells, the taps, the signal wires on M6 and M7, the macros, the region
+# and the pins. Fill and decap cells cover every free site, and the supply
+# grid every layer, so both are left out.
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("layout")
 layers = {}
-for name, colour in [("die", 0x000000), ("cells", 0xb4b4b4), ("taps", 0x70a070), ("macros", 0x3060d0),
-                     ("region", 0xe08020), ("pins", 0xd02020)]:
+for name, colour in [("die", 0x000000), ("cells", 0xc8c8c8), ("taps", 0x70a070), ("wires", 0x4f8fcf),
+                     ("macros", 0x3060d0), ("region", 0xe08020), ("pins", 0xd02020)]:
     layers[name] = (picture.layer(db.LayerInfo(name)), colour)
 
 # Every LEF macro here has its origin at 0 0, so its SIZE gives the outline.
@@ -46,7 +49,7 @@ for index in source.layer_indexes():
 canvas.shapes(layers["die"][0]).insert(die)
 for instance in top.each_inst():
     cell = source.cell(instance.cell_index)
-    if cell.name.startswith("VIA"):
+    if cell.name.startswith(("VIA", "FILLER", "DECAP")):
         continue
     if cell.name.startswith("fake"):
         kind = "macros"
@@ -59,6 +62,8 @@ for index in source.layer_indexes():
     name = source.get_info(index).name
     if name == "REGIONS":
         canvas.shapes(layers["region"][0]).insert(top.shapes(index))
+    elif name in ("M6", "M7"):
+        canvas.shapes(layers["wires"][0]).insert(top.shapes(index))
     elif name.endswith(".PIN") and name not in ("M8.PIN", "M9.PIN"):
         for shape in top.shapes(index).each():
             canvas.shapes(layers["pins"][0]).insert(shape.bbox().enlarged(300, 300))
