@@ -105,38 +105,19 @@ proc drop_driver {net} {
 }
 
 # CLAMP
-# Scan outputs of the region leave through a NOR gate that is closed while the
-# clamps are, so that they never float while the domain is off. The clamps open
-# in test mode, as the RTL clamps do, so the gate's enable is QN of the clamp
-# flop AND-ed with an inverted test_mode. The flop is found by name, as in the
-# dcc_off constraints. The gate inverts the chain once more, as every flop does.
-set clamp_flops {}
-foreach inst [$block getInsts] {
-  if {[string match *clamp_open* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst getGroup] ne $region_group} {
-    lappend clamp_flops $inst
-  }
-}
-if {[llength $clamp_flops] != 1} {
-  error "expected one clamp enable flop, found [llength $clamp_flops]"
-}
-set clamp_flop [lindex $clamp_flops 0]
-lassign [centre $clamp_flop] clamp_x clamp_y
-
+# Scan outputs of the region leave through a NOR gate that is closed outside
+# test mode, so that they never float while the domain is off and never show a
+# flop of the region that no reset has reached. In test mode the clamps are
+# open and the domain is powered. The gate inverts the chain once more, as
+# every flop does.
 set test_mode_low [odb::dbNet_create $block scan_clamp_test_mode_n]
 set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] scan_clamp_test_inverter]
 [$inverter findITerm A] connect [port_net test_mode]
 [$inverter findITerm Y] connect $test_mode_low
-$inverter setLocation $clamp_x $clamp_y
+set test_mode_pin [[$block findBTerm test_mode] getBBox]
+$inverter setLocation [expr {[$test_mode_pin xMax] + 2000}] [$test_mode_pin yMin]
 $inverter setPlacementStatus PLACED
-
-set clamp_closed [odb::dbNet_create $block scan_clamp_closed]
-set enable_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_clamp_enable]
-[$enable_gate findITerm A] connect [[$clamp_flop findITerm QN] getNet]
-[$enable_gate findITerm B] connect $test_mode_low
-[$enable_gate findITerm Y] connect $clamp_closed
-$enable_gate setLocation $clamp_x $clamp_y
-$enable_gate setPlacementStatus PLACED
-puts "SCAN clamps closed by [$clamp_flop getName] outside test mode"
+set clamp_closed $test_mode_low
 
 # STITCH
 set scan_enable [port_net scan_en]
