@@ -65,8 +65,13 @@ ci: bench
 	$(MAKE) place check_floorplan
 	$(MAKE) early equivalence
 
+# The project's own checks of the final netlist run first, all of them even where one fails, and
+# the target fails at the end if any did, after the sign-off command has run.
 signoff: synth final bumps
+	mkdir -p build/checks && rm -f build/checks/failed
+	$(MAKE) -k netlist_checks netlist_checks_fails check_final || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG)
+	test ! -e build/checks/failed
 
 help:
 	@echo "make synth        synthesis at ENCODER_BYTES=$(ENCODER_BYTES) into $(SYNTH_DIR)"
