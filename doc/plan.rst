@@ -244,6 +244,15 @@ VDD_DCC region is sized the same way from the cells of u_dcc and its two macros,
 bank row's halo and keep-out to the core's east edge, rounded to an even number of rows. It comes to
 about 30% of the core.
 
+The first routed layout measures 51.2% utilisation (cells without fill and decap, taps and macros,
+18,017 um2, over the 35,196 um2 core). The outline for RTL freeze is derived from it, for 54%:
+
+.. code-block:: text
+
+   core = 18,017 / 0.54 = 33,365 um2
+   3:2 core, height in whole row pairs (0.54 um): 223.56 x 149.04 um = 33,319 um2, 54.1%
+   die  = core + 1.08 um margin on each side = 225.72 x 151.20 um
+
 * Macros are placed in R0 or MY only, since their pins are on the left edge on M4. Each keeps a halo
   with room for about five hold buffers on every input pin.
 * The region is a rectangle on the east side, between the banks and the burst writer, so the W-byte bus
