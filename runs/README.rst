@@ -53,3 +53,21 @@ rest on their typical-only view and are estimates.
      - not routed
      - 35,196 core
      - placement.rst
+   * - First routing and sign-off in parts, W = 16
+     - GDS
+     - +17.3 flow, +23.0 sign-off (SS)
+     - 0
+     - +6.3 flow, +6.2 sign-off (FF)
+     - none (10 to 12 edges at one track over reduced capacity)
+     - 0
+     - 35,196 core, 51.2% used
+     - first_pass.rst
+   * - Scan output fix, rebuilt from scan stitching
+     - GDS
+     - +14.1 (SS, flow)
+     - 0
+     - +6.6 (FF, flow)
+     - none
+     - 0
+     - 35,196 core
+     - first_pass.rst
