@@ -62,7 +62,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 ci: bench
-	$(MAKE) place check_floorplan
+	$(MAKE) place check_floorplan check_floorplan_fails
 	$(MAKE) early equivalence
 
 # The project's own checks of the final netlist run first, all of them even where one fails, and
