@@ -85,9 +85,13 @@ pending row ("nothing fails under the pending row"), which has been removed.
        FF, hold +17.3 / +10.9 / +6.2 ps
      - timing checks, layout of 07:55
    * - electrical
-     - fail: rst_n met a gate with no buffer. The clock-tree stage now buffers every input that meets
-       a gate directly; not judged again yet.
-     - timing checks, layout of 07:55
+     - fail on the first routing (rst_n met a gate with no buffer); pass on the rebuilt layout, where
+       the clock-tree stage buffers every input that meets a gate directly
+     - timing checks, layout of 07:55; remaining checks, layout of 09:30
+   * - slack, corners, parasitics, macros (rebuilt layout)
+     - pass. Setup +19.7 / +152.8 / +187.6 ps at SS / TT / FF in func and dcc_off, hold +17.5 /
+       +12.6 / +6.9 ps; shift setup +9,075 ps at SS
+     - remaining checks, layout of 09:30
    * - clocks
      - not judged: stopped after 98 of 930 ports
      - timing checks, layout of 07:55
@@ -100,7 +104,10 @@ pending row ("nothing fails under the pending row"), which has been removed.
 
 The run of all checks but the timing ones was stopped by the machine's memory limit after 37
 minutes, when a second sign-off started by mistake beside it. The results above are those it had
-printed. A repeat on the layout with the scan output fix was started for the remaining checks.
+printed. The remaining checks were then run on the layout with the scan output fix (layout of 09:30,
+``--out build/signoff_pass2``); the results that it printed before the session ended are in the table,
+and the checks it had not finished (gatesim, rtl, power, ir, drc, routing, sdc, constrained,
+exceptions, goals) stay open in ``signoff/pending``.
 
 Project checks on the final netlist
 -----------------------------------
