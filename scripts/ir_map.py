@@ -6,6 +6,7 @@ import sys
 import zlib
 
 BIN_UM = 2.0
+SCALE = 5
 LIMIT_PCT = 2.4
 
 
@@ -61,14 +62,16 @@ def main(argv):
         worst[key] = max(worst.get(key, drop), drop)
 
     limit = supply * LIMIT_PCT / 100
-    pixels = [(255, 255, 255)] * (width * height)
+    pixels = [(255, 255, 255)] * (width * height * SCALE * SCALE)
     for (column, row), drop in worst.items():
-        pixels[row * width + column] = colour(drop / limit)
-    write_png(out, width, height, pixels)
+        for dy in range(SCALE):
+            for dx in range(SCALE):
+                pixels[(row * SCALE + dy) * width * SCALE + column * SCALE + dx] = colour(drop / limit)
+    write_png(out, width * SCALE, height * SCALE, pixels)
 
     peak = max(drop for _, _, drop in nodes)
     print(f"{voltage_file}: {len(nodes)} nodes, worst drop {peak * 1e3:.2f} mV "
-          f"({100 * peak / supply:.2f}% of {supply} V), map {width} x {height} px in {out}")
+          f"({100 * peak / supply:.2f}% of {supply} V), map {width * SCALE} x {height * SCALE} px in {out}")
 
 
 if __name__ == "__main__":
