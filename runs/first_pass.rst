@@ -92,6 +92,9 @@ pending row ("nothing fails under the pending row"), which has been removed.
      - pass. Setup +19.7 / +152.8 / +187.6 ps at SS / TT / FF in func and dcc_off, hold +17.5 /
        +12.6 / +6.9 ps; shift setup +9,075 ps at SS
      - remaining checks, layout of 09:30
+   * - rtl, routing, power (rebuilt layout)
+     - pass; rtl matches the final netlist to the RTL, routing has 0 router violations
+     - remaining checks, layout of 09:30
    * - clocks
      - not judged: stopped after 98 of 930 ports
      - timing checks, layout of 07:55
@@ -106,8 +109,8 @@ The run of all checks but the timing ones was stopped by the machine's memory li
 minutes, when a second sign-off started by mistake beside it. The results above are those it had
 printed. The remaining checks were then run on the layout with the scan output fix (layout of 09:30,
 ``--out build/signoff_pass2``); the results that it printed before the session ended are in the table,
-and the checks it had not finished (gatesim, rtl, power, ir, drc, routing, sdc, constrained,
-exceptions, goals) stay open in ``signoff/pending``.
+and the checks it had not finished (gatesim, ir, drc, sdc, constrained, exceptions, goals) stay open
+in ``signoff/pending``. Its VDD drop solve is recorded in ir.rst.
 
 Project checks on the final netlist
 -----------------------------------
