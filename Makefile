@@ -69,7 +69,7 @@ ci: bench
 # the target fails at the end if any did, after the sign-off command has run.
 signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
-	$(MAKE) -k netlist_checks netlist_checks_fails check_final || touch build/checks/failed
+	$(MAKE) -k netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG)
 	test ! -e build/checks/failed
 
