@@ -25,3 +25,32 @@ $(HANDOFF_DIR)/gbuffer_writer_%.lib: $(FLOW_BUILD_DIR)/final.odb $(HANDOFF_SDC_D
 $(HANDOFF_DIR)/gbuffer_writer.lef: $(FLOW_BUILD_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/abstract.log flow/abstract.tcl
+
+# Clock arrival at the port registers against the mean, and clock slew at TT,
+# on the final layout in every mode and corner.
+CLOCK_PORT_MODES := func dcc_off shift
+CLOCK_PORT_CORNERS := SS TT FF
+CLOCK_PORT_DIR := $(FLOW_BUILD_DIR)/checks
+CLOCK_PORT_SPEF = $(HANDOFF_DIR)/gbuffer_writer_$(1).spef
+
+.PHONY: check_clock_ports check_clock_ports_fails
+check_clock_ports: $(foreach corner,$(CLOCK_PORT_CORNERS),$(call CLOCK_PORT_SPEF,$(corner)))
+	@mkdir -p $(CLOCK_PORT_DIR)
+	@for mode in $(CLOCK_PORT_MODES); do for corner in $(CLOCK_PORT_CORNERS); do \
+	  log=$(CLOCK_PORT_DIR)/clock_ports_$${mode}_$$corner.log; \
+	  if ! CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/gbuffer_writer_$$corner.spef CHECK_SDC=constraints/$$mode.sdc \
+	    $(LAYPNR) scripts/clock_ports.tcl > $$log 2>&1; then \
+	    grep -E "^(FAIL|Error)" $$log; echo "check_clock_ports FAIL: $$mode at $$corner, see $$log"; exit 1; fi; \
+	  echo "$$mode: $$(grep -E '^corner' $$log | paste -sd ' ')"; done; done
+	@echo "check_clock_ports PASS"
+
+# The check must refuse an export-port register clocked 80 ps late.
+check_clock_ports_fails: $(call CLOCK_PORT_SPEF,SS)
+	@mkdir -p $(CLOCK_PORT_DIR)
+	@log=$(CLOCK_PORT_DIR)/clock_ports_late_register.log; \
+	if CHECK_CASE=tests/cases/clock_ports_late_register.tcl CHECK_CORNER=SS CHECK_SPEF=$(call CLOCK_PORT_SPEF,SS) \
+	  CHECK_SDC=constraints/func.sdc $(LAYPNR) scripts/clock_ports.tcl > $$log 2>&1; then \
+	  echo "check_clock_ports_fails FAIL: a register clocked 80 ps late passed"; exit 1; fi; \
+	if ! grep -q "^FAIL port register u_intake.capture_data\[5\]" $$log; then \
+	  echo "check_clock_ports_fails FAIL: the check failed for another reason, see $$log"; exit 1; fi; \
+	echo "check_clock_ports_fails PASS: refused with '$$(grep -m1 '^FAIL' $$log)'"
