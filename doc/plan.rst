@@ -276,17 +276,27 @@ checkerboard. Each supply site over the region carries VDD_DCC. Each bump is tak
 on M9 that feeds the M9 straps it crosses. The grid is rails on M1 and M2, sparse stripes on M5 to M7 and
 meshes on M8 and M9 tied to the bump sites. The region has its own VDD_DCC grid, and VSS is one net.
 
-The straps are 0.12 um every 5.4 um on M5, 0.288 um every 5.4 um on M6, 0.544 um every 10.8 um on
-M7 and 1.6 um every 8 um on M8 and M9, with VSS and supply straps interleaved so that each 16 um pad
-covers two straps of its own net. Macros in the default domain get extra M5 straps every 2.16 um.
-Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 0.114 um, since the kit's
-default arrays break the via spacing rules there. The die holds 24 bump sites: 12 VSS, 9 VDD and 3
-VDD_DCC.
+The straps are 0.12 um every 5.4 um on M5, 0.288 um every 5.4 um on M6 and 0.544 um every 10.8 um on
+M7. On M8 and M9 each net has a strap every 8 um, 2.0 um wide on M8 (the layer's maximum width) and
+3.0 um on M9 (with the 1 um spacing that wide metal needs). VSS and supply straps are interleaved so
+that each 16 um pad covers two straps of its own net. Vias between M6 and M7 use a cut pitch of
+0.078 um and between M8 and M9 0.114 um, since the kit's default arrays break the via spacing rules
+there. The die holds 24 bump sites: 12 VSS, 9 VDD and 3 VDD_DCC.
+
+Macros in the default domain get their own straps every 2.16 um on M5, M6 and M7, over the whole
+macro. A tile bank draws about 12 mA at the sign-off's power (the specification's 3 mW plus its
+Liberty's internal power), and without these straps that current left through the few core M6 and
+M7 vias beside each macro. The first routed grid read 3.47% on VDD at the burst address queue and
+3.1% at the banks; with the macro straps and the wider mesh it reads 1.48% (runs/ir.rst). The straps
+take about half of the M7 tracks over the bank row, which still routes with no violation. The two
+metadata macros in the region take vias to the region's own M5 straps, since a macro grid with
+straps of its own comes out empty there.
 
 The specification's limit is 3% on each rail at 1.25 times the power of the compressed fill workload.
-Static drop is linear in current, so each rail is held to 2.4% at the workload's own power. Macro power
-is added at the specification's estimates: 3 mW per tile bank, 2.5 mW per metadata macro, 5 mW for the
-data queue and 1 mW for the address queue.
+Static drop is linear in current, so each rail is held to 2.4% at the workload's own power. Each macro
+draws the specification's estimate (3 mW per tile bank, 2.5 mW per metadata macro, 5 mW for the data
+queue and 1 mW for the address queue) on top of its Liberty view's internal power, about 3 to 6 mW
+more at the workload's clock activity.
 
 Test
 ----

@@ -71,3 +71,12 @@ rest on their typical-only view and are estimates.
      - 0
      - 35,196 core
      - first_pass.rst
+   * - Macro straps on M6 and M7, M8 at 2.0 um and M9 at 3.0 um, rebuilt from the power grid
+     - GDS, whole sign-off
+     - +22.2 flow, +29.8 sign-off (SS)
+     - 0
+     - +7.0 flow, +6.8 sign-off (FF)
+     - none (22 edges at one track over reduced capacity)
+     - 0 router; drc passes on 77 of 384 windows
+     - 35,196 core, 51% used
+     - signoff.rst, ir.rst

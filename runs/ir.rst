@@ -1,21 +1,71 @@
-Static IR drop on the routed layout
-===================================
+Static IR drop
+==============
 
-The sign-off ir check ran on the rebuilt layout (``build/signoff_pass2``) at the workload's power, with
-the macros at the specification's figures. Its VDD voltage file was drawn with ``scripts/ir_map.py``
-before the session ended; VDD_DCC had not been solved yet, so its map is still to come.
+The sign-off ir check solves each rail at the workload's power, with the macros at the
+specification's figures on top of their Liberty power, and feeds VDD and VDD_DCC at the source points
+of the bump pads (``power.sources``, written by ``make bumps``). Both maps are drawn from its voltage
+files with ``scripts/ir_map.py`` (2 um bins, blue at no drop, red at the 2.4% limit). White areas are
+the other rail's domain and the macros, whose nodes the solver does not report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VDD_DCC
+     - VSS
+     - Run
+   * - First routing (grid as in the trial netlist)
+     - 3.47%, 24.3 mV at the burst address queue
+     - 2.10% (own solve of the same model)
+     - not recorded
+     - ``build/signoff_parts``
+   * - Macro straps on M6 and M7, wider M8 and M9
+     - 1.48%, 10.3 mV at tile bank 4
+     - 1.42%, 9.9 mV at the tag macro
+     - 1.06%
+     - ``build/signoff_b``
+
+VDD:
 
 .. image:: ir_vdd.png
    :width: 580
 
-The worst VDD node reads 24.31 mV below 0.7 V, 3.47%, against the specification's 2.4%. It is the supply
-pin of the burst address queue (``u_burst.u_addr_queue.u_macro``), followed by the pins of tile banks
-3, 4 and 2 at 2.8 to 2.9%. The logic between the banks reads 2 to 2.3%, and the rest of the default
-domain stays under 2%. The drop is concentrated where each macro's power lands on the grid, so the
-fix is a macro grid over the banks and the queues, with straps that reach every supply pin, rather
-than a denser grid overall. The placement estimate (1.07%) missed this because it spread the macro
-power over the rows.
+VDD_DCC:
 
-This figure is the worst node of the voltage file, macro pins included. The check's own figure was
-not printed before the session ended, and the macro power rests on the typical-only views, so both
-are estimates.
+.. image:: ir_vdd_dcc.png
+   :width: 580
+
+Cause and fix
+-------------
+
+The worst node of the first routing was the supply pin of the burst address queue, 15 mV below the
+cells around it, followed by the tile banks. The check's current file showed each macro's current
+leaving its M5 straps through one M6 strap and two M7 vias beside the macro, and the bank row's
+70 mW crossing 30 to 40 um of 1.6 um M8 and M9 straps to the nearest VDD bumps. The sign-off solve
+gives M8 and M9 the sheet resistance of M7 (0.4 ohm a square), so the mesh matters as much as the
+straps near the macros.
+
+To compare fixes before routing again, we rebuilt the grid on the routed database in a scratch
+session, which is not kept, and solved it with the check's sheet resistances, instance powers and
+source points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VDD node
+   * - As routed
+     - 3.50%
+   * - M8 at 2.0 um and M9 at 3.0 um
+     - 3.38%
+   * - Macro straps on M6 (2.16 um) and M7 (4.32 um)
+     - 2.55%
+   * - Both
+     - 2.30%
+   * - Both, M7 macro straps every 2.16 um
+     - 2.12%
+
+The last grid went into ``flow/pdn.tcl``. On the layout routed with it, the check reads 1.48%, lower
+than the estimate because that estimate rebuilt the grid around the existing signal wires and lost
+some of its vias. The macro power rests on the typical-only views, so all figures here are estimates.
