@@ -1,0 +1,17 @@
+name,figure,value
+gbuffer_writer,bench_backpressure_port_use_pct,100
+gbuffer_writer,bench_export_rate_pct,50
+gbuffer_writer,bench_raw_mixed_rate_pct,100
+gbuffer_writer,bench_raw_off_rate_pct,100
+gbuffer_writer,bench_raw_rate_pct,100
+gbuffer_writer,bench_workload_from_ns,2873.1
+gbuffer_writer,bench_workload_to_ns,20272.9
+gbuffer_writer,cell_area_um2,13189
+gbuffer_writer,core_area_um2,35196
+gbuffer_writer,die_area_um2,36028.2
+gbuffer_writer,hold_slack_ns,0.006816
+gbuffer_writer,period_ns,0.943
+gbuffer_writer,power_mw,131.918
+gbuffer_writer,setup_slack_ns,0.029826
+gbuffer_writer,synth_cells,75876
+gbuffer_writer,wire_length_um,584446
