@@ -54,3 +54,23 @@ check_clock_ports_fails: $(call CLOCK_PORT_SPEF,SS)
 	if ! grep -q "^FAIL port register u_intake.capture_data\[5\]" $$log; then \
 	  echo "check_clock_ports_fails FAIL: the check failed for another reason, see $$log"; exit 1; fi; \
 	echo "check_clock_ports_fails PASS: refused with '$$(grep -m1 '^FAIL' $$log)'"
+
+# FLOORPLAN CHECKS
+# Placed and final layouts against the floorplan and scan targets.
+check_floorplan: $(FLOW_BUILD_DIR)/detail_place.odb
+	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def $(LAYPNR) scripts/check_floorplan.tcl
+
+# The same targets hold for the routed layout, with the tree's and repair's
+# cells in their domains.
+check_final: $(FLOW_BUILD_DIR)/final.odb
+	CHECK_DEF=$(FLOW_FINAL_DEF) $(LAYPNR) scripts/check_floorplan.tcl
+
+# The check must refuse a layout with one tile bank flipped.
+check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
+	mkdir -p $(FLOW_BUILD_DIR)/cases
+	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CASE_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def \
+	  $(LAYPNR) tests/cases/check_floorplan_flipped_macro.tcl
+	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def $(LAYPNR) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; fi
+	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
