@@ -136,22 +136,7 @@ $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DI
 $(FLOW_BUILD_DIR)/final.png: scripts/layout_image.py $(FLOW_BUILD_DIR)/final.odb
 	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
 
-check_floorplan: $(FLOW_BUILD_DIR)/detail_place.odb
-	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
-
-# The same targets hold for the routed layout, with the tree's and repair's
-# cells in their domains.
-check_final: $(FLOW_BUILD_DIR)/final.odb
-	CHECK_DEF=$(FLOW_FINAL_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
-
-# The check must refuse a layout with one tile bank flipped.
-check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
-	mkdir -p $(FLOW_BUILD_DIR)/cases
-	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CASE_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def \
-	  openroad -no_splash -exit tests/cases/check_floorplan_flipped_macro.tcl
-	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def openroad -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
-	  echo "check_floorplan passed a flipped macro"; exit 1; fi
-	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
+# The floorplan checks of the placed and the final layout, and the failing
+# case, run in the router and stand in tools/pnr.mk.
 
 include tools/pnr.mk
