@@ -59,8 +59,14 @@ top_supply_layer = "M9"
 # THROUGHPUT
 [[goal]]
 figure = "bench_export_rate_pct"    # quad-targets accepted per cycle in the workload run, in percent
-min = 99.0
+min = 49.5                          # W/32 of full rate at ENCODER_BYTES = 16, the width the size rule sets
 
 [[goal]]
 figure = "bench_raw_rate_pct"       # quad-targets accepted per cycle in the raw fill run, compression off, in percent
 min = 99.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 3:2 at 54% utilization: die 225.72 x 151.20 um from the routed cell area at RTL freeze
+min = 33400.0
+max = 34200.0
