@@ -463,8 +463,10 @@ package gbuffer_model_pkg;
         OPCODE_FLUSH:
           flush();
         OPCODE_ECC_INJECT: begin
-          inject_mask = item.data[61:32];
-          inject_armed = item.data[61:32] != 0;
+          if (domain_on) begin
+            inject_mask = item.data[61:32];
+            inject_armed = item.data[61:32] != 0;
+          end
         end
         default: ;
       endcase
@@ -492,6 +494,7 @@ package gbuffer_model_pkg;
       export_packet_t item;
       domain_on = 1;
       invalidate_cache();
+      inject_armed = 0;
       while (waiting.size() > 0) begin
         item = waiting.pop_front();
         process(item);

@@ -349,11 +349,13 @@ module target_config (
             md_base <= in_data[59:32];
     end
 
+    // An ECC_INJECT taken while the domain is unavailable is dropped here. The domain leaves its
+    // reset one cycle before the clamps open, so a pulse sent then would still arm the injection.
     always @(posedge clk) begin
         if (!rst_n)
             ecc_inject_valid <= 1'b0;
         else
-            ecc_inject_valid <= apply & is_ecc;
+            ecc_inject_valid <= apply & is_ecc & dcc_available;
     end
 
     always @(posedge clk) begin
