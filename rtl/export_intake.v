@@ -14,6 +14,7 @@ module export_intake (
     input      [13:0]  exp_quad_y,
     input      [3:0]   exp_pixel_mask,
     input      [511:0] exp_data,
+    input              dcc_available,
 
     output             in_valid,
     input              in_ready,
@@ -22,10 +23,11 @@ module export_intake (
     output     [13:0]  in_quad_x,
     output     [13:0]  in_quad_y,
     output     [3:0]   in_mask,
-    output     [511:0] in_data
+    output     [511:0] in_data,
+    output             in_dcc_available    // DCC domain available when the packet was accepted
 );
 
-    localparam PAYLOAD = 548;
+    localparam PAYLOAD = 549;
 
     // CAPTURE FLOPS
     reg          capture_valid;
@@ -35,6 +37,7 @@ module export_intake (
     reg  [13:0]  capture_quad_y;
     reg  [3:0]   capture_mask;
     reg  [511:0] capture_data;
+    reg          capture_dcc_available;
     reg          ready_seen;     // exp_ready in the cycle the capture flops sampled
 
     always @(posedge clk) begin
@@ -45,6 +48,7 @@ module export_intake (
         capture_quad_y <= exp_quad_y;
         capture_mask <= exp_pixel_mask;
         capture_data <= exp_data;
+        capture_dcc_available <= dcc_available;
     end
 
     always @(posedge clk) begin
@@ -55,7 +59,7 @@ module export_intake (
     end
 
     wire               capture_fire = capture_valid & ready_seen;
-    wire [PAYLOAD-1:0] capture_payload = {capture_kind, capture_target, capture_quad_x, capture_quad_y, capture_mask, capture_data};
+    wire [PAYLOAD-1:0] capture_payload = {capture_dcc_available, capture_kind, capture_target, capture_quad_x, capture_quad_y, capture_mask, capture_data};
 
     // SKID BUFFER
     reg  [PAYLOAD-1:0] entry0;
@@ -132,6 +136,7 @@ module export_intake (
                             | ({PAYLOAD{select_entry1}} & entry1);
 
     assign in_valid = capture_fire | ~select_capture;
+    assign in_dcc_available = head[548];
     assign in_kind = head[547];
     assign in_target = head[546:544];
     assign in_quad_x = head[543:530];

@@ -82,6 +82,8 @@ module gbuffer_writer #(
     wire [13:0]  in_quad_y;
     wire [3:0]   in_mask;
     wire [511:0] in_data;
+    wire         in_dcc_available;
+    wire         dcc_available;
 
     export_intake u_intake (
         .clk            (clk),
@@ -97,6 +99,7 @@ module gbuffer_writer #(
         .exp_quad_y     (exp_quad_y),
         .exp_pixel_mask (exp_pixel_mask),
         .exp_data       (exp_data),
+        .dcc_available  (dcc_available),
         .in_valid       (in_valid),
         .in_ready       (in_ready),
         .in_kind        (in_kind),
@@ -104,7 +107,8 @@ module gbuffer_writer #(
         .in_quad_x      (in_quad_x),
         .in_quad_y      (in_quad_y),
         .in_mask        (in_mask),
-        .in_data        (in_data)
+        .in_data        (in_data),
+        .in_dcc_available (in_dcc_available)
     );
 
     // TARGET CONFIG
@@ -130,7 +134,6 @@ module gbuffer_writer #(
     wire [29:0]  ecc_inject_mask;
     wire         drain_req;
     wire         drain_done;
-    wire         dcc_available;
 
     wire         clamped_busy;
     wire         clamped_walk_done;
@@ -148,6 +151,7 @@ module gbuffer_writer #(
         .in_quad_y        (in_quad_y),
         .in_mask          (in_mask),
         .in_data          (in_data),
+        .in_dcc_available (in_dcc_available),
         .q_valid          (q_valid),
         .q_ready          (q_ready),
         .q_target         (q_target),

@@ -13,6 +13,7 @@ module target_config (
     input      [13:0]  in_quad_y,
     input      [3:0]   in_mask,
     input      [511:0] in_data,
+    input              in_dcc_available,
 
     output reg         q_valid,
     input              q_ready,
@@ -349,13 +350,14 @@ module target_config (
             md_base <= in_data[59:32];
     end
 
-    // An ECC_INJECT taken while the domain is unavailable is dropped here. The domain leaves its
-    // reset one cycle before the clamps open, so a pulse sent then would still arm the injection.
+    // An ECC_INJECT accepted at the port while the domain was unavailable is dropped, even when
+    // the domain has come up by the time the packet applies. Its wait can outlast the power-up, and
+    // the domain leaves its reset one cycle before the clamps open.
     always @(posedge clk) begin
         if (!rst_n)
             ecc_inject_valid <= 1'b0;
         else
-            ecc_inject_valid <= apply & is_ecc & dcc_available;
+            ecc_inject_valid <= apply & is_ecc & in_dcc_available;
     end
 
     always @(posedge clk) begin
