@@ -138,3 +138,27 @@ Second review
      - Each forwarding entry has a valid bit, cleared on invalidation, replacement, walk and domain
        reset.
      - test=ordering (same tile on both sides of a base change)
+
+Review of the first full pass
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - An ECC_INJECT accepted while VDD_DCC is off armed the injection when its pulse reached the
+       domain after the domain reset had ended, so the first state word written after the power-up
+       was corrupted. This hit the packets accepted in the last 9 cycles before pwr_dcc_ack rose. The
+       reference model kept every such mask, and the bench accepted either outcome.
+     - medium
+     - The intake stores dcc_available with each accepted packet, and the injection pulse is sent only
+       for a packet accepted while the domain was available. The model drops the packet while the
+       domain is off and clears an unused mask at power-up, as the domain reset does.
+     - test=power (ECC_INJECT accepted in each cycle from 11 before to 4 after the rise of
+       pwr_dcc_ack, and a mask left unused at a power-down)

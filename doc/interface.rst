@@ -359,8 +359,9 @@ every later packet waits behind it.
    * - ECC_INJECT
      - Waits until every quad ahead of it has been merged and the encoder and metadata update are idle.
        It closes nothing and does not walk. The mask applies to the first state word written after it,
-       and only to that word, so a test sends it after a FLUSH to aim it at a known update. While the
-       DCC domain is off the packet has no effect.
+       and only to that word, so a test sends it after a FLUSH to aim it at a known update. One
+       accepted while pwr_dcc_ack is low has no effect, even when its wait ends after ack has risen.
+       A mask that no state word has taken by the end of a power-down is dropped.
    * - Back-to-back blocks of one tile (different targets) and repeated updates of one field
      - Each update sees every earlier one, at any spacing.
    * - L2 writes of different addresses

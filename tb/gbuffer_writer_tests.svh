@@ -680,6 +680,10 @@
     longint first;
     real percent;
     int quad_event;
+    longint ack_cycle;
+    longint accept_cycle;
+    bit last_off_reached;
+    bit first_on_reached;
 
     for (int t = 0; t < 8; t++)
       configure(t, pick('{3, 0, 1, 2, 3, 0, 1, 2}, t), t < 4, (t + 1) << 16, 32);
@@ -724,10 +728,9 @@
     send_random_blocks(4, -1, 4, 7);
     flush_and_check("METADATA_BASE while the domain is off");
 
-    // ECC_INJECT while off: the mask waits for the first state word after power-up, or the power-up drops it
+    // ECC_INJECT while off has no effect
     inject(30'h0000_0100);
     wait_sent();
-    allow_alternative(history.events.size() - 1, -1);
 
     // a compressed quad waits at the head, and the packets behind it wait too
     forbid_first = longint'(target_base[5]) * 4;
@@ -782,6 +785,51 @@
     power_up();
     send_random_blocks(10);
     flush_and_check("power-down right behind a compressed quad");
+
+    // a mask that no state word took before a power-down is dropped
+    inject(30'h0000_0200);
+    wait_sent();
+    tick(20);
+    power_down();
+    tick(4);
+    power_up();
+    send_tile(0, 190, style_for_class(FORMAT_RGBA16F, 1));
+    send_tile(1, 191, style_for_class(FORMAT_RGBA8, 1));
+    flush_and_check("ECC_INJECT left armed at a power-down");
+
+    // ECC_INJECT accepted in each cycle around the rise of pwr_dcc_ack
+    // Each power-up is followed by two compressed tiles. A mask that was wrongly kept flips a bit of
+    // the first one, and the next walk reads it as a single-bit error.
+    last_off_reached = 0;
+    first_on_reached = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      power_down();
+      tick(4);
+      pwr_dcc_req = 1;
+      fork
+        begin
+          wait (pwr_dcc_ack);
+          ack_cycle = cycle;
+        end
+      join_none
+      tick(6 + offset);
+      inject(30'd1 << offset);
+      wait_sent();
+      accept_cycle = cycle;
+      power_up();
+      $display("ECC_INJECT accepted %0d cycles after the rise of pwr_dcc_ack", accept_cycle - ack_cycle);
+      if (accept_cycle == ack_cycle)
+        last_off_reached = 1;
+      if (accept_cycle == ack_cycle + 1)
+        first_on_reached = 1;
+      send_tile(0, 200 + 2 * offset, style_for_class(FORMAT_RGBA16F, 1));
+      send_tile(1, 201 + 2 * offset, style_for_class(FORMAT_RGBA8, 1));
+      wait_sent();
+      tick(40);
+    end
+    flush_and_check("ECC_INJECT around the power-up");
+    if (!last_off_reached || !first_on_reached)
+      fail("no ECC_INJECT was accepted in the last cycle before or the first cycle after the rise of pwr_dcc_ack, so the case was not reached");
   endtask
 
   // MEMORY SELF-TEST
