@@ -52,6 +52,7 @@
   "bench": {
     "top": "gbuffer_writer_tb",
     "files": [
+      "tb/sram_faults_pkg.sv",
       "model/gbuffer_model.sv",
       "tb/gbuffer_writer_tb_pkg.sv",
       "tb/gbuffer_writer_tb.sv"

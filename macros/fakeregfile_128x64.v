@@ -15,6 +15,12 @@ module fakeregfile_128x64 (
 
   integer row;
 
+  // A cell that the testbench plants through sram_faults_pkg reads as its stuck value. Nothing is
+  // planted unless the testbench names this instance.
+  string path;
+
+  initial path = $sformatf("%m");
+
   // WRITE PORT
   // An unknown enable or address corrupts the array, so that four-state runs stay pessimistic.
   always @(posedge wclk) begin
@@ -32,6 +38,9 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in === 1'b1) begin
       rdata_out <= mem[raddr_in];
+      if (sram_faults_pkg::stuck_at(path, raddr_in)) begin
+        rdata_out[sram_faults_pkg::stuck_bit] <= sram_faults_pkg::stuck_value;
+      end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= {64{1'bx}};
     end
