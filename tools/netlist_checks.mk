@@ -6,7 +6,8 @@ CHECKS_DIR := build/checks
 CHECK_NETLIST ?= $(or $(FLOW_BUILD_DIR),build/flow)/final.v
 CHECK_DEF ?= $(CHECK_NETLIST:.v=.def)
 CHECK_CHAINS ?= $(dir $(CHECK_NETLIST))scan_chains.txt
-CHECK_MACROS := $(sort $(wildcard macros/*.v))
+# The macro models take the testbench's planted faults from its package, which plants none here.
+CHECK_MACROS := tb/sram_faults_pkg.sv $(sort $(wildcard macros/*.v))
 CHECK_CELLS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v)
 NETLIST_SIM := tools/netlist_sim.sh
 
