@@ -100,19 +100,24 @@ $(FLOW_FINAL_GDS): scripts/def_to_gds.py $(FLOW_BUILD_DIR)/final.odb
 # HAND-OFF VIEWS
 # The timing views are written from the functional constraints without
 # set_driving_cell, since the model would count the clock port's driver
-# into every arc.
+# into every arc. Each mode's constraints are handed off resolved at each
+# corner, since the register that port delays count from differs between
+# corners.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func dcc_off shift
 HANDOFF_SDC_DIR := $(FLOW_BUILD_DIR)/handoff_sdc
+HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/gbuffer_writer.lef $(HANDOFF_DIR)/gbuffer_writer.v $(HANDOFF_DIR)/gbuffer_writer.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).lib $(HANDOFF_DIR)/gbuffer_writer_$(corner).spef) \
-  $(addprefix $(HANDOFF_DIR)/sdc/,func.sdc dcc_off.sdc shift.sdc clock.sdc ports.sdc)
+  $(HANDOFF_SDC_VIEWS)
 export HANDOFF_DIR
-handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# Plain copies of constraints/ from earlier builds source the sign-off
+# helper, which the chip team does not have, so they are removed.
+handoff: $(HANDOFF_VIEWS)
+	@for file in $(wildcard $(HANDOFF_DIR)/sdc/*.sdc); do \
+	  case " $(HANDOFF_SDC_VIEWS) " in *" $$file "*) ;; *) echo "removing $$file"; rm -f $$file ;; esac; done
 
 $(HANDOFF_DIR)/gbuffer_writer.v: $(FLOW_BUILD_DIR)/final.v
 	@mkdir -p $(dir $@)
