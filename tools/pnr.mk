@@ -74,3 +74,60 @@ check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
 	  > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
+
+# Each mode's constraints resolved at one corner, from a session of its own.
+# The stem is the mode and the corner, as in dcc_off_SS.
+$(HANDOFF_DIR)/sdc/%.sdc: $(FLOW_BUILD_DIR)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) constraints/clock.sdc constraints/ports.sdc flow/handoff_sdc.tcl
+	@mkdir -p $(dir $@) $(FLOW_BUILD_DIR)/logs
+	stem=$*; HANDOFF_MODE=$${stem%_*} HANDOFF_CORNER=$${stem##*_} \
+	  $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
+
+# The hand-off constraints must stand alone and time the final layout as the
+# constraints of constraints/ do, within 1 ps, in every mode and corner.
+HANDOFF_SDC_CHECK_DIR = $(FLOW_BUILD_DIR)/checks/handoff_sdc
+SDC_SLACK = CHECK_CORNER=$(1) CHECK_SPEF=$(HANDOFF_DIR)/gbuffer_writer_$(1).spef CHECK_SDC=$(2) CHECK_SLACKS=$(3) \
+  $(LAYPNR) scripts/sdc_slack.tcl
+
+.PHONY: check_handoff_sdc check_handoff_sdc_fails
+check_handoff_sdc: $(HANDOFF_SDC_VIEWS)
+	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)
+	@rm -f $(HANDOFF_SDC_CHECK_DIR)/failed
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  run=$(HANDOFF_SDC_CHECK_DIR)/$${mode}_$$corner; \
+	  if ! $(call SDC_SLACK,$$corner,constraints/$$mode.sdc,$$run.constraints.txt) > $$run.constraints.log 2>&1; then \
+	    grep -E "^(FAIL|Error)" $$run.constraints.log; \
+	    echo "FAIL $$mode $$corner: timing with constraints/$$mode.sdc did not finish, see $$run.constraints.log"; \
+	    touch $(HANDOFF_SDC_CHECK_DIR)/failed; continue; fi; \
+	  if ! CHECK_STANDALONE=1 $(call SDC_SLACK,$$corner,$(HANDOFF_DIR)/sdc/$${mode}_$$corner.sdc,$$run.handoff.txt) \
+	    > $$run.handoff.log 2>&1; then \
+	    grep -E "^(FAIL|Error)" $$run.handoff.log; \
+	    echo "FAIL $$mode $$corner: timing with the hand-off file did not finish, see $$run.handoff.log"; \
+	    touch $(HANDOFF_SDC_CHECK_DIR)/failed; continue; fi; \
+	  python3 scripts/compare_slacks.py "$$mode $$corner" $$run.constraints.txt $$run.handoff.txt \
+	    || touch $(HANDOFF_SDC_CHECK_DIR)/failed; \
+	done; done
+	@if [ -e $(HANDOFF_SDC_CHECK_DIR)/failed ]; then echo "check_handoff_sdc FAIL"; exit 1; fi
+	@echo "check_handoff_sdc PASS"
+
+# The check must refuse a hand-off file whose write-port output budget is
+# 10 ps over, and one that sources the helper.
+check_handoff_sdc_fails: $(HANDOFF_DIR)/sdc/func_SS.sdc
+	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)/cases
+	@cases=$(HANDOFF_SDC_CHECK_DIR)/cases; \
+	python3 tests/cases/handoff_sdc_write_budget.py $< $$cases/func_SS_write_budget.sdc || exit 1; \
+	$(call SDC_SLACK,SS,constraints/func.sdc,$$cases/constraints.txt) > $$cases/constraints.log 2>&1 \
+	  || { echo "check_handoff_sdc_fails FAIL: timing with constraints/func.sdc did not finish"; exit 1; }; \
+	CHECK_STANDALONE=1 $(call SDC_SLACK,SS,$$cases/func_SS_write_budget.sdc,$$cases/write_budget.txt) \
+	  > $$cases/write_budget.log 2>&1 \
+	  || { echo "check_handoff_sdc_fails FAIL: timing with the changed file did not finish"; exit 1; }; \
+	if python3 scripts/compare_slacks.py "func SS" $$cases/constraints.txt $$cases/write_budget.txt > $$cases/compare.log; then \
+	  echo "check_handoff_sdc_fails FAIL: a write budget 10 ps over passed"; exit 1; fi; \
+	if ! grep -q "^FAIL func SS: port l2w_.* setup slack" $$cases/compare.log; then \
+	  echo "check_handoff_sdc_fails FAIL: the check failed for another reason, see $$cases/compare.log"; exit 1; fi; \
+	if CHECK_STANDALONE=1 $(call SDC_SLACK,SS,constraints/ports.sdc,$$cases/sourced.txt) > $$cases/sourced.log 2>&1; then \
+	  echo "check_handoff_sdc_fails FAIL: a file that sources the helper passed"; exit 1; fi; \
+	if ! grep -q "^FAIL constraints/ports.sdc sources another file" $$cases/sourced.log; then \
+	  echo "check_handoff_sdc_fails FAIL: the file that sources the helper failed for another reason, see $$cases/sourced.log"; exit 1; fi; \
+	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL func SS: port' $$cases/compare.log)'"; \
+	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/sourced.log)'"
