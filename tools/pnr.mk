@@ -131,3 +131,28 @@ check_handoff_sdc_fails: $(HANDOFF_DIR)/sdc/func_SS.sdc
 	  echo "check_handoff_sdc_fails FAIL: the file that sources the helper failed for another reason, see $$cases/sourced.log"; exit 1; fi; \
 	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL func SS: port' $$cases/compare.log)'"; \
 	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/sourced.log)'"
+
+# The final layout against the UPF: domains, region, supply pins and clamps.
+DOMAIN_CHECK_DIR = $(FLOW_BUILD_DIR)/checks
+
+.PHONY: check_domains check_domains_fails
+check_domains: $(FLOW_BUILD_DIR)/final.odb
+	@mkdir -p $(DOMAIN_CHECK_DIR)
+	@if ! $(LAYPNR) scripts/check_domains.tcl > $(DOMAIN_CHECK_DIR)/domains.log 2>&1; then \
+	  grep -E "^(FAIL|Error)" $(DOMAIN_CHECK_DIR)/domains.log; echo "check_domains FAIL, see $(DOMAIN_CHECK_DIR)/domains.log"; exit 1; fi
+	@grep -E "^(UPF|ok)" $(DOMAIN_CHECK_DIR)/domains.log
+	@echo "check_domains PASS"
+
+# The check must refuse a region cell on VDD, an intake cell on VDD_DCC and a
+# bypassed clamp.
+check_domains_fails: $(FLOW_BUILD_DIR)/final.odb
+	@mkdir -p $(DOMAIN_CHECK_DIR)
+	@log=$(DOMAIN_CHECK_DIR)/domains_swapped_supply.log; \
+	if CHECK_CASE=tests/cases/check_domains_swapped_supply.tcl $(LAYPNR) scripts/check_domains.tcl > $$log 2>&1; then \
+	  echo "check_domains_fails FAIL: swapped supplies and a bypassed clamp passed"; exit 1; fi; \
+	for pattern in "^FAIL u_dcc\..* of PD_DCC has VDD on VDD," "^FAIL u_intake\..* of PD_TOP has VDD on VDD_DCC," \
+	  "^FAIL .* of PD_DCC reaches u_.* of PD_TOP without a clamp"; do \
+	  if ! grep -q "$$pattern" $$log; then \
+	    echo "check_domains_fails FAIL: no line matches '$$pattern', see $$log"; exit 1; fi; done; \
+	grep "^FAIL" $$log; \
+	echo "check_domains_fails PASS"
