@@ -869,6 +869,16 @@
     finish_self_test(expected, label);
   endtask
 
+  // A stuck cell in one macro must set that macro's bit of bist_fail and no other
+  task automatic run_self_test_stuck(string macro, int word, int bit_index, bit value, int fail_bit);
+    sram_faults_pkg::stuck_instance = macro;
+    sram_faults_pkg::stuck_word = word;
+    sram_faults_pkg::stuck_bit = bit_index;
+    sram_faults_pkg::stuck_value = value;
+    run_self_test(12'd1 << fail_bit, $sformatf("self-test with bit %0d of word %0d stuck at %0d in %s", bit_index, word, value, macro));
+    sram_faults_pkg::stuck_instance = "";
+  endtask
+
   task automatic run_bist();
     tick(10);
     run_self_test(12'h000, "self-test with both domains on");
@@ -897,6 +907,12 @@
     if (bist_fail != 12'h300)
       fail($sformatf("after test mode with the domain off, bist_fail is %03h, expected 300", bist_fail));
     power_up();
+
+    // a stuck cell in one macro of each kind, with the domain on
+    run_self_test_stuck("u_bank5.u_macro", 101, 37, 0, 5);
+    run_self_test_stuck("u_tag_ram.u_macro", 200, 30, 1, 8);
+    run_self_test_stuck("u_data_queue.u_macro", 45, 211, 0, 10);
+    run_self_test_stuck("u_addr_queue.u_macro", 19, 6, 1, 11);
 
     pulse_reset();
     for (int t = 0; t < 8; t++)
