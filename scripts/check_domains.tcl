@@ -142,7 +142,7 @@ set clamps 0
 set counts [dict create $scope_domain 0 $switched 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[under $name $clamp_paths] || [string match scan_clamp_* $name]} {
+  if {[under $name $clamp_paths] || [regexp {^scan_clamp_[0-9]+$} $name]} {
     set domain $scope_domain
     incr clamps
   } elseif {[under $name $switched_elements]} {
@@ -222,7 +222,7 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal] || [dict get $domain_of [$sink getName]] eq $switched} {
       continue
     }
-    if {![under [$sink getName] $clamp_paths] && ![string match scan_clamp_* [$sink getName]]} {
+    if {![under [$sink getName] $clamp_paths] && ![regexp {^scan_clamp_[0-9]+$} [$sink getName]]} {
       fail "[$net getName] from [$driver getName] of $switched reaches [$sink getName] of $scope_domain without a clamp"
       incr crossings
     }
