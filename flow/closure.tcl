@@ -98,9 +98,10 @@ proc clear_region {} {
 # and test_mode are free, so that hold is repaired on the functional and the
 # shift paths at once. Both inputs are constant in every mode that sign-off
 # times and settle over many shift cycles, so their setup at the functional
-# period is left out. The fakeram views need about 50 ps more hold than the
-# flops at every corner, which a clock uncertainty on the SRAMs' clock pins
-# adds to their checks alone.
+# period is left out. At the SRAMs' input pins this timer read hold up to
+# 8.7 ps more optimistic than sign-off's at FF on the first routed layout,
+# so a clock uncertainty of 10 ps on their clock pins adds that to their
+# checks alone.
 proc read_flow_constraints {} {
   read_sdc $::env(SDC_FLOW)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -114,7 +115,7 @@ proc read_flow_constraints {} {
     }
     foreach iterm [$inst getITerms] {
       if {[string match *clk [[$iterm getMTerm] getName]]} {
-        set_clock_uncertainty -hold 58 [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set_clock_uncertainty -hold 10 [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
   }

@@ -155,14 +155,14 @@ proc instance_names {} {
 }
 
 # FLOORPLAN
-# Cells, taps and macros fill 54% of the core once the design is routed. The
-# tree and repair add about 15% to the area of the scan netlist, and taps
-# take about half a percent of the core. One halo serves the rows, the taps
-# and the channels. The keep-out beside the region keeps the n-wells of the
-# two domains apart.
+# Cells, taps and macros fill 54% of the core once the design is routed. On
+# the first routed layout the tree and repair added 6.9% to the area of the
+# scan netlist (12,337 to 13,189 um2), and taps took 0.4% of the core. One
+# halo serves the rows, the taps and the channels. The keep-out beside the
+# region keeps the n-wells of the two domains apart.
 set utilisation 0.54
-set growth 0.15
-set tap_share 0.005
+set growth 0.069
+set tap_share 0.004
 set macro_halo 1.08
 set region_keepout 1.08
 set region_name DCC
