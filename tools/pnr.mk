@@ -75,6 +75,17 @@ check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
 
+# PLACEMENT FIGURES
+# Wire length, the export capture flops' distance from their pins and the
+# density map of the placed and the final layout.
+.PHONY: placement_report
+placement_report: $(FLOW_BUILD_DIR)/final.odb
+	@mkdir -p $(FLOW_BUILD_DIR)/reports
+	@for stage in detail_place final; do \
+	  REPORT_DEF=$(FLOW_BUILD_DIR)/$$stage.def REPORT_CSV=$(FLOW_BUILD_DIR)/reports/density_$$stage.csv \
+	    $(LAYPNR) scripts/placement_report.tcl > $(FLOW_BUILD_DIR)/reports/placement_$$stage.log 2>&1 || exit 1; \
+	  grep -E '^(wire|capture|density)' $(FLOW_BUILD_DIR)/reports/placement_$$stage.log | sed "s/^/$$stage: /"; done
+
 # Each mode's constraints resolved at one corner, from a session of its own.
 # The stem is the mode and the corner, as in dcc_off_SS.
 $(HANDOFF_DIR)/sdc/%.sdc: $(FLOW_BUILD_DIR)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).spef) \
