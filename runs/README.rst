@@ -80,3 +80,12 @@ rest on their typical-only view and are estimates.
      - 0 router; drc passes on 77 of 384 windows
      - 35,196 core, 51% used
      - signoff.rst, ir.rst
+   * - Hand-off SDC per mode and corner, and domain check, on the macro-strap layout
+     - hand-off views
+     - +22.2 (SS, router, constraints/ and hand-off alike)
+     - 0
+     - +7.5 (FF, router)
+     - not rerouted
+     - not rerun
+     - 35,196 core
+     - handoff.rst
