@@ -69,7 +69,8 @@ ci: bench
 # the target fails at the end if any did, after the sign-off command has run.
 signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
-	$(MAKE) -k netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails || touch build/checks/failed
+	$(MAKE) -k netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
+	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG)
 	test ! -e build/checks/failed
 
@@ -79,6 +80,7 @@ help:
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
+	@echo "make check_handoff_sdc | check_domains    hand-off SDC against constraints/, final layout against the UPF"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
