@@ -77,9 +77,10 @@ With one file per corner, ``make check_handoff_sdc`` agrees exactly in every mod
      - +9,252.786 / +9,252.786 ps
      - +7.528 / +7.528 ps
 
-Each pair also agrees on the slack through all 905 timed ports. ``make check_handoff_sdc_fails``
-refuses a copy of func_SS.sdc with the write port's output budget raised from 425 to 435 ps, although
-its worst slacks are unchanged, and a file that sources the helper:
+Each pair also agrees on the slack through every timed port (905, and 907 in shift).
+``make check_handoff_sdc_fails`` refuses a copy of func_SS.sdc with the write port's output budget
+raised from 425 to 435 ps, although its worst slacks are unchanged, and a file that sources the
+helper:
 
 .. code-block:: text
 
