@@ -151,6 +151,18 @@ Review of the first full pass
      - Severity
      - Fix
      - Covered by
+   * - F1
+     - The self-test never showed that it finds a fault. With the controller's read strobe held low,
+       every bench run still passed, since fault-free macros pass a March run without a compare. Two
+       more mutants survived: the metadata update's busy left out of the DCC domain's busy, and the
+       encoder reader's bank read enable held high.
+     - medium
+     - The SRAM models take a stuck cell from a package of the testbench, and test=bist plants one in
+       turn in a tile bank, the tag macro, the data queue and the address queue and expects exactly
+       that macro's bist_fail bit. The other two mutants change only the cycle in which packets are
+       accepted behind a full burst queue and how often idle banks are read, which the interface
+       specification leaves free, so they stay survivors, listed in the sign-off configuration.
+     - test=bist (four self-tests, each with one stuck cell), the mutants check
    * - F2
      - An ECC_INJECT accepted while VDD_DCC is off armed the injection when its pulse reached the
        domain after the domain reset had ended, so the first state word written after the power-up
