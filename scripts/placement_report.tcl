@@ -70,7 +70,7 @@ proc sink_flops {net depth} {
     set master [[$inst getMaster] getName]
     if {[string match *DFF* $master] || [string match SDF* $master]} {
       lappend flops $inst
-    } elseif {$depth < 4} {
+    } elseif {$depth < 16} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend flops {*}[sink_flops [$out getNet] [expr {$depth + 1}]]
@@ -95,6 +95,7 @@ foreach bterm [$block getBTerms] {
     lappend distances $distance
     if {$distance > 20} {
       incr far
+      puts [format "far capture flop %s from %s, %.1f um" [$flop getName] [$bterm getName] $distance]
     }
   }
 }
