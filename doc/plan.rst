@@ -230,28 +230,23 @@ The floorplan follows the data flow from north to south.
     west: clk, rst_n, por_n, pwr_*, err_*, scan_*, test_mode, bist_*     south: l2w_*
 
 The outline is derived from the synthesized netlist. The core must hold the standard cells after
-the scan swap (12,337 um2 for the W = 16 netlist), grown by 15% for the clock tree and repair, and
-the 4,593 um2 of macros, at 54% utilisation less half a point for the taps:
+the scan swap, grown by what the clock tree and repair add, and the 4,593 um2 of macros, at 54%
+utilisation less the taps' share. The growth and the taps' share were measured on the first routed
+layout, whose trial die (232.47 x 154.98 um) had been sized with an estimated growth of 15%: the tree
+and repair added 6.9% (12,337 to 13,189 um2) and the taps took 0.4% of the core, so that layout
+came out at 51%. For the W = 16 netlist at RTL freeze (12,355 um2 after the scan swap):
 
 .. code-block:: text
 
-   core = (12,337 x 1.15 + 4,593) / 0.535 = 35,105 um2
-   3:2 core with a 1.08 um (four-row) margin, height rounded to whole row pairs:
-   die  = 232.47 x 154.98 um, core 35,196 um2
+   core = (12,355 x 1.069 + 4,593) / 0.536 = 33,211 um2
+   3:2 die with a 1.08 um (four-row) margin, height rounded up to whole row pairs (0.54 um):
+   die  = 225.99 x 150.66 um = 34,048 um2, core 223.83 x 148.50 um = 33,239 um2
 
-Placement then reads 49.4%, and the tree and repair are expected to bring it to about 54%. The
-VDD_DCC region is sized the same way from the cells of u_dcc and its two macros, on the width from the
-bank row's halo and keep-out to the core's east edge, rounded to an even number of rows. It comes to
-about 30% of the core.
-
-The first routed layout measures 51.2% utilisation (cells without fill and decap, taps and macros,
-18,017 um2, over the 35,196 um2 core). The outline for RTL freeze is derived from it, for 54%:
-
-.. code-block:: text
-
-   core = 18,017 / 0.54 = 33,365 um2
-   3:2 core, height in whole row pairs (0.54 um): 223.56 x 149.04 um = 33,319 um2, 54.1%
-   die  = core + 1.08 um margin on each side = 225.72 x 151.20 um
+The specification's outline goal is a die area of 33,400 to 34,200 um2. A 3:2 core with the margin
+added outside it (225.72 x 151.20 um) would fit too, but the die itself is kept at 3:2. Placement reads
+about 51% and the routed layout about 54%. The VDD_DCC region is sized the same way from the cells of
+u_dcc and its two macros, on the width from the bank row's halo and keep-out to the core's east edge,
+rounded to an even number of rows. It comes to about 29% of the core.
 
 * Macros are placed in R0 or MY only, since their pins are on the left edge on M4. Each keeps a halo
   with room for about five hold buffers on every input pin.
