@@ -174,3 +174,53 @@ Review of the first full pass
        domain is off and clears an unused mask at power-up, as the domain reset does.
      - test=power (ECC_INJECT accepted in each cycle from 11 before to 4 after the rise of
        pwr_dcc_ack, and a mask left unused at a power-down)
+   * - F3
+     - The flow added a 58 ps hold uncertainty at every SRAM clock pin on top of the macros' own
+       Liberty hold checks, and the layout carried about 6,200 hold buffers (7% of cells).
+     - low
+     - At the 1,536 SRAM input pins of the first routed layout, the flow's timer read hold at FF
+       1.6 ps more optimistic than sign-off on average and 8.7 ps at most (at SS 16.8 ps at most,
+       where every such pin has over 170 ps of slack). The extra uncertainty is now 10 ps. On the
+       54% outline hold buffers fell from 6,173 to 5,405 with flow hold slack at FF of +6.9 and
+       +7.2 ps.
+     - runs/outline.rst, the whole sign-off run's slack check
+   * - F4
+     - The run records held no worst paths of the final layout.
+     - low
+     - The worst setup path of each mode at SS and the worst hold path at FF are quoted from the
+       whole sign-off run, each with what limits it.
+     - runs/worst_paths.rst
+   * - F5
+     - The layout picture showed empty core along the west edge and in the north-east, with the logic
+       in the north centre under an export port that spans the whole north edge.
+     - low
+     - The empty bins are the placer's whitespace at its 62% target density, about a fifth of the
+       free core on both outlines. The intake's capture flops did lie under their pins except 14
+       control flops (valid, target, kind, pixel mask) pulled 50 to 100 um south by their fanout. All
+       549 are now held in four rows under their pins during global placement (4.5 um from the pin at
+       most).
+     - make placement_report, runs/outline.rst
+   * - F6
+     - The floorplan check ran in the open timer although the router serves the same database
+       commands.
+     - low
+     - check_floorplan, check_final and the failing case run in the router (tools/README.rst).
+     - make check_floorplan, make check_floorplan_fails, make check_final
+
+Open cases
+----------
+
+These were found while F1 and F2 were fixed and are not covered by any bench run.
+
+* A block reset with pwr_dcc_req high keeps pwr_dcc_ack high while the domain takes its 16-cycle
+  reset. The design drops an ECC_INJECT accepted in those cycles, since dcc_available is low, and the
+  reference model applies it. The interface specification treats the first packet after a reset like
+  any other, so it does not settle the case.
+* An ECC_INJECT accepted in the cycle in which pwr_dcc_req falls can start ahead of the drain and mask
+  the drain's first update, while the model drops it. One accepted just before that and still in the
+  skid buffer is overtaken by the drain and lost, while the model applies it. The specification does
+  not order ECC_INJECT against a power-down request.
+* The stuck cells of test=bist are applied to each SRAM model's read data, so coupling and address
+  decoder faults are not exercised.
+* Mutant #26 (metadata busy left out of the domain's busy) needs an L2 stall with the burst queue
+  exactly full while a configuration packet settles. No bench run reached that state.
