@@ -71,7 +71,7 @@ signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
 	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails || touch build/checks/failed
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
 
 help:
