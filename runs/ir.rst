@@ -25,6 +25,14 @@ the other rail's domain and the macros, whose nodes the solver does not report.
      - 1.42%, 9.9 mV at the tag macro
      - 1.06%
      - ``build/signoff_b``
+   * - 54% outline, export port registers held (release run, commit 3616a13)
+     - 1.48%, 10.4 mV at tile bank 4
+     - 1.42%, 9.9 mV at the tag macro
+     - 1.05%
+     - ``make signoff`` from a clean checkout
+
+The maps below are drawn from the release run on the 54% outline. The grid is the same on both
+outlines, and the smaller die moves no bump off its strap crossings, so the drop hardly changed.
 
 VDD:
 
