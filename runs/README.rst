@@ -89,3 +89,13 @@ rest on their typical-only view and are estimates.
      - not rerun
      - 35,196 core
      - handoff.rst
+   * - 54% outline (225.99 x 150.66 um), SRAM hold margin 10 ps, ECC_INJECT fix; sign-off in parts
+       (every check but the bench group and the audit)
+     - GDS
+     - +19.0 flow, +24.2 sign-off (SS)
+     - 0
+     - +6.9 flow, +6.6 sign-off (FF)
+     - none (27 edges at one track over reduced capacity)
+     - 0 router; drc passes on 74 of 368 windows
+     - 33,239 core, 53.7% used
+     - outline.rst
