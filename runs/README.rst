@@ -99,3 +99,13 @@ rest on their typical-only view and are estimates.
      - 0 router; drc passes on 74 of 368 windows
      - 33,239 core, 53.7% used
      - outline.rst
+   * - Release 1.0 (commit 3616a13): export port registers held under their pins, ``make signoff``
+       from a clean checkout; SIGNOFF PASS
+     - GDS, whole sign-off
+     - +13.4 flow, +20.4 sign-off (SS)
+     - 0
+     - +6.0 flow, +5.9 sign-off (FF)
+     - none (22 edges at one track over reduced capacity)
+     - 0 router; drc passes on 74 of 368 windows
+     - 33,239 core, 53.8% used
+     - signoff.rst, worst_paths.rst, ir.rst, outline.rst

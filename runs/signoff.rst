@@ -1,16 +1,25 @@
-Whole sign-off on the routed layout
-===================================
+Release run on the 54% outline
+==============================
 
-We ran ``signoff run signoff/gbuffer_writer.toml --record`` on the layout with the macro straps and
-the wider M8 and M9 mesh (runs/ir.rst), built by ``make final`` from commit ec615be. Its figures are in
-``runs/signoff.csv``, which ``--record`` wrote. The timing checks ran in all three modes (func, dcc_off, shift) at SS, TT and
-FF. The run took 3 h 25 min and ended::
+Release 1.0 is commit 3616a13. We cloned it into an empty folder and ran ``make signoff`` there with an
+empty ``build/``. That rebuilt the netlist, the layout on the 54% outline (die 225.99 x 150.66 um) and
+the hand-off views, ran the project's checks on the final netlist and layout, and then ran
+``signoff run signoff/gbuffer_writer.toml --record`` in all three modes (func, dcc_off, shift) at SS,
+TT and FF. Its figures are in ``runs/signoff.csv``, which ``--record`` wrote. The whole target took
+2 h 44 min (9,849 s, the sign-off command 2 h 35 min of it) and ended::
 
-   SIGNOFF OPEN gbuffer_writer (not signed off): 23 passed; open: clocks, sdc, constrained,
-   exceptions, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gbuffer_writer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+   faults, record
+
+``make signoff`` then exited 0, since every project check had passed. The clean checkout has no copy
+of the specification's lock beside it, so lock was not applicable there. The same limits file passes
+``signoff run signoff/gbuffer_writer.toml --only lock`` in the working tree (2 of 2 items).
 
 .. image:: layout.png
    :width: 600
+
+The layout is the one that runs/outline.rst records in its last row, rebuilt from scratch with the same
+result (flow setup +13.4 ps at SS, hold +6.0 ps at FF).
 
 Result
 ------
@@ -21,46 +30,165 @@ Result
    * - Check
      - Result
    * - lock, design, size, structure
-     - pass; 75,297 cells, buffers and ties aside
+     - pass; 75,437 logic cells, buffers and ties aside (76,072 synthesized cells), 18,440 registers
    * - bench, coverage, mutants
-     - pass; 99.35% of lines and 99.27% of branches; 28 of 30 and 19 of 20 mutants caught
+     - pass; 99.52% of lines and 99.42% of branches; 28 of 30 mutants caught and 20 of 20 in control
+       logic; survivors 26 and 27 (doc/design_review.rst, row F1)
    * - gatesim
      - pass, every bench run on the synthesized and the final netlist
    * - equiv, rtl, crossings
-     - pass; 18,438 registers and 336 outputs of the final netlist proved equal to the synthesized one
+     - pass; rtl proves all but 39 of 57,205 compare points and checks those 39 (u_config.q_addr
+       bits) over 20,000 random cycles
    * - placement, macros, grid, routing, lvs
-     - pass; 0 opens, shorts or rule violations in 86,512 signal nets
+     - pass; 0 opens, shorts or rule violations in 86,066 signal nets, 578,435 um of wire
    * - drc
-     - pass on 77 of the 384 windows that the command draws; no marker outside the rules that stock
-       blocks break
+     - pass on 74 of the 368 windows that the command draws; no marker outside the 14 rules that
+       stock blocks break
    * - power, ir
-     - pass; 131.9 mW at the workload; drop 1.48% on VDD, 1.42% on VDD_DCC, 1.06% on VSS (estimates)
+     - pass; 131.8 mW at the workload; drop 1.48% on VDD, 1.42% on VDD_DCC, 1.05% on VSS (estimates)
    * - corners, parasitics, electrical
-     - pass; worst slew 235 ps (limit 320), worst capacitance 9.9 fF (limit 23.0)
+     - pass; worst slew 232 ps (limit 320), worst capacitance 12.9 fF (limit 23.0)
    * - slack
-     - pass in every mode and corner: setup +29.8 / +152.3 / +187.8 ps at SS / TT / FF in func and
-       dcc_off, hold +18.3 / +12.7 / +6.8 ps; shift setup +9,059 ps at SS
+     - pass in every mode and corner: setup +20.4 / +136.2 / +179.1 ps at SS / TT / FF in func and
+       dcc_off, hold +17.1 / +10.6 / +5.9 ps in every mode; shift setup +9,077 ps at SS
+       (runs/worst_paths.rst)
    * - clocks, sdc, constrained, exceptions
-     - open: the timing audit timed out after 180 minutes (below)
+     - pass; clock skew 25.2 ps, port registers within 12.6 ps of the mean at SS (limit 47.2), clock
+       slew 42.3 ps at TT; 116,310 timed endpoints; 7 exceptions, each with its reason
    * - goals
-     - open: bench_export_rate_pct 50 (limit 99), since ENCODER_BYTES is 16; the raw, mixed and
-       back-pressure rates are 100%
+     - pass; die 34,048 um2 (33,400 to 34,200), compressed fill 50% (at least 49.5), raw fill 100%
    * - record
-     - 16 figures written to ``runs/signoff.csv``
+     - 19 figures written to ``runs/signoff.csv``
 
 Timing audit
 ------------
 
 Four checks (clocks, sdc, constrained and exceptions) read one audit a mode, in which the sign-off
-timer searches from each input port in turn, twice, and from each output. We timed that search on the
-final layout with the same timer and constraints: a full update takes 218 s and each search from an
-input 13 to 15 s, while a search to an output takes milliseconds. When the audit timed out, its first
-pass had reached 904 of the 912 ports in each mode, so the two passes need about 6 hours a mode. With clock
-reconvergence pessimism removal switched off the same search takes 0.6 s, and with a bare SDC (one
-clock, no derates) 2 s, so the time goes into the pessimism removal that the derates call for on a
-flat tree of 18,449 clock pins. The check's time-out is 180 minutes at ``patience = 3``, and a longer
-one would not fit a working session, so these four items are listed in ``signoff/pending`` as the
-command's limit, with stand-ins:
+timer searches from each input port in turn, twice, and from each output. In the first whole run, on the trial die, it timed out at 180
+minutes in every mode with its second pass under way, while other runs shared the machine. In the
+release run nothing else was running once the other checks had ended, about 30 minutes in. Each mode's
+audit started 17 minutes into the run and finished its first pass of 904 ports (906 in shift) after
+about 70 minutes. The second pass, which ends the audit, was done after 128 minutes in shift and 138 in
+func and dcc_off, within the 180-minute time-out. A search from an input took 6 to 14 s there. A whole run on a shared machine
+may still time out in the audit, so whole runs should be started alone.
+
+Audit search time on the 54% outline
+-------------------------------------
+
+We timed the audit's search again on the routed layout of the 54% outline, before the export port
+registers were held under their pins, in scratch OpenROAD sessions
+(``openroad -no_splash -no_init -threads 1``) on copies of ``build/flow/final.def`` and of the hand-off
+step's ``gbuffer_writer_SS.spef``. That SPEF is the router's own extraction, while the sign-off run
+extracts its own. OpenROAD can't read the router's database (schema 0.139 against its 0.129), so each
+session read the kit's LEFs and the DEF. It then loaded the design as the audit does: the sign-off
+run's SS Liberty list, the SPEF, ``constraints/func.sdc`` with ``::clock_tree_built`` set, propagated
+clocks, on-chip variation, recovery, removal and gating checks, and the SPEF a second time. The full
+update is the first ``report_worst_slack -max`` after that. Each search is
+``sta::find_timing_paths -path_delay min_max -from [get_ports PORT]``, timed with ``clock clicks``.
+
+We ran three variants with the pessimism removal on, each in two sessions, and switched it off at the
+end of a session with ``sta::set_crpr_enabled 0``:
+
+- committed constraints, unchanged
+- port delays against the clock alone, a scratch copy of the constraints in which every port delay
+  takes ``-clock clk`` and keeps its budget, without the reference register
+- deepest branch shortened, the committed constraints on a scratch layout in which the 42 sinks of the
+  tree's deepest branch hang one buffer higher (below)
+
+.. list-table:: Seconds, session 1 / session 2
+   :header-rows: 1
+
+   * - Variant
+     - Full update
+     - From exp_data[0]
+     - From exp_data[300]
+     - From bist_start
+   * - Committed constraints
+     - 220 / 255
+     - 12.0 / 14.1
+     - 11.5 / 13.8
+     - 10.1 / 15.2
+   * - Against the clock alone
+     - 204 / 268
+     - 10.7 / 11.8
+     - 12.6 / 12.8
+     - 14.0 / 10.3
+   * - Deepest branch shortened
+     - 155 / 198
+     - 9.2 / 13.2
+     - 10.5 / 12.6
+     - 11.0 / 11.4
+   * - Committed constraints, pessimism removal off
+     - 5.6 / 6.7
+     - 0.5 / 0.5
+     - 0.5 / 0.5
+     - 0.5 / 0.5
+   * - Against the clock alone, pessimism removal off
+     - 4.8 (session 2)
+     - 0.3
+     - 0.3
+     - 0.3
+   * - Deepest branch shortened, pessimism removal off
+     - 6.1 (session 2)
+     - 0.5
+     - 0.5
+     - 0.5
+
+A second search from exp_data[0] in the same session took as long as the first (9.6 to 17.4 s), and a
+search to exp_ready took under 0.1 s. With the committed constraints, reading the SDC took a further
+210 to 254 s, because the reference register is found by a full update of its own. A session peaked
+at 2.8 GiB. The sessions shared the machine with other runs at a load average of 3 to 17, so a figure
+of one variant differed by up to half between sessions.
+
+The tree has 491 buffers and 13 clock gates in front of 18,460 sinks (18,440 flops and 20 macro clock
+pins). 16,954 sinks sit 7 cells below clk, 1,464 sit 8 below and 42 sit 9 below. The latencies are the
+rising edge's arrivals at SS with the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Cells from clk
+     - Early latency (ps)
+     - Late latency (ps)
+   * - Every sink
+     - 7 to 9
+     - 254.7 to 285.8
+     - 301.5 to 327.5
+   * - Deepest branch (u_config.record[5], 42 flops)
+     - 9
+     - 264.6 to 265.3
+     - 308.3 to 309.2
+   * - Same branch, shortened
+     - 8
+     - 248.7
+     - 293.7
+   * - Largest insertion (u_tile.u_bank0.u_macro/wclk)
+     - 7
+     - 285.8
+     - 327.5
+
+The deepest branch runs through six tree buffers, the clock gate u_config.record[5].u_record_gate.u_icg
+and six more buffers to its 42 flops. For the shortened layout a scratch odb script moved the 42 sinks
+from the five leaf nets onto the branch's first buffer after the gate and wrote a new DEF, so that no
+sink is more than 8 cells deep. The six nets that changed had their parasitics removed from a scratch
+copy of the SPEF, so they are timed without wires.
+
+Neither the reference register nor the tree's depth sets the search time. With the delays against the
+clock alone, and with the deepest branch one level shorter, each search still takes 9 to 15 s, the
+same as the committed constraints within the spread between sessions. Switching off the pessimism
+removal brings each search to 0.3 to 0.5 s and a full update to 5 to 7 s, against 155 to 268 s with
+it, so the time goes into the pessimism removal across the 18,460 clock pins of this flat tree.
+Removal can't be switched off for the check, and it is worth 36 ps on this layout (worst setup slack
++19.6 ps with it and -16.4 ps without). The sign-off command was not run in these sessions, which did
+not load its audit script or its wrappers of the SDC commands, and only a search from an input port
+was timed, not the audit's census as a whole.
+
+Stand-ins
+---------
+
+Until the release run, the four audit checks stood in ``signoff/pending`` as the command's limit. The
+release run closed them, and their stand-ins still run as project checks:
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +199,18 @@ command's limit, with stand-ins:
    * - clocks
      - ``make check_clock_ports``: port registers against the mean clock arrival in every mode and
        corner, clock slew at TT
-     - pass: 1,173 port registers within 9.1 / 7.0 / 5.8 ps of the mean at SS / TT / FF (window
-       47.2 ps); clock slew 43.7 ps at TT (limit 60 ps). A register clocked 80 ps late is refused.
+     - pass: 1,173 port registers within 9.7 / 7.7 / 7.8 ps of the mean at SS / TT / FF (window
+       47.2 ps); clock slew 43.3 ps at TT (limit 60 ps). A register clocked 80 ps late is refused.
    * - sdc, constrained, exceptions
-     - ``signoff run --early build/flow/final.def``, which groups the bits of each bus in the audit
-       and times with ideal clocks
-     - pass: sdc 29 of 29, constrained 26 of 26, exceptions 3 of 3 items
+     - ``signoff run --early``, which groups the bits of each bus in the audit and times with ideal
+       clocks; CI runs it on the placed layout
+     - pass on the release layout's final DEF: sdc 29 of 29, constrained 26 of 26, exceptions 3 of 3
+       items (``--out build/signoff_early_release``)
 
-Project checks on the final netlist
------------------------------------
+Project checks on the final netlist and layout
+----------------------------------------------
 
-All ran on this layout with ``make netlist_checks netlist_checks_fails check_final``, and each was
-seen to refuse its bad input.
+``make signoff`` ran these before the sign-off command, each with its bad input, which each refused.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +219,22 @@ seen to refuse its bad input.
      - Result
    * - Scan shift through the 8 chains
      - pass, 3,535 shift cycles; a cut scan input in chain 3 is refused
-   * - Four-state power cycle, 2,000 cycles off
-     - pass, 3,707 cycles, no unknown in 12,408 always-on flops or any output; a bypassed clamp is
-       refused
+   * - Four-state power cycle, 2,000 cycles off, during an uncompressed workload
+     - pass, 3,707 cycles, 3,432 quads, no unknown in 12,411 always-on flops or any output; a
+       bypassed clamp is refused
    * - Reset from all-X, with pwr_dcc_req high and low
      - pass, control outputs known after 4 reset cycles; a dropped output reset is refused
    * - BIST on all 12 macros
      - pass, 10,246 cycles; a stuck bit in the address queue's model is refused
    * - SLVT share
-     - 4.76% of 84,482 cells (limit 32%); a netlist at 40% is refused
-   * - Floorplan and domains of the final layout
-     - pass
+     - 5.45% of 84,054 cells (limit 32%); a netlist at 40% is refused
+   * - Floorplan of the final layout
+     - pass, 53.8% utilisation, 3:2 die, pins, macros, region, 8 chains, layers; a flipped bank is
+       refused (CI)
+   * - Domains against the UPF
+     - pass, 63,875 cells of PD_DCC in the region on VDD_DCC, 133,261 of PD_TOP on VDD with 375 clamps;
+       a swapped supply and a bypassed clamp are refused
+   * - Clock arrival at the port registers
+     - pass (above)
+   * - Hand-off constraints against constraints/
+     - pass, 9 mode and corner pairs within 1 ps; a write budget 10 ps over is refused
