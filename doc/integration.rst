@@ -7,10 +7,8 @@ signal pins on the north, south and west edges and feeds its supplies through bu
 on M9. Behaviour at the ports is specified in the interface specification (doc/interface.rst), and the
 units, floorplan and grid in the design plan (doc/plan.rst).
 
-Figures that depend on the layout are given as they stand on the layout of runs/signoff.rst (die
-232.47 x 154.98 um), with the record that they come from. The new outline is die
-225.99 x 150.66 um, core 223.83 x 148.50 um (flow/floorplan.tcl, with the growth measured on the first
-routed layout), and these figures will be updated from the layout built on it.
+Figures that depend on the layout come from the release run on the 54% outline (runs/signoff.rst),
+die 225.99 x 150.66 um and core 223.83 x 148.50 um.
 
 Abstract
 --------
@@ -83,11 +81,12 @@ sites in a checkerboard and VSS at the lower-left site. A supply site whose cent
 region carries VDD_DCC, every other supply site VDD. The sites are listed by ``bump_sites`` in
 flow/setup.tcl, and scripts/bump_sources.py turns the same rule into the source points of the drop
 analysis, so the chip's bump map must follow this rule or the drop figures below no longer hold. The
-grid assumes a 16 um square pad on M9 at each site. On the frozen outline the array still has 6
-columns and 4 rows, and which supply sites carry VDD_DCC follows from the rebuilt region.
+grid assumes a 16 um square pad on M9 at each site. The array has 6 columns and 4 rows. The pads of
+the east column (x 220 um) reach 2 um past the die edge, so the chip's bumps there must sit inside
+the block's outline or on the neighbouring grid.
 
 The VDD_DCC region is the south-east corner of the core, from the tile bank row's halo and keep-out
-to the east core edge (x 112.75 to 231.39 um, y 1.08 to 86.94 um on the runs/signoff.rst layout).
+to the east core edge (x 112.75 to 224.91 um, y 1.08 to 86.40 um).
 Its supply sites there are (140, 20), (180, 60) and (220, 20) um. The region has its own VDD_DCC
 grid, and VSS is shared. A keep-out of 1.08 um on each side edge keeps the n-wells of the two
 domains apart.
@@ -105,8 +104,8 @@ low outside test mode. They are written after the UPF and are not named in it.
 in the region with its supply pins on VDD_DCC, every clamp and every other cell outside it on VDD,
 and no signal of PD_DCC reaching PD_TOP except through a clamp. Buffers that the flow adds to the
 domain's nets and clock branch carry no hierarchy in their names, so they take the domain of the
-region's group. On the runs/signoff.rst layout the check passes with 66,002 cells in PD_DCC and
-140,107 in PD_TOP, 376 clamp gates among them, and it refuses a region cell moved onto VDD, an intake
+region's group. On the release layout the check passes with 63,875 cells in PD_DCC, 2 macros among them, and
+133,261 in PD_TOP, 375 clamp gates among them, and it refuses a region cell moved onto VDD, an intake
 cell moved onto VDD_DCC and a bypassed clamp.
 
 The chip's power controller drives a four-phase handshake on pwr_dcc_req and pwr_dcc_ack,
@@ -162,32 +161,32 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps, with derates of 5% early a
 the macros. In func and dcc_off the case analysis holds test_mode and scan_en at 0, and dcc_off also
 holds the clamps closed at their enable flop. Shift holds both at 1.
 
-The mean is taken over the 18,449 rising-edge register clock pins of the tree, macros and clock gates
-aside, each at the midpoint of its early and late arrival. On the runs/signoff.rst layout it is
-282.5 ps at SS, 212.8 ps at TT and 172.6 ps at FF after the clk pin, and every port register lies
-within 9.1 ps of it (``make check_clock_ports``). A chip register that talks to the block should
+The mean is taken over the 18,452 rising-edge register clock pins of the tree, macros and clock gates
+aside, each at the midpoint of its early and late arrival. On the release layout it is
+290.4 ps at SS, 219.2 ps at TT and 178.3 ps at FF after the clk pin, and every port register lies
+within 9.7 ps of it (``make check_clock_ports``). A chip register that talks to the block should
 therefore see its clock about that much later than the block's clk pin does, so that the budgets
 above hold as planned.
 
 .. list-table::
    :header-rows: 1
 
-   * - Slack on the runs/signoff.rst layout (sign-off)
+   * - Slack on the release layout (sign-off)
      - SS
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +29.8 ps
-     - +152.3 ps
-     - +187.8 ps
-   * - Hold, func and dcc_off
-     - +18.3 ps
-     - +12.7 ps
-     - +6.8 ps
+     - +20.4 ps
+     - +136.2 ps
+     - +179.1 ps
+   * - Hold, every mode
+     - +17.1 ps
+     - +10.6 ps
+     - +5.9 ps
    * - Setup, shift
-     - +9,059 ps
-     - not recorded
-     - not recorded
+     - +9,077 ps
+     - +9,206 ps
+     - +9,269 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
@@ -195,8 +194,8 @@ does not have. The hand-off files are written by the timer from those constraint
 layout, and each names the register clock pin nearest the mean at its corner with
 ``-reference_pin``. That register differs between corners, and so does its common clock path with
 the port registers, which moved port slacks by up to 9 ps at TT and 18.5 ps at FF when one file
-served all three corners, so each corner has its own file. On the runs/signoff.rst layout the
-reference registers are:
+served all three corners, so each corner has its own file. On the release layout the reference
+registers are:
 
 .. list-table::
    :header-rows: 1
@@ -204,21 +203,21 @@ reference registers are:
    * - Corner
      - Reference clock pin
    * - SS
-     - ``u_dcc.u_encoder.pack3_data[125]$_DFFE_PP_/CLK``
+     - ``u_dcc.u_encoder.line_data[436]$_DFFE_PP_/CLK``
    * - TT
-     - ``u_tile.slot_cov[1582]$_DFF_P_/CLK``
+     - ``u_dcc.u_encoder.line_data[241]$_DFFE_PP_/CLK``
    * - FF
-     - ``u_format.g_lane[0].u_lane.u_red.stage_exponent[4]$_DFFE_PP_/CLK``
+     - ``u_tile.slot_cov[1728]$_DFF_P_/CLK``
 
-Note that the SS reference lies behind the DCC clock gate. A chip flow that stops that branch by
-case analysis loses the reference and must use the TT or FF file's register instead.
+Note that the SS and TT references lie behind the DCC clock gate. A chip flow that stops that branch
+by case analysis loses the reference and must use the FF file's register instead.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
 and once with the hand-off file, and fails on a difference over 1 ps in worst setup or hold slack or
-in the slack through any port. On the runs/signoff.rst layout every one of the 9 pairs agrees
-exactly (worst setup +22.2 / +152.9 / +189.9 ps and hold +19.0 / +13.4 / +7.5 ps at SS / TT / FF in
-func and dcc_off, shift setup +9,049 ps at SS). A copy with the write port's output budget 10 ps over
-is refused on 318 ports.
+in the slack through any port. On the release layout every one of the 9 pairs agrees within
+1 ps (router's timer: worst setup +13.4 / +132.9 / +177.3 ps and hold +16.8 / +10.5 / +6.0 ps at
+SS / TT / FF in func and dcc_off, shift setup +9,070 ps at SS). A copy with the write port's output
+budget 10 ps over is refused.
 
 Test
 ----
@@ -233,10 +232,10 @@ flop. The flow writes the chain order to ``scan_chains.txt`` beside the final la
 
    * - Chains
      - Domain
-     - Flops each (runs/signoff.rst layout)
+     - Flops each (release layout)
    * - 0 to 5
      - PD_TOP
-     - 2,068
+     - 2,068 and 2,069
    * - 6 and 7
      - PD_DCC
      - 3,014 and 3,015
@@ -278,7 +277,7 @@ IR drop
 
 The specification's limit is 3% on VDD and on VDD_DCC at 1.25 times the power of a compressed fill at
 full export rate. Static drop is linear in current, so sign-off holds each rail to 2.4% at the
-workload's own power (131.9 mW). Its solve counts from the bump pads on M9 down to the cells, and
+workload's own power (131.8 mW). Its solve counts from the bump pads on M9 down to the cells, and
 everything above the pads (bumps, package and, for VDD_DCC, the chip's power switch) is the chip's.
 
 .. list-table::
@@ -289,7 +288,7 @@ everything above the pads (bumps, package and, for VDD_DCC, the chip's power swi
      - Block, at 1.25 times
      - Left to the chip of 3%
    * - VDD
-     - 1.48% (10.3 mV at tile bank 4)
+     - 1.48% (10.4 mV at tile bank 4)
      - 1.85%
      - 1.15%
    * - VDD_DCC
@@ -297,8 +296,8 @@ everything above the pads (bumps, package and, for VDD_DCC, the chip's power swi
      - 1.78%
      - 1.22%
    * - VSS
-     - 1.06%
-     - 1.33%
+     - 1.05%
+     - 1.31%
      - not limited
 
 The figures come from runs/ir.rst. Most of the drop is in the path from the nearest bumps to the
@@ -314,9 +313,8 @@ Caveats
   derate, and their power is the specification's estimate. Every timing and IR figure here is
   therefore an estimate, and so are the macro arcs of the block's Liberty views.
 * The GDS holds the SRAM macros as empty cells, since the kit's macros have no layout.
-* The block is not signed off: the sign-off run ends SIGNOFF OPEN on four timing-audit items that
-  time out and the compressed fill rate at ENCODER_BYTES = 16 (signoff/pending).
+* The block is signed off at release 1.0 (commit 3616a13, SIGNOFF PASS in func, dcc_off and shift).
 * The block's Liberty views are written from the func constraints without the driving cell, one
   corner a session.
-* The figures above come from the layout on the first outline. The hand-off SDC and domain checks
-  have run on that layout only, and not yet on the frozen outline.
+* The figures above come from the release run on the 54% outline (runs/signoff.rst), in which the
+  hand-off SDC, domain and clock-port checks passed as well.
