@@ -181,8 +181,8 @@ Review of the first full pass
      - At the 1,536 SRAM input pins of the first routed layout, the flow's timer read hold at FF
        1.6 ps more optimistic than sign-off on average and 8.7 ps at most (at SS 16.8 ps at most,
        where every such pin has over 170 ps of slack). The extra uncertainty is now 10 ps. On the
-       54% outline hold buffers fell from 6,173 to 5,405 with flow hold slack at FF of +6.9 and
-       +7.2 ps.
+       54% outline hold buffers fell from 6,165 to 4,416, with flow hold slack at FF of +6.9 ps
+       before and after, and the release layout has 4,808 and sign-off hold +5.9 ps at FF.
      - runs/outline.rst, the whole sign-off run's slack check
    * - F4
      - The run records held no worst paths of the final layout.
