@@ -14,7 +14,7 @@ module export_intake (
     input      [13:0]  exp_quad_y,
     input      [3:0]   exp_pixel_mask,
     input      [511:0] exp_data,
-    input              dcc_available,
+    input              dcc_granted,      // pwr_dcc_req and pwr_dcc_ack both high
 
     output             in_valid,
     input              in_ready,
@@ -24,7 +24,8 @@ module export_intake (
     output     [13:0]  in_quad_y,
     output     [3:0]   in_mask,
     output     [511:0] in_data,
-    output             in_dcc_available    // DCC domain available when the packet was accepted
+    output             in_dcc_available,   // pwr_dcc_req and pwr_dcc_ack high when the packet was accepted
+    output             ecc_waiting         // such an ECC_INJECT is in the capture stage or the skid buffer
 );
 
     localparam PAYLOAD = 549;
@@ -48,7 +49,7 @@ module export_intake (
         capture_quad_y <= exp_quad_y;
         capture_mask <= exp_pixel_mask;
         capture_data <= exp_data;
-        capture_dcc_available <= dcc_available;
+        capture_dcc_available <= dcc_granted;
     end
 
     always @(posedge clk) begin
@@ -136,6 +137,17 @@ module export_intake (
                             | ({PAYLOAD{select_entry1}} & entry1);
 
     assign in_valid = capture_fire | ~select_capture;
+
+    // WAITING ECC_INJECT
+    // An ECC_INJECT accepted while the domain was granted must take effect ahead of a power-down
+    // that starts after it, so the drain waits while one is still in front of the packet control.
+    wire capture_ecc = capture_payload[548] & capture_payload[547] & (capture_payload[3:0] == 4'd3);
+    wire entry0_ecc = entry0[548] & entry0[547] & (entry0[3:0] == 4'd3);
+    wire entry1_ecc = entry1[548] & entry1[547] & (entry1[3:0] == 4'd3);
+    wire entry0_held = (count == 2'd2) | ((count == 2'd1) & ~read_pointer);
+    wire entry1_held = (count == 2'd2) | ((count == 2'd1) & read_pointer);
+
+    assign ecc_waiting = (capture_fire & capture_ecc) | (entry0_held & entry0_ecc) | (entry1_held & entry1_ecc);
     assign in_dcc_available = head[548];
     assign in_kind = head[547];
     assign in_target = head[546:544];

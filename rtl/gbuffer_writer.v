@@ -83,6 +83,7 @@ module gbuffer_writer #(
     wire [3:0]   in_mask;
     wire [511:0] in_data;
     wire         in_dcc_available;
+    wire         ecc_waiting;
     wire         dcc_available;
 
     export_intake u_intake (
@@ -99,7 +100,7 @@ module gbuffer_writer #(
         .exp_quad_y     (exp_quad_y),
         .exp_pixel_mask (exp_pixel_mask),
         .exp_data       (exp_data),
-        .dcc_available  (dcc_available),
+        .dcc_granted    (pwr_dcc_req & pwr_dcc_ack),
         .in_valid       (in_valid),
         .in_ready       (in_ready),
         .in_kind        (in_kind),
@@ -108,7 +109,8 @@ module gbuffer_writer #(
         .in_quad_y      (in_quad_y),
         .in_mask        (in_mask),
         .in_data        (in_data),
-        .in_dcc_available (in_dcc_available)
+        .in_dcc_available (in_dcc_available),
+        .ecc_waiting    (ecc_waiting)
     );
 
     // TARGET CONFIG
@@ -152,6 +154,7 @@ module gbuffer_writer #(
         .in_mask          (in_mask),
         .in_data          (in_data),
         .in_dcc_available (in_dcc_available),
+        .ecc_waiting      (ecc_waiting),
         .q_valid          (q_valid),
         .q_ready          (q_ready),
         .q_target         (q_target),

@@ -14,6 +14,7 @@ module target_config (
     input      [3:0]   in_mask,
     input      [511:0] in_data,
     input              in_dcc_available,
+    input              ecc_waiting,
 
     output reg         q_valid,
     input              q_ready,
@@ -83,7 +84,11 @@ module target_config (
     wire advance = ~q_valid | q_ready;
     wire head_quad = in_valid & ~in_kind & ~hold;
     wire head_packet = in_valid & in_kind & ~hold;
-    wire drain_start = drain_req & ~drained;
+    // A power-down's drain starts only once every ECC_INJECT accepted before the request fell has
+    // taken effect, unless such a packet waits behind a quad that the power-down holds: it then
+    // follows that quad after the next power-up.
+    wire head_held = in_valid & ~in_kind & (in_mask != 4'd0) & head_compress;
+    wire drain_start = drain_req & ~drained & (~ecc_waiting | hold | head_held);
 
     // Quads of compressed targets wait from the first cycle of drain_req, so the drain's snapshot of
     // the quads in flight already covers every compressed quad it has to wait for.
@@ -199,7 +204,10 @@ module target_config (
 
     wire merged = is_drain ? (pending == 6'd0) : (inflight == 6'd0);
     wire slots_idle = (slot_busy & close_set) == 8'd0;
-    wire quiet = ~dcc_busy & (slots_idle | is_ecc);
+    // An ECC_INJECT that takes effect waits for the domain too: after a block reset with
+    // pwr_dcc_req high, the domain spends 16 cycles in reset with pwr_dcc_ack high.
+    wire ecc_early = is_ecc & in_dcc_available & ~dcc_available;
+    wire quiet = ~dcc_busy & (slots_idle | is_ecc) & ~ecc_early;
 
     // slot_busy and dcc_busy come from two units that hand a block over with registered flags, so the
     // idle condition must hold for four cycles in a row before it is trusted.
@@ -350,9 +358,9 @@ module target_config (
             md_base <= in_data[59:32];
     end
 
-    // An ECC_INJECT accepted at the port while the domain was unavailable is dropped, even when
-    // the domain has come up by the time the packet applies. Its wait can outlast the power-up, and
-    // the domain leaves its reset one cycle before the clamps open.
+    // An ECC_INJECT takes effect only if pwr_dcc_req and pwr_dcc_ack were both high when the port
+    // accepted it, even when the domain has come up by the time the packet applies. Its wait can
+    // outlast the power-up, and the domain leaves its reset one cycle before the clamps open.
     always @(posedge clk) begin
         if (!rst_n)
             ecc_inject_valid <= 1'b0;
