@@ -358,10 +358,29 @@ every later packet waits behind it.
        surface lands in the new one.
    * - ECC_INJECT
      - Waits until every quad ahead of it has been merged and the encoder and metadata update are idle.
-       It closes nothing and does not walk. The mask applies to the first state word written after it,
-       and only to that word, so a test sends it after a FLUSH to aim it at a known update. One
-       accepted while pwr_dcc_ack is low has no effect, even when its wait ends after ack has risen.
-       A mask that no state word has taken by the end of a power-down is dropped.
+       It closes nothing and does not walk. It takes effect only if pwr_dcc_req and pwr_dcc_ack were
+       both high at the clock edge that accepted it, and any other ECC_INJECT has no effect, even when
+       its wait ends after ack has risen. One that takes effect applies its mask to the first state
+       word written after it, and only to that word, so a test sends it after a FLUSH to aim it at a
+       known update. A mask that no state word has taken by the time ack falls is dropped.
+   * - ECC_INJECT accepted while the DCC domain is in reset after rst_n with req high
+     - Takes effect, since ack stays high through that reset. It waits until the domain is out of
+       reset, so its mask lands on the first state word written after it.
+   * - ECC_INJECT accepted at the first edge that samples pwr_dcc_req low
+     - Has no effect, as for every ECC_INJECT accepted while req is low.
+   * - ECC_INJECT accepted before that edge and not yet applied when req falls
+     - Takes effect ahead of the power-down, because the drain starts only after it has applied. Its
+       mask lands on the first state word that the power-down writes, which is the update of the
+       first block that the power-down closes. If the power-down writes no state word, the mask is
+       dropped when ack falls.
+   * - The same, behind a quad of a compression-enabled target that the power-down holds
+     - Keeps its place behind the quad and takes effect with it after the next power-up, so its mask
+       lands on the first state word written after that.
+   * - ECC_INJECT and the walk of a FLUSH or a power-down
+     - The walk sends the held fields to L2 and writes no state word into the metadata memory, so a
+       mask never lands on it. A mask that landed on an earlier update shows in the walk as a
+       corrected single-bit error (an err_ecc_single pulse), or for a double-bit mask as the line's
+       fields reading 7 with err_ecc_double set.
    * - Back-to-back blocks of one tile (different targets) and repeated updates of one field
      - Each update sees every earlier one, at any spacing.
    * - L2 writes of different addresses
@@ -416,6 +435,9 @@ Resets
        accepted is handled as after any idle period.
    * - DCC domain reset (after each power-up)
      - Clears the metadata cache's valid bits and the encoder. Nothing in the default domain changes.
+   * - DCC domain reset after rst_n with req high
+     - As after a power-up, for 16 cycles. ack stays high meanwhile, so an ECC_INJECT accepted then
+       takes effect once the domain is out of reset.
 
 Power handshake
 ---------------
@@ -424,10 +446,11 @@ pwr_dcc_req and pwr_dcc_ack are a four-phase handshake with the chip's power con
 clk. The controller raises VDD_DCC before it raises req, and switches VDD_DCC off only after ack has
 fallen.
 
-* Power-down (req falls while ack is high): quads of compression-enabled targets are held; every open
-  block of those targets is closed; the encoder drains; the metadata cache writes back every held field
-  and invalidates its lines; the clamps close; the domain clock stops; ack falls. Quads of other
-  targets keep flowing until a compressed target's quad reaches the head of the stream.
+* Power-down (req falls while ack is high): quads of compression-enabled targets are held; every
+  ECC_INJECT that takes effect ahead of the power-down applies; every open block of those targets is
+  closed; the encoder drains; the metadata cache writes back every held field and invalidates its
+  lines; the clamps close; the domain clock stops; ack falls. Quads of other targets keep flowing
+  until a compressed target's quad reaches the head of the stream.
 * Off: blocks of targets without compression are written as usual. A quad of a compression-enabled
   target waits at the head of the stream until the domain is back, and everything behind it waits.
 * Power-up (req rises while ack is low): the domain clock starts with the domain in reset for 16 cycles,
