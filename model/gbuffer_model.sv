@@ -344,6 +344,7 @@ package gbuffer_model_pkg;
 
     // packets held behind a compressed quad while the domain is off
     export_packet_t waiting [$];
+    bit waiting_granted [$];           // pwr_dcc_req and pwr_dcc_ack high when it was accepted
 
     // L2 image and what produced it
     byte unsigned image [longint];
@@ -392,6 +393,7 @@ package gbuffer_model_pkg;
       inject_mask = '0;
       inject_armed = 0;
       waiting.delete();
+      waiting_granted.delete();
       partial_flag = 0;
       double_flag = 0;
       single_count = 0;
@@ -432,16 +434,21 @@ package gbuffer_model_pkg;
 
     // PACKETS
 
-    function void packet(export_packet_t item);
+    // An ECC_INJECT takes effect only if the domain was on when the port accepted it. A replay that
+    // moves a power-down passes the grant of the order in which the packets were accepted.
+    function void packet(export_packet_t item, int granted = -1);
+      bit on;
       packets++;
+      on = (granted < 0) ? domain_on : granted[0];
       if (waiting.size() > 0 || (!domain_on && item.kind == 0 && compress[item.target])) begin
         waiting.push_back(item);
+        waiting_granted.push_back(on);
         return;
       end
-      process(item);
+      process(item, on);
     endfunction
 
-    function void process(export_packet_t item);
+    function void process(export_packet_t item, bit granted);
       int opcode;
       if (item.kind == 0) begin
         merge_quad(item);
@@ -463,7 +470,7 @@ package gbuffer_model_pkg;
         OPCODE_FLUSH:
           flush();
         OPCODE_ECC_INJECT: begin
-          if (domain_on) begin
+          if (granted) begin
             inject_mask = item.data[61:32];
             inject_armed = item.data[61:32] != 0;
           end
@@ -497,7 +504,7 @@ package gbuffer_model_pkg;
       inject_armed = 0;
       while (waiting.size() > 0) begin
         item = waiting.pop_front();
-        process(item);
+        process(item, waiting_granted.pop_front());
       end
     endfunction
 

@@ -453,6 +453,20 @@ module gbuffer_model_check;
     expect_equal("written after power-up", model.predicted.size(), 3);
     expect_equal("partial state written", model.image.exists(8), 1);
     expect_equal("partial state", model.image[8], 0);
+
+    // an ECC_INJECT behind a held quad applies after the power-up only if it was accepted with the domain on
+    for (int granted = 0; granted <= 1; granted++) begin
+      model = new();
+      model.packet(target_packet(2, FORMAT_RGBA16F, 1, 'h400, 16));
+      model.power_down();
+      model.packet(quad_packet(2, 0, 0, 4'hF, {4{32'h3F80_0000}}));
+      fields = '0;
+      fields[61:32] = 30'h8;
+      model.packet(config_packet(0, OPCODE_ECC_INJECT, fields), granted);
+      model.power_up();
+      model.packet(config_packet(0, OPCODE_FLUSH, '0));
+      expect_equal($sformatf("held ECC_INJECT, granted %0d", granted), model.single_count, granted);
+    end
   endtask
 
   initial begin

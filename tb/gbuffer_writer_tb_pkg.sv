@@ -349,7 +349,7 @@ package gbuffer_writer_tb_pkg;
   typedef struct {
     event_kind_t kind;
     export_packet_t item;
-    bit request;
+    bit request;                 // pwr_dcc_req at a reset, the domain state at a packet
     longint address;
     byte unsigned value;
   } model_event_t;
@@ -366,7 +366,7 @@ package gbuffer_writer_tb_pkg;
     static function void apply(gbuffer_model target, model_event_t entry);
       case (entry.kind)
         EVENT_PACKET:
-          target.packet(entry.item);
+          target.packet(entry.item, entry.request);
         EVENT_POWER_DOWN:
           target.power_down();
         EVENT_POWER_UP:
@@ -384,7 +384,7 @@ package gbuffer_writer_tb_pkg;
       model_event_t entry;
       entry.kind = kind;
       entry.item = item;
-      entry.request = request;
+      entry.request = (kind == EVENT_PACKET) ? model.domain_on : request;
       entry.address = address;
       entry.value = value;
       events.push_back(entry);
