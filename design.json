@@ -73,7 +73,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=metadata",
-      "+test=reset",
+      "+test=reset,inject",
       "+test=power",
       "+test=bist"
     ]

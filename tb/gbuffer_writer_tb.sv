@@ -137,6 +137,7 @@ module gbuffer_writer_tb;
   int stimulus_epoch = 0;
   int valid_percent = 100;
   longint accepted = 0;
+  longint accept_cycle = 0;          // edge that took the last packet
   int export_wait = 0;
   int export_wait_limit = 12000;
   longint rate_from = -1;
@@ -165,6 +166,7 @@ module gbuffer_writer_tb;
   int stall_chance = 0;
   int stall_longest = 0;
   int stall_left = 0;
+  int ready_grant = 0;             // cycles of L2 ready given while ready_low holds it off
   bit count_port = 0;
   bit [7:0] ready_history = 0;
   longint ready_cycles = 0;
@@ -186,6 +188,7 @@ module gbuffer_writer_tb;
   bit previous_ack = 0;
   bit request_rose = 0;
   longint request_rise = 0;
+  longint request_fall = 0;
   bit previous_double = 0;
   bit previous_partial = 0;
   int single_pulses = 0;
@@ -258,6 +261,8 @@ module gbuffer_writer_tb;
         fail("pwr_dcc_ack rose while pwr_dcc_req is low");
       if (!pwr_dcc_ack && previous_ack && pwr_dcc_req)
         fail("pwr_dcc_ack fell while pwr_dcc_req is high");
+      if (previous_request && !pwr_dcc_req)
+        request_fall = cycle;
       if (!in_reset && previous_request && !pwr_dcc_req && model.domain_on)
         record_event(EVENT_POWER_DOWN, none, 0);
       if (!in_reset && pwr_dcc_ack && !previous_ack && !model.domain_on)
@@ -311,6 +316,7 @@ module gbuffer_writer_tb;
       end else begin
         record_event(EVENT_PACKET, current.item, 0);
         accepted++;
+        accept_cycle = cycle;
         driving = 0;
         if (accepted == rate_from) begin
           rate_from_cycle = cycle;
@@ -392,6 +398,10 @@ module gbuffer_writer_tb;
   endfunction
 
   function automatic bit next_ready();
+    if (ready_grant > 0) begin
+      ready_grant--;
+      return 1;
+    end
     if (ready_low)
       return 0;
     if (stall_left > 0) begin
@@ -473,6 +483,7 @@ module gbuffer_writer_tb;
     gbuffer_model chosen;
     gbuffer_model other;
     int mismatches;
+    int unexplained;
     int alive [$];
 
     written.index_predictions(model, epoch);
@@ -493,10 +504,13 @@ module gbuffer_writer_tb;
         $display("%s: L2 and the flags match the reading in which%s", label, history.describe(alive[0]));
     end
 
+    // Bursts are matched against the model's own reading as they arrive, so another reading
+    // accounts for the ones that only it predicts.
     mismatches = written.mismatches(chosen, 0);
-    if (mismatches != 0 || written.unpredicted.size() != 0) begin
+    unexplained = (chosen != model && written.explained_by(chosen)) ? 0 : written.unpredicted.size();
+    if (mismatches != 0 || unexplained != 0) begin
       fail($sformatf("%s: %0d bytes of the L2 image differ from the model, %0d bursts were not predicted", label, mismatches,
-                     written.unpredicted.size()));
+                     unexplained));
       void'(written.mismatches(chosen, 1));
       written.show_unpredicted(chosen);
     end
@@ -729,8 +743,28 @@ module gbuffer_writer_tb;
 
   `include "gbuffer_writer_tests.svh"
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "raw": run_raw();
+      "formats": run_formats();
+      "partial": run_partial();
+      "ordering": run_ordering();
+      "backpressure": run_backpressure();
+      "metadata": run_metadata();
+      "reset": run_reset();
+      "power": run_power();
+      "inject": run_inject();
+      "bist": run_bist();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
   // RUN
+  // +test takes one name or several separated by commas, run in turn with a block reset between them.
   initial begin
+    string names [$];
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
@@ -748,19 +782,20 @@ module gbuffer_writer_tb;
     rst_n = 1;
     tick(6);
 
-    case (test_name)
-      "workload": run_workload();
-      "raw": run_raw();
-      "formats": run_formats();
-      "partial": run_partial();
-      "ordering": run_ordering();
-      "backpressure": run_backpressure();
-      "metadata": run_metadata();
-      "reset": run_reset();
-      "power": run_power();
-      "bist": run_bist();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        power_up();
+        pulse_reset();
+        forget_targets();
+      end
+      run_test(names[i]);
+    end
     stop_run("");
   end
 

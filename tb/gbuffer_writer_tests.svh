@@ -556,6 +556,7 @@
     send_tile(2, 51, style_for_class(FORMAT_RGBA16F, 2));
     send_tile(3, 306, style_for_class(FORMAT_RGBA16F, 3));
     flush_and_check("double-bit error found by an eviction");
+
   endtask
 
   // RESETS
@@ -830,6 +831,176 @@
     flush_and_check("ECC_INJECT around the power-up");
     if (!last_off_reached || !first_on_reached)
       fail("no ECC_INJECT was accepted in the last cycle before or the first cycle after the rise of pwr_dcc_ack, so the case was not reached");
+  endtask
+
+  // ECC_INJECT AGAINST RESET AND POWER-DOWN
+
+  // Target 0 compressed, target 4 raw, both RGBA8 at a pitch of 32 blocks
+  task automatic inject_targets();
+    configure(0, FORMAT_RGBA8, 1, 'h1_0000, 32);
+    configure(4, FORMAT_RGBA8, 0, 'h2_0000, 32);
+    set_metadata_base('h7C_0000);
+  endtask
+
+  task automatic inject_start();
+    pwr_dcc_req = 1;
+    pulse_reset();
+    forget_targets();
+    inject_targets();
+    wait_sent();
+
+    // the walk of the empty cache behind METADATA_BASE takes a cycle a line
+    tick(300);
+  endtask
+
+  // Three quads of a compressed block, which stays open until the power-down closes it
+  task automatic open_compressed_block(int bx, int by);
+    for (int q = 0; q < 3; q++)
+      send(block_quad(0, bx, by, q, 4'hF, plain_style(FORMAT_RGBA8, STYLE_RANDOM)));
+    wait_sent();
+    tick(40);
+  endtask
+
+  task automatic power_cycle();
+    power_down();
+    tick(4);
+    power_up();
+  endtask
+
+  task automatic run_inject();
+    longint accept;
+    longint first_accept;
+    longint last_accept;
+    bit seen [int];
+    bit stalled;
+    longint stall_start;
+    int waited;
+    int steps;
+    int quad_event;
+    int held_bit;
+
+    // accepted in each cycle of the domain reset after rst_n with req high, and a few after
+    first_accept = 1000;
+    last_accept = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      rst_n = 0;
+      forget_targets();
+      tick(4);
+      rst_n = 1;
+      tick(offset);
+      inject(30'd1 << offset);
+      wait_sent();
+      accept = accept_cycle - release_edge;
+      if (accept < first_accept)
+        first_accept = accept;
+      if (accept > last_accept)
+        last_accept = accept;
+      inject_targets();
+      send_tile(0, 40 + offset, style_for_class(FORMAT_RGBA8, 1));
+      flush_and_check($sformatf("ECC_INJECT accepted %0d cycles after rst_n rose with req high", accept));
+    end
+    if (first_accept > 4 || last_accept < 20)
+      fail($sformatf("ECC_INJECT accepted %0d to %0d cycles after rst_n rose, which misses the domain reset or the cycles after it",
+                     first_accept, last_accept));
+
+    // accepted from eight cycles before to three after the first edge that samples req low, with
+    // one compressed block open, which the power-down's first update closes
+    for (int offset = -8; offset <= 3; offset++) begin
+      inject_start();
+      open_compressed_block(8, 1 + offset + 8);
+      fork
+        begin
+          tick(8);
+          inject(30'd1 << (offset + 8));
+        end
+        begin
+          tick(9 - offset);
+          pwr_dcc_req = 0;
+        end
+      join
+      wait_sent();
+      tick(2);
+      accept = accept_cycle - request_fall;
+      seen[int'(accept)] = 1;
+      power_cycle();
+      flush_and_check($sformatf("ECC_INJECT accepted %0d cycles from the fall of pwr_dcc_req", accept));
+    end
+    if (!seen.exists(-1) || !seen.exists(0) || !seen.exists(1))
+      fail("no ECC_INJECT was accepted in the cycle before, at or after the fall of pwr_dcc_req, so the case was not reached");
+
+    // in the skid buffer behind a TARGET that waits for L2 when the request falls
+    for (int variant = 0; variant < 3; variant++) begin
+      inject_start();
+      open_compressed_block(9, 0);
+      ready_low = 1;
+      for (int b = 0; b < 12; b++)
+        send_block(4, b, 3, plain_style(FORMAT_RGBA8, STYLE_RANDOM));
+      configure(4, FORMAT_RGBA8, 0, 'h2_0000, 32);
+      inject(30'h0000_0040 << variant);
+      wait_sent();
+      tick(10 * variant);
+      pwr_dcc_req = 0;
+      tick(20 + 30 * variant);
+      ready_low = 0;
+      power_cycle();
+      flush_and_check($sformatf("ECC_INJECT behind a TARGET that waits for L2, request falling %0d cycles after it", 10 * variant));
+    end
+
+    // accepted while off behind a held compressed quad: no effect after the power-up
+    inject_start();
+    power_down();
+    tick(4);
+    send(block_quad(0, 12, 2, 0, 4'hF, plain_style(FORMAT_RGBA8, STYLE_RANDOM)));
+    inject(30'h0000_2000);
+    wait_sent();
+    tick(20);
+    power_up();
+    send_tile(0, 77, style_for_class(FORMAT_RGBA8, 1));
+    flush_and_check("ECC_INJECT accepted while off behind a held compressed quad");
+
+    // behind a compressed quad that the power-down holds. The pipeline is stalled by one-quad raw
+    // blocks against a held L2, then moved on one burst at a time until both packets are in.
+    // Tiles 74 and 75 hold older states, so the double-bit mask shows which update took it.
+    inject_start();
+    preload_tiles('h7C_0000, 74, 2, 6);
+    ready_low = 1;
+    stalled = 0;
+    stall_start = accepted;
+    for (int i = 0; i < 200 && !stalled; i++) begin
+      send(block_quad(4, i % 32, 4 + i / 32, 0, 4'hF, plain_style(FORMAT_RGBA8, STYLE_RANDOM)));
+      waited = 0;
+      while ((send_queue.size() > 0 || driving) && waited < 40) begin
+        tick();
+        waited++;
+      end
+      stalled = waited >= 40;
+    end
+    if (!stalled)
+      fail("the export port did not stall against a held L2");
+    $display("cycle %0d: export port stalled after %0d one-quad blocks", cycle, accepted - stall_start);
+    send(block_quad(0, 10, 2, 0, 4'hF, plain_style(FORMAT_RGBA8, STYLE_RANDOM)));
+    inject(30'h0000_0005);
+    steps = 0;
+    while ((send_queue.size() > 0 || driving) && steps < 40) begin
+      ready_grant = 2;
+      tick(16);
+      steps++;
+    end
+    quad_event = history.events.size() - 2;
+    if (history.events[quad_event].kind != EVENT_PACKET || history.events[quad_event].item.kind != 0
+        || history.events[quad_event].item.target != 0)
+      fail("the compressed quad was not accepted right before the ECC_INJECT");
+    pwr_dcc_req = 0;
+    allow_alternative(history.events.size(), quad_event);
+    held_bit = history.moved.size() - 1;
+    tick(30);
+    ready_low = 0;
+    power_cycle();
+    send_tile(0, 75, style_for_class(FORMAT_RGBA8, 1));
+    flush_and_check("ECC_INJECT behind a compressed quad that the power-down holds");
+    foreach (readings[i])
+      if (!readings[i][held_bit])
+        fail("the power-down did not hold the compressed quad, so the case was not reached");
   endtask
 
   // MEMORY SELF-TEST
