@@ -557,6 +557,28 @@
     send_tile(3, 306, style_for_class(FORMAT_RGBA16F, 3));
     flush_and_check("double-bit error found by an eviction");
 
+    // A TARGET right behind an eviction whose write-back finds the burst queue full, with L2 held.
+    // The queue is filled with one-burst raw blocks, and one of the fill levels leaves room for the
+    // compressed block's own burst but not for the write-back.
+    for (int fill = 27; fill <= 33; fill++) begin
+      pulse_reset();
+      forget_targets();
+      configure(0, FORMAT_RGBA8, 1, 'h1_0000, 32);
+      configure(4, FORMAT_RGBA8, 0, 'h2_0000, 32);
+      set_metadata_base('h53_0000);
+      wait_sent();
+      tick(300);
+      ready_low = 1;
+      send_tile(0, 5, style_for_class(FORMAT_RGBA8, 1));
+      for (int i = 0; i < fill; i++)
+        send(block_quad(4, i % 32, 4 + i / 32, 0, 4'hF, plain_style(FORMAT_RGBA8, STYLE_RANDOM)));
+      configure(4, FORMAT_RGBA8, 0, 'h2_0000, 32);
+      send_tile(0, 261, style_for_class(FORMAT_RGBA8, 1));
+      configure(2, FORMAT_RGBA16F, 0, 'h3_0000, 32);
+      tick(200);
+      ready_low = 0;
+      flush_and_check($sformatf("TARGET behind a write-back that waits for a full burst queue, %0d raw bursts", fill));
+    end
   endtask
 
   // RESETS
