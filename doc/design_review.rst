@@ -206,21 +206,41 @@ Review of the first full pass
      - low
      - check_floorplan, check_final and the failing case run in the router (tools/README.rst).
      - make check_floorplan, make check_floorplan_fails, make check_final
+   * - F7
+     - The specification did not order an ECC_INJECT against a block reset or a power-down request
+       (the first two open cases below, as they stood). It now states that an ECC_INJECT takes effect
+       only if pwr_dcc_req and pwr_dcc_ack were both high when it was accepted. On the 1.0 RTL
+       (commit 3616a13) test=inject fails 21 of its 41 steps:
+
+       * ``ECC_INJECT accepted 2 cycles after rst_n rose with req high: 0 err_ecc_single pulses,
+         expected 1`` (cycle 1637), and the same for every acceptance up to 17 cycles after
+         (cycle 27853), while the domain is in reset
+       * ``ECC_INJECT accepted 0 cycles from the fall of pwr_dcc_req: 1 err_ecc_single pulses,
+         expected 0`` (cycle 56857)
+       * ``ECC_INJECT behind a TARGET that waits for L2, request falling 0 cycles after it:
+         0 err_ecc_single pulses, expected 1`` (cycle 64855), and at 10 and 20 cycles (cycles 67125
+         and 69435)
+
+       The reference model also armed an ECC_INJECT accepted while off behind a held compressed quad,
+       once the quad moved on after the power-up.
+     - medium
+     - RTL commit 9dd7326: the intake keeps pwr_dcc_req and pwr_dcc_ack of each accepted packet, such
+       an ECC_INJECT waits for the domain to leave its reset, and the drain starts only after every
+       such packet in front of the packet control has applied, unless it waits behind a compressed
+       quad that the power-down holds. The model records the domain state at acceptance and keeps it
+       when a replay moves the power-down. The interface specification states the rule in Ordering,
+       Resets and Power handshake.
+     - test=reset,inject (all 41 steps pass on the current RTL)
 
 Open cases
 ----------
 
-These were found while F1 and F2 were fixed and are not covered by any bench run.
-
-* A block reset with pwr_dcc_req high keeps pwr_dcc_ack high while the domain takes its 16-cycle
-  reset. The design drops an ECC_INJECT accepted in those cycles, since dcc_available is low, and the
-  reference model applies it. The interface specification treats the first packet after a reset like
-  any other, so it does not settle the case.
-* An ECC_INJECT accepted in the cycle in which pwr_dcc_req falls can start ahead of the drain and mask
-  the drain's first update, while the model drops it. One accepted just before that and still in the
-  skid buffer is overtaken by the drain and lost, while the model applies it. The specification does
-  not order ECC_INJECT against a power-down request.
 * The stuck cells of test=bist are applied to each SRAM model's read data, so coupling and address
   decoder faults are not exercised.
-* Mutant #26 (metadata busy left out of the domain's busy) needs an L2 stall with the burst queue
-  exactly full while a configuration packet settles. No bench run reached that state.
+* Mutant #26 (metadata busy left out of the domain's busy) is now reached by test=metadata, with an
+  L2 stall and the burst queue exactly full while a TARGET settles, and mutant #27 (the encoder
+  reader's bank read enable held high) by every run. Neither changes anything at the ports. Both are
+  caught by the two assertions of the bench with internal checks (gbuffer_writer_checked_tb), which
+  reads signals inside the design. The sign-off bench may not reach inside the design, and that bench
+  is not yet listed as an extra bench in the sign-off configuration, so the mutants check still
+  counts both as survivors.
