@@ -3,7 +3,7 @@
 LAYPNR := laypnr -threads 8 -no_splash -exit
 
 $(FLOW_BUILD_DIR)/%.odb: $(FLOW_BUILD_DIR)/%.inputs
-	$(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/$*.log flow/$*.tcl
+	SYNTH_NETLIST=$(FLOW_NETLIST) $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/$*.log flow/$(or $($*_SCRIPT),$*.tcl)
 
 $(FLOW_BUILD_DIR)/reports/detail_place_func.rpt: $(FLOW_BUILD_DIR)/timing_func.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	FLOW_STAGE=detail_place FLOW_MODE=func SDC_FILE=$(SDC_FUNC) \

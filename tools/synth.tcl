@@ -1,4 +1,7 @@
-lassign $argv encoder_bytes out
+lassign $argv encoder_bytes out rtl_dir
+if {$rtl_dir eq ""} {
+    set rtl_dir rtl
+}
 set top gbuffer_writer
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -42,7 +45,7 @@ set_keep_hierarchy -all -across
 set_keep_hierarchy -in_place dcc_domain dcc_clamp
 
 # DESIGN
-read_rtl -top $top -parameter ENCODER_BYTES=$encoder_bytes [lsort [glob rtl/*.v]]
+read_rtl -top $top -parameter ENCODER_BYTES=$encoder_bytes [lsort [glob $rtl_dir/*.v]]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize -stages $out/stages -removed $out/removed.txt
