@@ -14,6 +14,28 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # The encoder width must equal the RTL default, because the testbench cannot override parameters.
 ENCODER_BYTES ?= 16
 
+# RELEASES
+# Release 1.1 is the routed layout of release 1.0 with a functional ECO. The 1.0 layout is rebuilt
+# from rtl/ with the files of release/1.0/rtl in place of their new versions, and its netlist and
+# final DEF must come out as released (release/1.0/netlist.sha256 and layout.sha256).
+BASE_SYNTH_DIR := build/synth_1.0
+BASE_RTL_DIR := $(BASE_SYNTH_DIR)/rtl
+BASE_NETLIST := $(BASE_SYNTH_DIR)/$(TOP).v
+BASE_FLOW_DIR := build/flow
+ECO_DIR := build/eco
+ECO_PATCH := build/eco_patch/patch.txt
+
+# The layout that the flow, check and hand-off targets work on: eco (release 1.1) or base (1.0).
+LAYOUT ?= eco
+ifeq ($(LAYOUT),eco)
+FLOW_BUILD_DIR := $(ECO_DIR)
+ECO_START := $(BASE_FLOW_DIR)/final.odb
+else
+FLOW_BUILD_DIR := $(BASE_FLOW_DIR)
+FLOW_NETLIST := $(BASE_NETLIST)
+ECO_START :=
+endif
+
 # SHARED WITH THE FLOW
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -41,6 +63,28 @@ include tools/tools.mk
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
+# The 1.0 netlist, from the 1.0 RTL in a folder of its own
+ifneq ($(SYNTH_DIR),$(BASE_SYNTH_DIR))
+$(BASE_NETLIST): FORCE
+	@mkdir -p $(BASE_RTL_DIR)
+	@for file in rtl/*.v; do \
+	  source=$$file; name=$$(basename $$file); \
+	  if [ -e release/1.0/rtl/$$name ]; then source=release/1.0/rtl/$$name; fi; \
+	  cmp -s $$source $(BASE_RTL_DIR)/$$name || cp $$source $(BASE_RTL_DIR)/$$name; done
+	@for file in $(BASE_RTL_DIR)/*.v; do test -e rtl/$$(basename $$file) || rm $$file; done
+	$(MAKE) SYNTH_DIR=$(BASE_SYNTH_DIR) SYNTH_RTL_DIR=$(BASE_RTL_DIR) $(BASE_NETLIST)
+	@sha256sum -c --quiet release/1.0/netlist.sha256 || { echo "the rebuilt 1.0 netlist differs from the released one" >&2; exit 1; }
+endif
+
+# The 1.0 layout, which the ECO starts from
+ifeq ($(LAYOUT),eco)
+$(BASE_FLOW_DIR)/final.inputs: FORCE
+	$(MAKE) LAYOUT=base $(BASE_FLOW_DIR)/final.odb $(BASE_FLOW_DIR)/final.def
+	@sha256sum -c --quiet release/1.0/layout.sha256 || { echo "the rebuilt 1.0 layout differs from the released one" >&2; exit 1; }
+endif
+base:
+	$(MAKE) LAYOUT=base $(BASE_FLOW_DIR)/final.odb
+
 # POWER SOURCES
 # Writes the [power] sources of the sign-off configuration from the bumps over the layout. The
 # grid is complete from the power grid stage on, so a placed layout serves until one is routed.
@@ -62,8 +106,9 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 ci: bench
-	$(MAKE) place check_floorplan check_floorplan_fails
-	$(MAKE) early equivalence
+	$(MAKE) LAYOUT=base place check_floorplan check_floorplan_fails
+	$(MAKE) LAYOUT=base early
+	$(MAKE) equivalence
 
 # The project's own checks of the final netlist run first, all of them even where one fails, and
 # the target fails at the end if any did, after the sign-off command has run.
@@ -76,7 +121,9 @@ signoff: synth final bumps
 
 help:
 	@echo "make synth        synthesis at ENCODER_BYTES=$(ENCODER_BYTES) into $(SYNTH_DIR)"
-	@echo "make floorplan | place | cts | route | final    layout flow"
+	@echo "make base         the release 1.0 layout in $(BASE_FLOW_DIR)"
+	@echo "make final        release 1.1: the ECO of the 1.0 layout in $(ECO_DIR), to GDS and hand-off views"
+	@echo "make LAYOUT=base floorplan | place | cts | route | final    stages of the 1.0 flow"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
@@ -84,4 +131,4 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth bumps validate lock bench early ci signoff help
+.PHONY: synth base bumps validate lock bench early ci signoff help

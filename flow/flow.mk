@@ -1,5 +1,6 @@
 FLOW_BUILD_DIR ?= build/flow
 SYNTH_NETLIST ?= build/synth/gbuffer_writer.v
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= constraints/func.sdc
 SDC_DCC_OFF ?= constraints/dcc_off.sdc
 SDC_FLOW ?= constraints/flow.sdc
@@ -12,10 +13,22 @@ export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF SDC_FLOW LIMITS_FILE
 # script, of its other inputs or of any earlier stage's inputs changes: the
 # .inputs file is rewritten only when its sums differ, and the layout of the
 # stage before is an order-only prerequisite.
+ifdef ECO_START
+# FUNCTIONAL ECO
+# The layout starts from the routed layout ECO_START and the patch that takes its netlist to the
+# new one. Its fill stage carries the change, with the start's scan chains.
+FLOW_STAGES := fill final
+fill_SCRIPT := functional_eco.tcl
+fill_INPUTS := flow/functional_eco.tcl flow/setup.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc \
+  constraints/ports.sdc $(ECO_PATCH) $(ECO_START:.odb=.inputs)
+export ECO_START ECO_PATCH
+else
 FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place \
   cts global_route detail_route eco fill final
+fill_INPUTS := flow/fill.tcl $(FLOW_BUILD_DIR)/eco.inputs
+endif
 
-floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(SYNTH_NETLIST)
+floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST)
 macros_INPUTS := flow/macros.tcl $(FLOW_BUILD_DIR)/floorplan.inputs
 region_INPUTS := flow/region.tcl $(FLOW_BUILD_DIR)/macros.inputs
 pins_INPUTS := flow/pins.tcl $(FLOW_BUILD_DIR)/region.inputs
@@ -29,7 +42,6 @@ cts_INPUTS := flow/cts.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc co
 global_route_INPUTS := flow/global_route.tcl $(FLOW_BUILD_DIR)/cts.inputs
 detail_route_INPUTS := flow/detail_route.tcl $(FLOW_BUILD_DIR)/global_route.inputs
 eco_INPUTS := flow/eco.tcl $(FLOW_BUILD_DIR)/detail_route.inputs
-fill_INPUTS := flow/fill.tcl $(FLOW_BUILD_DIR)/eco.inputs
 final_INPUTS := flow/final.tcl $(FLOW_BUILD_DIR)/fill.inputs
 timing_func_INPUTS := flow/report_timing.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/detail_place.inputs
 timing_dcc_off_INPUTS := flow/report_timing.tcl $(SDC_DCC_OFF) $(FLOW_BUILD_DIR)/detail_place.inputs
@@ -62,10 +74,10 @@ cts_FROM := detail_place
 global_route_FROM := cts
 detail_route_FROM := global_route
 eco_FROM := detail_route
-fill_FROM := eco
+fill_FROM := $(if $(ECO_START),,eco)
 final_FROM := fill
-$(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),\
-  $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb))
+$(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(if $($(stage)_FROM),\
+  $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb)))
 
 # Layouts and netlists come with the database of their stage.
 $(FLOW_BUILD_DIR)/%.def: $(FLOW_BUILD_DIR)/%.odb ;
