@@ -92,6 +92,13 @@ BUMP_DEF := $(or $(FLOW_FINAL_DEF),$(FLOW_PLACED_DEF))
 bumps: $(BUMP_DEF)
 	python3 scripts/bump_sources.py $(BUMP_DEF) $(SIGNOFF_CONFIG)
 
+# FROZEN LAYOUT
+# Writes the except list of [frozen] in the sign-off configuration from the ECO's reports of the
+# cells that it removed.
+frozen_except: $(ECO_DIR)/final.odb
+	python3 scripts/frozen_except.py $(ECO_DIR)/reports/functional_eco_removed.txt \
+	  $(ECO_DIR)/reports/functional_eco_fill_removed.txt $(SIGNOFF_CONFIG)
+
 # SIGN-OFF
 validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -112,7 +119,7 @@ ci: bench
 
 # The project's own checks of the final netlist run first, all of them even where one fails, and
 # the target fails at the end if any did, after the sign-off command has run.
-signoff: synth final bumps
+signoff: synth final bumps frozen_except
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
 	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails || touch build/checks/failed
@@ -131,4 +138,4 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth base bumps validate lock bench early ci signoff help
+.PHONY: synth base bumps frozen_except validate lock bench early ci signoff help

@@ -150,8 +150,10 @@ $(HANDOFF_DIR)/gbuffer_writer_%.spef: $(HANDOFF_DIR)/gbuffer_writer_%.lib ;
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD_DIR)/detail_place.def LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
 
+# An ECO's picture marks the cells that it added.
 $(FLOW_BUILD_DIR)/final.png: scripts/layout_image.py $(FLOW_BUILD_DIR)/final.odb
-	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
+	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(if $(ECO_START),LAYOUT_MARK=$(FLOW_BUILD_DIR)/reports/functional_eco_added.txt) \
+	  $(PYTHON_EXE) scripts/layout_image.py
 
 # The floorplan checks of the placed and the final layout, and the failing
 # case, run in the router and stand in tools/pnr.mk.

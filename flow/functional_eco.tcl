@@ -349,6 +349,13 @@ foreach inst [$block getInsts] {
   }
 }
 note "ECO fill added: $refilled cells"
+set added_file [open $build_dir/reports/functional_eco_added.txt w]
+foreach inst [new_instances $start_names] {
+  if {![string match {FILLER_ECO_*} [$inst getName]]} {
+    puts $added_file "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $added_file
 connect_supplies
 check_placement -verbose
 close $report

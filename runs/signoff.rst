@@ -67,10 +67,16 @@ Four checks (clocks, sdc, constrained and exceptions) read one audit a mode, in 
 timer searches from each input port in turn, twice, and from each output. In the first whole run, on the trial die, it timed out at 180
 minutes in every mode with its second pass under way, while other runs shared the machine. In the
 release run nothing else was running once the other checks had ended, about 30 minutes in. Each mode's
-audit started 17 minutes into the run and finished its first pass of 904 ports (906 in shift) after
-about 70 minutes. The second pass, which ends the audit, was done after 128 minutes in shift and 138 in
-func and dcc_off, within the 180-minute time-out. A search from an input took 6 to 14 s there. A whole run on a shared machine
-may still time out in the audit, so whole runs should be started alone.
+audit started 17.5 minutes into the run (its script was written at 17:48:50, the run began at 17:31:18)
+and finished its first pass of 904 ports (906 in shift) after about 70 minutes. Its log was closed
+128.5 minutes after it started in shift, 137.6 in func and 138.2 in dcc_off, within the 180-minute
+time-out (patience 3). The four checks report 9,366 s (156.1 minutes) because they count from the
+start of the run. A search from an input took 6 to 14 s there.
+
+The audit thus used 77% of its time-out, so a loaded machine could turn the verdict into a
+time-out. From release 1.1 on, patience is 4 and the audit has 240 minutes, of which 138 are 58%.
+A whole sign-off run then ends after about 156 minutes on an idle machine, and after at most about
+258 minutes (17.5 plus 240) before the audit could time out.
 
 Audit search time on the 54% outline
 -------------------------------------

@@ -18,6 +18,7 @@ config.lef_files = [os.path.join(platform, name) for name in [
     "fakeram7_64x28.lef",
 ]]
 config.read_lef_with_def = False
+config.instance_property_name = "name"
 config.produce_regions = True
 config.produce_special_routing = False
 source = db.Layout()
@@ -34,7 +35,7 @@ picture.dbu = source.dbu
 canvas = picture.create_cell("layout")
 layers = {}
 for name, colour in [("die", 0x000000), ("cells", 0xc8c8c8), ("taps", 0x70a070), ("wires", 0x4f8fcf),
-                     ("macros", 0x3060d0), ("region", 0xe08020), ("pins", 0xd02020)]:
+                     ("macros", 0x3060d0), ("region", 0xe08020), ("pins", 0xd02020), ("marked", 0xd000d0)]:
     layers[name] = (picture.layer(db.LayerInfo(name)), colour)
 
 # Every LEF macro here has its origin at 0 0, so its SIZE gives the outline.
@@ -47,6 +48,15 @@ for index in source.layer_indexes():
     if source.get_info(index).name == "OUTLINE":
         die = top.bbox_per_layer(index)
 canvas.shapes(layers["die"][0]).insert(die)
+
+# Cells named in LAYOUT_MARK (one a line, name first), such as those an ECO added, are drawn again
+# 1.5 um larger on top, so that single cells show at this scale.
+marked = set()
+if os.environ.get("LAYOUT_MARK"):
+    marked = {line.split()[0] for line in open(os.environ["LAYOUT_MARK"]) if line.strip()}
+    if not marked:
+        raise SystemExit(f"{os.environ['LAYOUT_MARK']} names no cell")
+found = 0
 for instance in top.each_inst():
     cell = source.cell(instance.cell_index)
     if cell.name.startswith(("VIA", "FILLER", "DECAP")):
@@ -58,6 +68,12 @@ for instance in top.each_inst():
     else:
         kind = "cells"
     canvas.shapes(layers[kind][0]).insert(sizes[cell.name].transformed(instance.trans))
+    if instance.property("name") in marked:
+        box = sizes[cell.name].transformed(instance.trans).enlarged(round(1.5 / source.dbu), round(1.5 / source.dbu))
+        canvas.shapes(layers["marked"][0]).insert(box)
+        found += 1
+if found != len(marked):
+    raise SystemExit(f"{len(marked) - found} of the {len(marked)} cells to mark are not in the layout")
 for index in source.layer_indexes():
     name = source.get_info(index).name
     if name == "REGIONS":
