@@ -237,10 +237,12 @@ Open cases
 
 * The stuck cells of test=bist are applied to each SRAM model's read data, so coupling and address
   decoder faults are not exercised.
-* Mutant #26 (metadata busy left out of the domain's busy) is now reached by test=metadata, with an
-  L2 stall and the burst queue exactly full while a TARGET settles, and mutant #27 (the encoder
-  reader's bank read enable held high) by every run. Neither changes anything at the ports. Both are
-  caught by the two assertions of the bench with internal checks (gbuffer_writer_checked_tb), which
-  reads signals inside the design. The sign-off bench may not reach inside the design, and that bench
-  is not yet listed as an extra bench in the sign-off configuration, so the mutants check still
-  counts both as survivors.
+* Three mutants change nothing at the ports and survive the sign-off bench: #26 (metadata busy left
+  out of the domain's busy), now reached by test=metadata with an L2 stall and the burst queue
+  exactly full while a TARGET settles, #27 (the encoder reader's bank read enable held high), and
+  #95 (the grant bit of an ECC_INJECT in the capture stage held high, drawn from the new RTL), which
+  only delays a due drain behind an ECC_INJECT that has no effect. All three are caught by the
+  assertions of the bench with internal checks (gbuffer_writer_checked_tb), which reads signals
+  inside the design. The sign-off bench may not reach inside the design, and that bench is not yet
+  listed as an extra bench in the sign-off configuration, so the mutants check still counts the
+  three as survivors.
