@@ -96,8 +96,7 @@ bumps: $(BUMP_DEF)
 # Writes the except list of [frozen] in the sign-off configuration from the ECO's reports of the
 # cells that it removed.
 frozen_except: $(ECO_DIR)/final.odb
-	python3 scripts/frozen_except.py $(ECO_DIR)/reports/functional_eco_removed.txt \
-	  $(ECO_DIR)/reports/functional_eco_fill_removed.txt $(SIGNOFF_CONFIG)
+	python3 scripts/frozen_except.py $(ECO_DIR)/reports/functional_eco_removed.txt $(SIGNOFF_CONFIG)
 
 # SIGN-OFF
 validate:

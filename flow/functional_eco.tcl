@@ -71,7 +71,14 @@ proc patch_net {ref} {
       set net [$block findNet $name]
     }
     port {
+      # Logic meets an input port only through its buffer.
       set net [[$block findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+          set net [[[$iterm getInst] findITerm Y] getNet]
+          break
+        }
+      }
     }
     pin {
       lassign [split $name |] inst_name pin_name
@@ -177,38 +184,45 @@ close $removed_file
 note "ECO dead logic: [llength $removed] cells removed"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells it connects to, new ones included once they
-# have a place, and only new cells move in legalisation.
+# A new cell is pulled towards the drivers of its inputs and the loads of its output, not towards
+# the other loads of a net it taps, which may lie anywhere on the die. It starts once one of them
+# has a place, and moves to their mean in a few rounds with every new cell placed. Only new cells
+# move in legalisation.
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc neighbour_centre {inst placed} {
-  set x 0
-  set y 0
-  set count 0
+  set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
+    set input [$iterm isInputSignal]
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || ![dict exists $placed $cell]} {
         continue
       }
-      set box [$cell getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+        lappend points [pin_centre [$cell getBBox]]
+      }
     }
     foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      lappend points [pin_centre [$bterm getBBox]]
     }
   }
-  if {$count == 0} {
+  if {![llength $points]} {
     return {}
   }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
 set placed [dict create]
@@ -240,56 +254,88 @@ while {[llength $waiting]} {
   }
   set waiting $next
 }
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $added {
+    $inst setLocation {*}[neighbour_centre $inst $placed]
+  }
+}
 connect_supplies
 clear_region
 detailed_placement
 check_placement -verbose
 
-# REPAIR
-# Slew, setup and hold on the new paths, with the released cells standing. Only ends that miss
-# are repaired, and those are aimed 10 ps past zero for what sign-off reads worse than this
-# extraction. Repair cells join the domain of their loads.
-extract_for_timing functional_eco_before
-report_checks -path_delay min -corner FF -group_path_count 3 -digits 1
-report_checks -path_delay max -corner SS -group_path_count 3 -digits 1
-note [format "ECO before repair: setup %.1f ps at SS, hold %.1f ps at FF" [sta::worst_slack -max] [sta::worst_slack -min]]
-set before_repair [instance_names]
-repair_design
-repair_timing -setup -skip_gate_cloning -skip_cell_moves -skip_placing_again -setup_margin 0
-repair_timing -hold -hold_margin 0 -hold_missed_only -hold_beyond 10 -skip_cell_moves
-assign_load_domains $before_repair
-assign_domains $before_repair
-set repair_cells [llength [new_instances $before_repair]]
-note "ECO repair: $repair_cells cells added"
-clear_region
-detailed_placement
-check_placement -verbose
+# ROUNDS
+# Each round routes the nets whose pins changed or moved, extracts the routed layout and repairs
+# slew, setup and hold where they miss. Setup is repaired to zero, because this extraction reads
+# the release layout's worst path (in the encoder) 7 ps worse than sign-off does, and a margin of
+# 10 ps took 330 more buffers on released paths. Only ends that miss hold are repaired, and those
+# are aimed 10 ps past zero, for what sign-off reads worse than this extraction at the fast
+# corner. New cells join the domain of their loads.
+proc route_changes {} {
+  global block pins_before build_dir
+  set pins_after [net_pins]
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name])} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/functional_eco_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+  set pins_before $pins_after
+  return $touched
+}
+
+set routed [route_changes]
+note "ECO round 1: $routed nets routed again"
+set repair_cells 0
+set setup_margin 0
+set last_round 6
+for {set round 1} {$round <= $last_round} {incr round} {
+  extract_for_timing functional_eco_round$round
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  note [format "ECO round %d extracted: setup %.1f ps, hold %.1f ps, %d slew misses" $round $setup $hold $slews]
+  if {$setup >= $setup_margin && $hold >= 0 && $slews == 0} {
+    break
+  }
+  if {$round == $last_round} {
+    report_checks -path_delay max -group_path_count 5 -digits 1
+    report_checks -path_delay min -group_path_count 5 -digits 1
+    note "ECO misses timing after $round rounds"
+    break
+  }
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  global_route -start_incremental
+  set before_repair [instance_names]
+  repair_design
+  repair_timing -setup -skip_gate_cloning -skip_cell_moves -skip_placing_again -setup_margin $setup_margin
+  repair_timing -hold -hold_margin 0 -hold_missed_only -hold_beyond 10 -skip_cell_moves
+  assign_load_domains $before_repair
+  assign_domains $before_repair
+  set new_cells [llength [new_instances $before_repair]]
+  incr repair_cells $new_cells
+  clear_region
+  detailed_placement
+  check_placement -verbose
+  set routed [route_changes]
+  note "ECO round [expr {$round + 1}]: $new_cells repair cells, $routed nets routed again"
+}
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-
-# ROUTING
-# Nets whose pins changed or moved lose their wires and are routed again.
-set pins_after [net_pins]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name])} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-note "ECO routing: $touched nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/functional_eco_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -verbose 1
+note "ECO repair: $repair_cells cells added"
 
 # FILL AGAIN
 # Cells that are not in the start layout sit where fill may have been. They are found by row.

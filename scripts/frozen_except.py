@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Writes the except list of [frozen] in the sign-off configuration from the ECO's reports.
 
-Usage: frozen_except.py REMOVED.txt FILL_REMOVED.txt CONFIG.toml
+Usage: frozen_except.py REMOVED.txt CONFIG.toml
 
-The ECO removes the logic that fed only the reconnected inputs, and the fill and decap cells on
-whose sites new cells stand. Each report holds one cell a line, its name first. An empty or
-missing report fails, since every ECO of this kind removes both.
+The ECO removes the logic that fed only the reconnected inputs. Its report holds one cell a line,
+its name first. An empty or missing report fails, since every ECO of this kind removes some. Fill
+and decap cells are not listed, because the frozen-layout check does not compare them.
 """
 
 import re
@@ -21,10 +21,10 @@ def read_names(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: frozen_except.py REMOVED.txt FILL_REMOVED.txt CONFIG.toml")
-    removed_path, fill_path, config_path = sys.argv[1:]
-    names = sorted(set(read_names(removed_path)) | set(read_names(fill_path)))
+    if len(sys.argv) != 3:
+        sys.exit("usage: frozen_except.py REMOVED.txt CONFIG.toml")
+    removed_path, config_path = sys.argv[1:]
+    names = sorted(set(read_names(removed_path)))
 
     with open(config_path) as handle:
         config = handle.read()
