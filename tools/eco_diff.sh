@@ -1,7 +1,7 @@
 #!/bin/bash
 set -euo pipefail
 
-# Usage: eco_diff.sh OLD.v NEW.v OUT_DIR
+# Usage: eco_diff.sh OLD.v NEW.v OUT_DIR [OPTIONS OF scripts/eco_patch.py]
 # Writes OUT_DIR/patch.json, the functional difference of NEW from OLD as cells and reconnected
 # register inputs. Random simulation finds most changed points; the equivalence checker then
 # compares the patched old netlist with the new one, register by register, and each point it
@@ -10,6 +10,8 @@ set -euo pipefail
 old=$1
 new=$2
 out=$(realpath -m "$3")
+shift 3
+options=("$@")
 rm -rf "$out"
 mkdir -p "$out/in"
 
@@ -38,7 +40,7 @@ cp "$new" "$out/in/new.v"
 
 : > "$out/forced.jsonl"
 for round in $(seq 1 60); do
-    python3 scripts/eco_patch.py "$old" "$new" "$out/forced.jsonl" "$out/patch.json" "$out/in/patched.v" "${libs[@]}" \
+    python3 scripts/eco_patch.py "${options[@]}" "$old" "$new" "$out/forced.jsonl" "$out/patch.json" "$out/in/patched.v" "${libs[@]}" \
         > "$out/patch_$round.log"
     status=0
     (cd "$out" && eqcheck --config job.yaml > "eqcheck_$round.log" 2>&1) || status=$?

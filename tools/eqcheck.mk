@@ -10,6 +10,6 @@ equivalence: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 # FUNCTIONAL ECO
 # The patch that takes the 1.0 netlist to the new one, proved equal to it by the checker
 $(ECO_PATCH): $(BASE_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py tools/eco_diff.sh
-	tools/eco_diff.sh $(BASE_NETLIST) $(SYNTH_NETLIST) $(dir $@)
+	tools/eco_diff.sh $(BASE_NETLIST) $(SYNTH_NETLIST) $(dir $@) $(ECO_PATCH_OPTIONS)
 
 .PHONY: equivalence
