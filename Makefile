@@ -24,6 +24,8 @@ BASE_NETLIST := $(BASE_SYNTH_DIR)/$(TOP).v
 BASE_FLOW_DIR := build/flow
 ECO_DIR := build/eco
 ECO_PATCH := build/eco_patch/patch.txt
+# New cells of the default domain meet the DCC domain only through its clamps.
+ECO_PATCH_OPTIONS := --boundary u_clamp_ --avoid u_dcc.
 
 # The layout that the flow, check and hand-off targets work on: eco (release 1.1) or base (1.0).
 LAYOUT ?= eco

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional ECO patch from two synthesized netlists of the same block.
 
-Usage: eco_patch.py OLD.v NEW.v PATCH.json LIBERTY...
+Usage: eco_patch.py [--boundary PREFIX] [--avoid PREFIX] OLD.v NEW.v FORCED.jsonl PATCH.json PATCHED.v LIBERTY...
 
 Every register, clock gate, macro and port keeps its name between the two netlists. Each of
 their inputs is a compare point, and both netlists are simulated on the same random values at
@@ -9,7 +9,14 @@ the points' sources (register outputs, input ports, macro outputs). A point whos
 gets the cone that drives it in the new netlist, cut wherever an old net carries the same values,
 so that the patch reuses the logic that stands. The patch is a list of cells to add and of
 points to reconnect, which flow/functional_eco.tcl applies to the routed layout.
+
+A cone stops at a net driven by a cell with a --boundary prefix (a clamp of a switched domain),
+which must be the old net of a cell with that prefix and the same values. Nets driven by cells with
+an --avoid prefix (that domain) are never reused. New cells of the default domain thus meet the
+switched domain only through its clamps.
 """
+
+import argparse
 
 import gzip
 import json
@@ -33,6 +40,7 @@ TIE = {"TIEHIx1_ASAP7_75t_R": MASK, "TIELOx1_ASAP7_75t_R": 0}
 
 # Output pins of every cell and macro, buses by their base name
 OUTPUTS = {}
+BOUNDARY = []
 
 
 # LIBERTY
@@ -275,8 +283,20 @@ class Design:
 
 
 def main():
-    old_path, new_path, forced_path, patch_path, patched_path = sys.argv[1:6]
-    functions = read_functions(sys.argv[6:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--boundary", action="append", default=[])
+    parser.add_argument("--avoid", action="append", default=[])
+    parser.add_argument("old_path")
+    parser.add_argument("new_path")
+    parser.add_argument("forced_path")
+    parser.add_argument("patch_path")
+    parser.add_argument("patched_path")
+    parser.add_argument("liberty", nargs="+")
+    arguments = parser.parse_args()
+    BOUNDARY.extend(arguments.boundary)
+    old_path, new_path, forced_path = arguments.old_path, arguments.new_path, arguments.forced_path
+    patch_path, patched_path = arguments.patch_path, arguments.patched_path
+    functions = read_functions(arguments.liberty)
     forced = {}
     with open(forced_path) as handle:
         for line in handle:
@@ -345,9 +365,16 @@ def main():
     old_support = old.supports(SMALL)
     new_support = new.supports(SMALL)
     reusable = {}
+    clamped = {}
+    for net, value in old_values.items():
+        driver = old.driver.get(net)
+        if driver and driver[0] == "cell" and any(driver[1].startswith(prefix) for prefix in BOUNDARY):
+            clamped.setdefault(value, net)
     for net, value in old_values.items():
         driver = old.driver.get(net)
         if driver is None or driver[0] != "cell" or old.is_source(driver[1]):
+            continue
+        if any(driver[1].startswith(prefix) for prefix in arguments.avoid):
             continue
         if net in old_cones and old_support.get(net) is None:
             continue
@@ -377,6 +404,10 @@ def main():
             if key[0] == "undriven":
                 raise SystemExit(f"FAIL undriven net {net} in a changed cone")
             ref = {"port": key[1]} if key[0] == "port" else {"pin": [key[1], key[2]]}
+        elif any(new.driver[net][1].startswith(prefix) for prefix in BOUNDARY):
+            if new_values[net] not in clamped:
+                raise SystemExit(f"FAIL no old net of a {'/'.join(BOUNDARY)} cell carries the values of {net}")
+            ref = {"net": clamped[new_values[net]]}
         elif reuse and new_values[net] in reusable and small_enough(net, reusable[new_values[net]]):
             ref = {"net": reusable[new_values[net]]}
         else:
