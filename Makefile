@@ -114,6 +114,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 ci: bench
+	$(MAKE) bench_checked bench_checked_fails
 	$(MAKE) LAYOUT=base place check_floorplan check_floorplan_fails
 	$(MAKE) LAYOUT=base early
 	$(MAKE) equivalence
@@ -122,7 +123,7 @@ ci: bench
 # the target fails at the end if any did, after the sign-off command has run.
 signoff: synth final bumps frozen_except
 	mkdir -p build/checks && rm -f build/checks/failed
-	$(MAKE) -k netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
+	$(MAKE) -k bench_checked bench_checked_fails netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
 	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
