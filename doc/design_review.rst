@@ -243,6 +243,7 @@ Open cases
   #95 (the grant bit of an ECC_INJECT in the capture stage held high, drawn from the new RTL), which
   only delays a due drain behind an ECC_INJECT that has no effect. All three are caught by the
   assertions of the bench with internal checks (gbuffer_writer_checked_tb), which reads signals
-  inside the design. The sign-off bench may not reach inside the design, and the mutants check
+  inside the design. make bench_checked runs it on every bench run, and bench_checked_fails shows
+  each of the three mutants failing it. CI and make signoff run both. The sign-off bench may not reach inside the design, and the mutants check
   simulates a flattened netlist in which that bench does not build, so it still counts the three as
   survivors.
