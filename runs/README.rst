@@ -109,3 +109,23 @@ rest on their typical-only view and are estimates.
      - 0 router; drc passes on 74 of 368 windows
      - 33,239 core, 53.8% used
      - signoff.rst, worst_paths.rst, ir.rst, outline.rst
+   * - First functional ECO of the 1.0 layout (commit 4edf3a2), sign-off in parts (frozen, structure,
+       routing, slack, electrical, equiv)
+     - ECO, GDS
+     - +13.5 flow before routing the patch, -729.7 sign-off (SS)
+     - -11,270 sign-off
+     - +6.0 flow, +6.0 sign-off (FF)
+     - not judged
+     - 0 router
+     - 33,239 core
+     - eco.rst
+   * - ECO with placement between drivers and loads and repair rounds (commit 907c768, domains fixed),
+       sign-off in parts
+     - ECO, GDS
+     - +0.1 flow, +18.3 sign-off (SS)
+     - 0
+     - +6.0 flow, +6.0 sign-off (FF)
+     - not judged
+     - 0 router, sign-off routing clean
+     - 33,239 core
+     - eco.rst
