@@ -114,7 +114,7 @@ rest on their typical-only view and are estimates.
      - ECO, GDS
      - +13.5 flow before routing the patch, -729.7 sign-off (SS)
      - -11,270 sign-off
-     - +6.0 flow, +6.0 sign-off (FF)
+     - -28.6 flow before routing the patch, +5.9 sign-off (FF)
      - not judged
      - 0 router
      - 33,239 core
