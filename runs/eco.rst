@@ -8,9 +8,11 @@ database in one scripted stage (flow/functional_eco.tcl). ``make`` rebuilds the 
 from the 1.0 RTL first and checks both against the released checksums (release/1.0), so the ECO
 always starts from the released layout.
 
-Figures come from the sign-off run of the ECO layout at commit 907c768 (``--only`` frozen, structure,
-routing, parasitics, slack, electrical and equiv) and from the ECO stage's report. The 1.1 release run
-rebuilds the same layout (runs/signoff.rst).
+Figures come from the ECO stage's report and from the sign-off run of the ECO layout at commit 907c768
+(``--only`` frozen, structure, routing, parasitics, slack, electrical and equiv). The 1.1 release run
+(commit 4fc2484, runs/signoff.rst) rebuilt the same layout, byte for byte, and gave the same figures.
+Its drc check passed on 74 of the 368 windows that the command draws, with no marker outside the 14
+rules that stock blocks break, as on 1.0.
 
 .. image:: eco_layout.png
    :width: 600

@@ -1,11 +1,78 @@
-Release run on the 54% outline
-==============================
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4fc2484, the 1.0 layout with the functional ECO of runs/eco.rst. We cloned it
+into an empty folder and ran ``make signoff`` there with an empty ``build/`` and an empty HOME. That
+synthesized the 1.0 and 1.1 netlists, rebuilt the 1.0 layout (its netlist and final DEF matched the
+1.0 checksums), derived the patch and proved it, applied the ECO, wrote the GDS and the hand-off
+views, ran the project's checks, and then ran ``signoff run signoff/gbuffer_writer.toml --record``
+in func, dcc_off and shift at SS, TT and FF. The whole target took 2 h 37 min (9,427 s, the sign-off
+command 2 h 23 min of it, from 01:14:22 to 03:37:21) and ended::
+
+   SIGNOFF PASS gbuffer_writer: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults,
+   record
+
+``make signoff`` then exited 0, since every project check had passed, the checked bench and its three
+mutants among them. The ECO layout of the clean checkout was the same file, byte for byte, as the one
+judged in parts at commit 907c768. ``signoff run signoff/gbuffer_writer.toml --only lock`` passes in the
+working tree (2 of 2 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure
+     - pass; 75,363 logic cells, buffers and ties aside (75,944 synthesized cells), 18,440 registers
+   * - bench, coverage, mutants
+     - pass; 99.52% of lines and 99.42% of branches; 28 of 30 mutants caught and 19 of 20 in control
+       logic; survivors #26, #27 and #95, which the checked bench catches (signoff/gbuffer_writer.toml,
+       MUTANTS)
+   * - gatesim
+     - pass, every bench run (test=inject among them) on the synthesized and the final netlist
+   * - equiv, rtl, crossings
+     - pass; rtl proves all but 38 of 57,205 compare points and checks those 38 (u_config.q_addr and
+       q_block bits, two row bits of u_format) over 20,000 random cycles
+   * - frozen
+     - pass against the 1.0 final DEF; ports, clock tree, placement, pins, pin order and outline kept;
+       123 cells added, 67 removed (listed), 0 resized, 0 moved, 391 nets routed again
+   * - placement, macros, grid, routing, lvs
+     - pass; 0 opens, shorts or rule violations in 86,127 signal nets, 582,996 um of wire
+   * - drc
+     - pass on 74 of the 368 windows that the command draws; no marker outside the 14 rules that
+       stock blocks break
+   * - power, ir
+     - pass; 131.8 mW at the workload; drop 1.48% on VDD, 1.42% on VDD_DCC, 1.05% on VSS (estimates)
+   * - corners, parasitics, electrical
+     - pass; worst slew 236 ps at eco_38/A (limit 320), worst capacitance 12.9 fF (limit 23.0)
+   * - slack
+     - pass in every mode and corner: setup +18.3 / +136.2 / +177.7 ps at SS / TT / FF in func and
+       dcc_off, hold +17.2 / +10.6 / +6.0 ps in every mode; shift setup +9,075 ps at SS
+   * - clocks, sdc, constrained, exceptions
+     - pass; clock skew 25.1 ps, port registers within 12.4 ps of the mean at SS (limit 47.2), clock
+       slew 42.4 ps at TT; 116,310 timed endpoints; 7 exceptions, each with its reason
+   * - goals
+     - pass; die 34,048 um2 (33,400 to 34,200), compressed fill 50% (at least 49.5), raw fill 100%
+   * - record
+     - 19 figures written to ``runs/signoff.csv``
+
+The timing audit ran with patience 4 (240 minutes). Its script was written at 01:32:15, 18 minutes
+into the run, and its log was closed at 03:28:45 in shift, 03:34:11 in dcc_off and 03:37:12 in func,
+after 116.4, 121.9 and 125.0 minutes. That is 52% of the time-out. The four checks report 8,574 s
+(142.9 minutes), counted from the start of the run.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 3616a13. We cloned it into an empty folder and ran ``make signoff`` there with an
 empty ``build/``. That rebuilt the netlist, the layout on the 54% outline (die 225.99 x 150.66 um) and
 the hand-off views, ran the project's checks on the final netlist and layout, and then ran
 ``signoff run signoff/gbuffer_writer.toml --record`` in all three modes (func, dcc_off, shift) at SS,
-TT and FF. Its figures are in ``runs/signoff.csv``, which ``--record`` wrote. The whole target took
+TT and FF. Its figures were in ``runs/signoff.csv``, which ``--record`` wrote, until the 1.1 release
+run replaced them. The whole target took
 2 h 44 min (9,849 s, the sign-off command 2 h 35 min of it) and ended::
 
    SIGNOFF PASS gbuffer_writer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
@@ -21,8 +88,8 @@ of the specification's lock beside it, so lock was not applicable there. The sam
 The layout is the one that runs/outline.rst records in its last row, rebuilt from scratch with the same
 result (flow setup +13.4 ps at SS, hold +6.0 ps at FF).
 
-Result
-------
+Result of 1.0
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
