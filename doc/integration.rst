@@ -7,8 +7,14 @@ signal pins on the north, south and west edges and feeds its supplies through bu
 on M9. Behaviour at the ports is specified in the interface specification (doc/interface.rst), and the
 units, floorplan and grid in the design plan (doc/plan.rst).
 
-Figures that depend on the layout come from the release run on the 54% outline (runs/signoff.rst),
-die 225.99 x 150.66 um and core 223.83 x 148.50 um.
+Release 1.1 is the 1.0 layout with a functional ECO (runs/eco.rst). Its ports, pins and their order,
+outline, supplies and bumps, clock tree and the places of all 1.0 cells are those of 1.0, so a chip
+floorplan built around 1.0 takes 1.1 unchanged. The views are written again from the ECO layout. At
+the ports only the ordering of ECC_INJECT against a block reset and a power-down has changed, as the
+interface specification (sections Ordering, Resets and Power handshake) now states.
+
+Figures that depend on the layout come from the 1.1 release run (runs/signoff.rst), die
+225.99 x 150.66 um and core 223.83 x 148.50 um.
 
 Abstract
 --------
@@ -163,8 +169,8 @@ holds the clamps closed at their enable flop. Shift holds both at 1.
 
 The mean is taken over the 18,452 rising-edge register clock pins of the tree, macros and clock gates
 aside, each at the midpoint of its early and late arrival. On the release layout it is
-290.4 ps at SS, 219.2 ps at TT and 178.3 ps at FF after the clk pin, and every port register lies
-within 9.7 ps of it (``make check_clock_ports``). A chip register that talks to the block should
+290.8 ps at SS, 219.5 ps at TT and 178.6 ps at FF after the clk pin, and every port register lies
+within 9.6 ps of it (``make check_clock_ports``). A chip register that talks to the block should
 therefore see its clock about that much later than the block's clk pin does, so that the budgets
 above hold as planned.
 
@@ -176,17 +182,17 @@ above hold as planned.
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +20.4 ps
+     - +18.3 ps
      - +136.2 ps
-     - +179.1 ps
+     - +177.7 ps
    * - Hold, every mode
-     - +17.1 ps
+     - +17.2 ps
      - +10.6 ps
-     - +5.9 ps
+     - +6.0 ps
    * - Setup, shift
-     - +9,077 ps
+     - +9,075 ps
      - +9,206 ps
-     - +9,269 ps
+     - +9,268 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
@@ -203,20 +209,22 @@ registers are:
    * - Corner
      - Reference clock pin
    * - SS
-     - ``u_dcc.u_encoder.line_data[436]$_DFFE_PP_/CLK``
+     - ``u_intake.capture_data[174]$_DFF_P_/CLK``
    * - TT
-     - ``u_dcc.u_encoder.line_data[241]$_DFFE_PP_/CLK``
+     - ``u_dcc.u_encoder.line_data[694]$_DFFE_PP_/CLK``
    * - FF
-     - ``u_tile.slot_cov[1728]$_DFF_P_/CLK``
+     - ``u_dcc.u_encoder.line_data[36]$_DFFE_PP_/CLK``
 
-Note that the SS and TT references lie behind the DCC clock gate. A chip flow that stops that branch
-by case analysis loses the reference and must use the FF file's register instead.
+Note that the TT and FF references lie behind the DCC clock gate. A chip flow that stops that branch
+by case analysis loses the reference and must use the SS file's register instead. The references
+are picked anew on each layout, and the ECO of release 1.1 changed all three.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
 and once with the hand-off file, and fails on a difference over 1 ps in worst setup or hold slack or
 in the slack through any port. On the release layout every one of the 9 pairs agrees within
-1 ps (router's timer: worst setup +13.4 / +132.9 / +177.3 ps and hold +16.8 / +10.5 / +6.0 ps at
-SS / TT / FF in func and dcc_off, shift setup +9,070 ps at SS). A copy with the write port's output
+1 ps (router's timer: worst setup -1.0 / +132.9 / +176.6 ps and hold +16.8 / +10.5 / +6.0 ps at
+SS / TT / FF in func and dcc_off, shift setup +9,056 ps at SS). Note that the router's timer reads
+the worst setup at SS 19 ps worse than sign-off does (+18.3 ps). A copy with the write port's output
 budget 10 ps over is refused.
 
 Test
