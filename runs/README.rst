@@ -129,3 +129,13 @@ rest on their typical-only view and are estimates.
      - 0 router, sign-off routing clean
      - 33,239 core
      - eco.rst
+   * - Release 1.1 (commit 4fc2484): functional ECO of the 1.0 layout, ``make signoff`` from a clean
+       checkout; SIGNOFF PASS, frozen against 1.0
+     - ECO, GDS, whole sign-off
+     - +0.1 flow, +18.3 sign-off (SS)
+     - 0
+     - +6.0 flow, +6.0 sign-off (FF)
+     - not judged
+     - 0 router; drc passes on 74 of 368 windows
+     - 33,239 core, 53.8% used
+     - signoff.rst, eco.rst
