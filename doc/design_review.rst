@@ -86,7 +86,7 @@ First review
      - The listed export fields add up to 550 pins where the requirements speak of about 560.
      - medium
      - The fields are those the requirements list. Pin spacing and timing are planned for 560.
-     - doc/interface.rst port table, and the floorplan check in CI
+     - Port table of the interface specification, and the floorplan check in CI
 
 Second review
 -------------

@@ -4,8 +4,8 @@ Integration notes
 ``gbuffer_writer`` is a flat ASAP7 hard block with 12 SRAM macros, one clock (``clk``, 943 ps at SS)
 and two supplies, VDD and the switchable VDD_DCC. The chip places it as a 3:2 rectangle, reaches its
 signal pins on the north, south and west edges and feeds its supplies through bumps straight above it
-on M9. Behaviour at the ports is specified in the interface specification (doc/interface.rst), and the
-units, floorplan and grid in the design plan (doc/plan.rst).
+on M9. Behaviour at the ports is specified in the interface specification, and the units, floorplan and
+grid in the design plan.
 
 Release 1.1 is the 1.0 layout with a functional ECO (runs/eco.rst). Its ports, pins and their order,
 outline, supplies and bumps, clock tree and the places of all 1.0 cells are those of 1.0, so a chip

@@ -8,7 +8,7 @@ keeps per-tile compression metadata, and writes everything to L2 in 64-byte burs
 level, ``gbuffer_writer``, with its 12 SRAM macros placed flat, on ASAP7 at 943 ps (1.06 GHz) at the
 slow corner (SS, 0.63 V, 100 C).
 
-What is seen at the ports is specified in the interface specification (doc/interface.rst). This document
+What is seen at the ports is specified in the interface specification. This document
 covers the units, memories, clocking, power domains, floorplan and the sizes and margins behind them.
 
 Data flow

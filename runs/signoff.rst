@@ -100,7 +100,7 @@ Result of 1.0
      - pass; 75,437 logic cells, buffers and ties aside (76,072 synthesized cells), 18,440 registers
    * - bench, coverage, mutants
      - pass; 99.52% of lines and 99.42% of branches; 28 of 30 mutants caught and 20 of 20 in control
-       logic; survivors 26 and 27 (doc/design_review.rst, row F1)
+       logic; survivors 26 and 27 (design review, finding F1)
    * - gatesim
      - pass, every bench run on the synthesized and the final netlist
    * - equiv, rtl, crossings
