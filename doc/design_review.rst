@@ -237,6 +237,12 @@ Open cases
 
 * The stuck cells of test=bist are applied to each SRAM model's read data, so coupling and address
   decoder faults are not exercised.
+* Three checks that a run reached its case have not been seen to fail: the range check of the
+  acceptance sweep over the domain's reset in test=inject, the check that the export port stalled,
+  and the checked bench's final check that a TARGET settled behind a write-back into a full burst
+  queue.
+* The compare lets an alternative reading of the packet order account for bursts that only that
+  reading predicts, which the held-quad case of test=inject needs. That loosens the check slightly.
 * Three mutants change nothing at the ports and survive the sign-off bench: #26 (metadata busy left
   out of the domain's busy), now reached by test=metadata with an L2 stall and the burst queue
   exactly full while a TARGET settles, #27 (the encoder reader's bank read enable held high), and
