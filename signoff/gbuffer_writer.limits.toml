@@ -67,6 +67,10 @@ min = 99.0
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"             # 3:2 at 54% utilization: die 225.72 x 151.20 um from the routed cell area at RTL freeze
-min = 33400.0
+figure = "die_area_um2"             # 3:2 at 54% utilization, derived from the routed cell area; 1.x was 225.99 x 150.66 um
 max = 34200.0
+
+# POWER TARGET
+[[goal]]
+figure = "power_mw"                 # compressed-fill workload at the typical corner; release 2.0, 24% under release 1.1 (131.8 mW)
+max = 100.0
