@@ -27,9 +27,13 @@ ECO_PATCH := build/eco_patch/patch.txt
 # New cells of the default domain meet the DCC domain only through its clamps.
 ECO_PATCH_OPTIONS := --boundary u_clamp_ --avoid u_dcc.
 
-# The layout that the flow, check and hand-off targets work on: eco (release 1.1) or base (1.0).
-LAYOUT ?= eco
-ifeq ($(LAYOUT),eco)
+# The layout that the flow, check and hand-off targets work on: new (release 2.0, a new layout of
+# the current RTL), eco (release 1.1) or base (1.0).
+LAYOUT ?= new
+ifeq ($(LAYOUT),new)
+FLOW_BUILD_DIR := build/layout
+ECO_START :=
+else ifeq ($(LAYOUT),eco)
 FLOW_BUILD_DIR := $(ECO_DIR)
 ECO_START := $(BASE_FLOW_DIR)/final.odb
 else
