@@ -25,8 +25,9 @@ foreach macro $macros {
 
 # CELLS
 # DFFHQx4 is the only plain flop with a Q pin and has no scan twin, so every flop must map to
-# DFFHQN, which the flow swaps for SDFH. Clock gates come from the RTL alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# DFFHQN, which the flow swaps for SDFH. Clock gates are the RTL's instances and those that
+# synthesis infers, all on ICGx1 in the regular Vt.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-9]* ICGx1_ASAP7_75t_[LS]* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # REGISTERS
@@ -48,6 +49,13 @@ set_keep_hierarchy -in_place dcc_domain dcc_clamp
 read_rtl -top $top -parameter ENCODER_BYTES=$encoder_bytes [lsort [glob $rtl_dir/*.v]]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# CLOCK GATING
+# A register whose RTL holds under a condition gets a clock gate on exactly that condition, where
+# at least 8 bits share it, in place of its feedback multiplexer, so that the netlist stays equal
+# to the RTL register by register. The gate's test enable is tied low here; the flow joins it to
+# scan_en after the scan swap, so that shift reaches every flop.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
 synthesize -stages $out/stages -removed $out/removed.txt
 
 # REPORTS
@@ -59,3 +67,6 @@ report_cell_usage -flat > $out/cells.txt
 write_register_record -flat $out/registers.tsv
 
 write_netlist -flat -paths $out/$top.v
+
+# Hints for the equivalence checker, which needs them to pair the gated registers
+write_hints $out/hints
