@@ -14,33 +14,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # The encoder width must equal the RTL default, because the testbench cannot override parameters.
 ENCODER_BYTES ?= 16
 
-# RELEASES
-# Release 1.1 is the routed layout of release 1.0 with a functional ECO. The 1.0 layout is rebuilt
-# from rtl/ with the files of release/1.0/rtl in place of their new versions, and its netlist and
-# final DEF must come out as released (release/1.0/netlist.sha256 and layout.sha256).
-BASE_SYNTH_DIR := build/synth_1.0
-BASE_RTL_DIR := $(BASE_SYNTH_DIR)/rtl
-BASE_NETLIST := $(BASE_SYNTH_DIR)/$(TOP).v
-BASE_FLOW_DIR := build/flow
-ECO_DIR := build/eco
-ECO_PATCH := build/eco_patch/patch.txt
-# New cells of the default domain meet the DCC domain only through its clamps.
-ECO_PATCH_OPTIONS := --boundary u_clamp_ --avoid u_dcc.
-
-# The layout that the flow, check and hand-off targets work on: new (release 2.0, a new layout of
-# the current RTL), eco (release 1.1) or base (1.0).
+# LAYOUT
+# The flow, check and hand-off targets work on the release 2.0 layout of the current RTL. Releases
+# 1.0 and 1.1 are built by their own targets below.
 LAYOUT ?= new
-ifeq ($(LAYOUT),new)
-FLOW_BUILD_DIR := build/layout
-ECO_START :=
-else ifeq ($(LAYOUT),eco)
-FLOW_BUILD_DIR := $(ECO_DIR)
-ECO_START := $(BASE_FLOW_DIR)/final.odb
-else
-FLOW_BUILD_DIR := $(BASE_FLOW_DIR)
-FLOW_NETLIST := $(BASE_NETLIST)
-ECO_START :=
+ifneq ($(LAYOUT),new)
+$(error LAYOUT=$(LAYOUT) is gone: make base builds release 1.0 and make release_1.1 builds release 1.1)
 endif
+FLOW_BUILD_DIR := build/layout
 
 # SHARED WITH THE FLOW
 SYNTH_DIR ?= build/synth
@@ -69,27 +50,50 @@ include tools/tools.mk
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-# The 1.0 netlist, from the 1.0 RTL in a folder of its own
-ifneq ($(SYNTH_DIR),$(BASE_SYNTH_DIR))
-$(BASE_NETLIST): FORCE
-	@mkdir -p $(BASE_RTL_DIR)
-	@for file in rtl/*.v; do \
-	  source=$$file; name=$$(basename $$file); \
-	  if [ -e release/1.0/rtl/$$name ]; then source=release/1.0/rtl/$$name; fi; \
-	  cmp -s $$source $(BASE_RTL_DIR)/$$name || cp $$source $(BASE_RTL_DIR)/$$name; done
-	@for file in $(BASE_RTL_DIR)/*.v; do test -e rtl/$$(basename $$file) || rm $$file; done
-	$(MAKE) SYNTH_DIR=$(BASE_SYNTH_DIR) SYNTH_RTL_DIR=$(BASE_RTL_DIR) $(BASE_NETLIST)
-	@sha256sum -c --quiet release/1.0/netlist.sha256 || { echo "the rebuilt 1.0 netlist differs from the released one" >&2; exit 1; }
-endif
+# RELEASES
+# Releases 1.0 and 1.1 are built from their own sources in release/1.1 and tools/release_1.1, which
+# are copied into a tree of their own with its build folder beside it, so that nothing of the
+# current tree is read. Release 1.1 is the routed 1.0 layout with a functional ECO, so one tree
+# serves both. Every build must match the checksums of its release run.
+RELEASE_DIR := build/release_1.1
+RELEASE_CASE_DIR := $(RELEASE_DIR)/case
 
-# The 1.0 layout, which the ECO starts from
-ifeq ($(LAYOUT),eco)
-$(BASE_FLOW_DIR)/final.inputs: FORCE
-	$(MAKE) LAYOUT=base $(BASE_FLOW_DIR)/final.odb $(BASE_FLOW_DIR)/final.def
-	@sha256sum -c --quiet release/1.0/layout.sha256 || { echo "the rebuilt 1.0 layout differs from the released one" >&2; exit 1; }
-endif
+# The copy keeps file times, so that the tree's own make redoes only what changed.
+stage_release = rm -rf $(1)/tree && mkdir -p $(1)/tree $(1)/build && cp -a release/1.1/. $(1)/tree && \
+  rm -f $(1)/tree/README.rst $(1)/tree/netlist.sha256 $(1)/tree/layout.sha256 && \
+  cp -a tools/release_1.1/. $(1)/tree/tools && ln -s ../build $(1)/tree/build
+
+# The current flow exports its hand-off folder and limits file, which the release tree must not inherit.
+release_make = cd $(1)/tree && env -u HANDOFF_DIR -u LIMITS_FILE $(MAKE) --no-print-directory
+
 base:
-	$(MAKE) LAYOUT=base $(BASE_FLOW_DIR)/final.odb
+	@$(call stage_release,$(RELEASE_DIR))
+	$(call release_make,$(RELEASE_DIR)) base
+	cd $(RELEASE_DIR)/tree && sha256sum -c release/1.0/netlist.sha256 release/1.0/layout.sha256
+
+release_1.1:
+	@$(call stage_release,$(RELEASE_DIR))
+	$(call release_make,$(RELEASE_DIR)) LAYOUT=eco final
+	cd $(RELEASE_DIR)/tree && sha256sum -c release/1.0/netlist.sha256 release/1.0/layout.sha256 \
+	  $(CURDIR)/release/1.1/netlist.sha256 $(CURDIR)/release/1.1/layout.sha256
+
+release_check:
+	@$(call stage_release,$(RELEASE_DIR))
+	$(call release_make,$(RELEASE_DIR)) build/synth_1.0/$(TOP).v
+	cd $(RELEASE_DIR)/tree && sha256sum -c release/1.0/netlist.sha256
+
+# The check must refuse a 1.0 netlist synthesized from the 1.1 RTL, which is what the tree builds
+# once the 1.0 files of release/1.0/rtl are missing.
+release_check_fails:
+	@$(call stage_release,$(RELEASE_CASE_DIR))
+	@rm -r $(RELEASE_CASE_DIR)/tree/release/1.0/rtl
+	@if ($(call release_make,$(RELEASE_CASE_DIR)) build/synth_1.0/$(TOP).v) > $(RELEASE_CASE_DIR)/case.log 2>&1; then \
+	  echo "release_check_fails FAIL: the 1.1 RTL passed as release 1.0"; exit 1; fi
+	@grep -q "the rebuilt 1.0 netlist differs from the released one" $(RELEASE_CASE_DIR)/case.log \
+	  || { echo "release_check_fails FAIL: the build failed for another reason, see $(RELEASE_CASE_DIR)/case.log"; exit 1; }
+	@if (cd $(RELEASE_CASE_DIR)/tree && sha256sum -c release/1.0/netlist.sha256) > $(RELEASE_CASE_DIR)/sums.log 2>&1; then \
+	  echo "release_check_fails FAIL: the checksum passed the 1.1 netlist"; exit 1; fi
+	@echo "release_check_fails PASS: refused with '$$(grep -m1 FAILED $(RELEASE_CASE_DIR)/sums.log)'"
 
 # POWER SOURCES
 # Writes the [power] sources of the sign-off configuration from the bumps over the layout. The
@@ -97,12 +101,6 @@ base:
 BUMP_DEF := $(or $(FLOW_FINAL_DEF),$(FLOW_PLACED_DEF))
 bumps: $(BUMP_DEF)
 	python3 scripts/bump_sources.py $(BUMP_DEF) $(SIGNOFF_CONFIG)
-
-# FROZEN LAYOUT
-# Writes the except list of [frozen] in the sign-off configuration from the ECO's reports of the
-# cells that it removed.
-frozen_except: $(ECO_DIR)/final.odb
-	python3 scripts/frozen_except.py $(ECO_DIR)/reports/functional_eco_removed.txt $(SIGNOFF_CONFIG)
 
 # SIGN-OFF
 validate:
@@ -119,13 +117,12 @@ early: $(EARLY_INPUT)
 
 ci: bench
 	$(MAKE) bench_checked bench_checked_fails
-	$(MAKE) LAYOUT=base place check_floorplan check_floorplan_fails
-	$(MAKE) LAYOUT=base early
+	$(MAKE) release_check release_check_fails
 	$(MAKE) equivalence
 
 # The project's own checks of the final netlist run first, all of them even where one fails, and
 # the target fails at the end if any did, after the sign-off command has run.
-signoff: synth final bumps frozen_except
+signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k bench_checked bench_checked_fails netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
 	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails || touch build/checks/failed
@@ -134,9 +131,10 @@ signoff: synth final bumps frozen_except
 
 help:
 	@echo "make synth        synthesis at ENCODER_BYTES=$(ENCODER_BYTES) into $(SYNTH_DIR)"
-	@echo "make base         the release 1.0 layout in $(BASE_FLOW_DIR)"
-	@echo "make final        release 1.1: the ECO of the 1.0 layout in $(ECO_DIR), to GDS and hand-off views"
-	@echo "make LAYOUT=base floorplan | place | cts | route | final    stages of the 1.0 flow"
+	@echo "make floorplan | place | cts | route | final    stages of the flow in $(FLOW_BUILD_DIR), to GDS and hand-off views"
+	@echo "make base         release 1.0: its layout from release/1.1 in $(RELEASE_DIR), checksums matched"
+	@echo "make release_1.1  release 1.1: the ECO of the 1.0 layout to GDS and hand-off views, checksums matched"
+	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
@@ -144,4 +142,4 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth base bumps frozen_except validate lock bench early ci signoff help
+.PHONY: synth base release_1.1 release_check release_check_fails bumps validate lock bench early ci signoff help

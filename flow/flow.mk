@@ -13,20 +13,9 @@ export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF SDC_FLOW LIMITS_FILE
 # script, of its other inputs or of any earlier stage's inputs changes: the
 # .inputs file is rewritten only when its sums differ, and the layout of the
 # stage before is an order-only prerequisite.
-ifdef ECO_START
-# FUNCTIONAL ECO
-# The layout starts from the routed layout ECO_START and the patch that takes its netlist to the
-# new one. Its fill stage carries the change, with the start's scan chains.
-FLOW_STAGES := fill final
-fill_SCRIPT := functional_eco.tcl
-fill_INPUTS := flow/functional_eco.tcl flow/setup.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc \
-  constraints/ports.sdc $(ECO_PATCH) $(ECO_START:.odb=.inputs)
-export ECO_START ECO_PATCH
-else
 FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place \
   cts global_route detail_route eco fill final
 fill_INPUTS := flow/fill.tcl $(FLOW_BUILD_DIR)/eco.inputs
-endif
 
 floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST)
 macros_INPUTS := flow/macros.tcl $(FLOW_BUILD_DIR)/floorplan.inputs
@@ -74,7 +63,7 @@ cts_FROM := detail_place
 global_route_FROM := cts
 detail_route_FROM := global_route
 eco_FROM := detail_route
-fill_FROM := $(if $(ECO_START),,eco)
+fill_FROM := eco
 final_FROM := fill
 $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(if $($(stage)_FROM),\
   $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb)))
@@ -150,10 +139,8 @@ $(HANDOFF_DIR)/gbuffer_writer_%.spef: $(HANDOFF_DIR)/gbuffer_writer_%.lib ;
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD_DIR)/detail_place.def LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
 
-# An ECO's picture marks the cells that it added.
 $(FLOW_BUILD_DIR)/final.png: scripts/layout_image.py $(FLOW_BUILD_DIR)/final.odb
-	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(if $(ECO_START),LAYOUT_MARK=$(FLOW_BUILD_DIR)/reports/functional_eco_added.txt) \
-	  $(PYTHON_EXE) scripts/layout_image.py
+	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
 
 # The floorplan checks of the placed and the final layout, and the failing
 # case, run in the router and stand in tools/pnr.mk.
