@@ -1,6 +1,7 @@
 // Tile bank: a 128 x 64 two-port register file with its March collar and a read data flop.
 module bank_ram (
   input             clk,
+  input             test_enable,  // scan_en or test_mode
 
   // WRITE PORT
   input             wen,
@@ -64,22 +65,50 @@ module bank_ram (
     .bist_fail        (bist_fail)
   );
 
+  // MACRO CLOCK GATES
+  // Each port's clock runs only in the cycles in which the port is enabled, BIST accesses included.
+  wire write_clk;
+  wire read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (ram_wen),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ram_ren),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (ram_wen),
     .waddr_in  (ram_waddr),
     .wdata_in  (ram_wdata),
     .wmask_in  (ram_wmask),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ram_ren),
     .raddr_in  (ram_raddr),
     .rdata_out (ram_rdata)
   );
 
   // READ DATA
-  // The macro holds its output between reads, so a free-running flop keeps the last word read.
+  // The macro holds its output between reads, so the flop loads only in the cycle after a read and
+  // keeps the same word as a free-running flop would. It also loads throughout BIST.
+  reg read_done;
+
   always @(posedge clk) begin
-    rdata <= ram_rdata;
+    read_done <= ram_ren;
+  end
+
+  always @(posedge clk) begin
+    if (read_done | bist_en) begin
+      rdata <= ram_rdata;
+    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Queues raw, compressed and metadata bursts in order and sends them on the L2 write port.
 module burst_writer (
   input              clk,
+  input              test_enable,           // scan_en or test_mode
   input              rst_n,                 // unit reset, includes por_n
   input              por_n,                 // power-on reset, registered
 
@@ -178,6 +179,7 @@ module burst_writer (
 
   queue_data_ram u_data_queue (
     .clk        (clk),
+    .test_enable (test_enable),
     .ce         (queue_enable),
     .we         (macro_write),
     .addr       (queue_address),
@@ -195,6 +197,7 @@ module burst_writer (
 
   queue_addr_ram u_addr_queue (
     .clk        (clk),
+    .test_enable (test_enable),
     .ce         (queue_enable),
     .we         (macro_write),
     .addr       (queue_address),

@@ -4,6 +4,7 @@ module dcc_domain #(
 ) (
     input  wire           clk,
     input  wire           rst_n,
+    input  wire           test_enable,  // scan_en or test_mode
 
     // BLOCKS FROM TILE ASSEMBLY
     input  wire           blk_valid,
@@ -142,6 +143,7 @@ module dcc_domain #(
     // MACROS
     meta_ram u_tag_ram (
         .clk        (clk),
+        .test_enable (test_enable),
         .ce         (ram_ce),
         .we         (ram_we),
         .addr       (ram_addr),
@@ -159,6 +161,7 @@ module dcc_domain #(
 
     meta_ram u_state_ram (
         .clk        (clk),
+        .test_enable (test_enable),
         .ce         (ram_ce),
         .we         (ram_we),
         .addr       (ram_addr),

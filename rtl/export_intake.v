@@ -43,13 +43,20 @@ module export_intake (
 
     always @(posedge clk) begin
         capture_valid <= exp_valid;
-        capture_kind <= exp_kind;
-        capture_target <= exp_target;
-        capture_quad_x <= exp_quad_x;
-        capture_quad_y <= exp_quad_y;
-        capture_mask <= exp_pixel_mask;
-        capture_data <= exp_data;
         capture_dcc_available <= dcc_granted;
+    end
+
+    // The payload loads only with exp_valid. Nothing reads it while capture_valid is low, since
+    // capture_fire qualifies every use in this unit and in_valid every use downstream.
+    always @(posedge clk) begin
+        if (exp_valid) begin
+            capture_kind <= exp_kind;
+            capture_target <= exp_target;
+            capture_quad_x <= exp_quad_x;
+            capture_quad_y <= exp_quad_y;
+            capture_mask <= exp_pixel_mask;
+            capture_data <= exp_data;
+        end
     end
 
     always @(posedge clk) begin

@@ -244,6 +244,7 @@ module gbuffer_writer #(
         .W (W)
     ) u_tile (
         .clk           (clk),
+        .test_enable   (clock_test_enable),
         .rst_n         (unit_rst_n),
         .f_valid       (f_valid),
         .f_ready       (f_ready),
@@ -349,6 +350,7 @@ module gbuffer_writer #(
         .W (W)
     ) u_dcc (
         .clk              (dcc_clk),
+        .test_enable      (clock_test_enable),
         .rst_n            (dcc_rst_n),
         .blk_valid        (blk_valid),
         .blk_ready        (domain_blk_ready),
@@ -428,6 +430,7 @@ module gbuffer_writer #(
     // BURST WRITER
     burst_writer u_burst (
         .clk        (clk),
+        .test_enable (clock_test_enable),
         .rst_n      (unit_rst_n),
         .por_n      (por_n_q),
         .raw_valid  (raw_valid),

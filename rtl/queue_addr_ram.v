@@ -1,6 +1,7 @@
 // Burst address queue: a 64 x 28 single-port SRAM with its March collar and a read data flop.
 module queue_addr_ram (
   input              clk,
+  input              test_enable,  // scan_en or test_mode
   input              ce,
   input              we,
   input      [5:0]   addr,
@@ -56,8 +57,19 @@ module queue_addr_ram (
     .bist_fail        (bist_fail)
   );
 
+  // MACRO CLOCK GATE
+  // The macro's clock runs only in the cycles in which it is enabled, BIST accesses included.
+  wire ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),
@@ -66,9 +78,18 @@ module queue_addr_ram (
   );
 
   // READ DATA
-  // The macro holds its output between reads, so a free-running flop keeps the last word read.
+  // The macro holds its output between reads, so the flop loads only in the cycle after a read and
+  // keeps the same word as a free-running flop would. It also loads throughout BIST.
+  reg read_done;
+
   always @(posedge clk) begin
-    rdata <= ram_rdata;
+    read_done <= ram_ce & ~ram_we;
+  end
+
+  always @(posedge clk) begin
+    if (read_done | bist_en) begin
+      rdata <= ram_rdata;
+    end
   end
 
 endmodule

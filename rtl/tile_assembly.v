@@ -4,6 +4,7 @@ module tile_assembly #(
 ) (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           test_enable,  // scan_en or test_mode
 
   input  wire           f_valid,
   output wire           f_ready,
@@ -390,7 +391,9 @@ module tile_assembly #(
           slot_key[29*g +: 29] <= {a_target, a_block};
           slot_compress[g] <= a_compress;
         end
-        slot_cov[64*g +: 64] <= (slot_cov[64*g +: 64] & ~{64{alloc_slot[g]}}) | (quad_cov & {64{write_slot[g]}});
+        if (alloc_slot[g] | write_slot[g]) begin
+          slot_cov[64*g +: 64] <= (slot_cov[64*g +: 64] & ~{64{alloc_slot[g]}}) | (quad_cov & {64{write_slot[g]}});
+        end
       end
     end
   endgenerate
@@ -633,6 +636,7 @@ module tile_assembly #(
   // TILE BANKS
   bank_ram u_bank0 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[0]),
     .waddr      ({write_index, bank_row[1:0]}),
     .wdata      (bank_wdata[63:0]),
@@ -652,6 +656,7 @@ module tile_assembly #(
 
   bank_ram u_bank1 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[1]),
     .waddr      ({write_index, bank_row[3:2]}),
     .wdata      (bank_wdata[127:64]),
@@ -671,6 +676,7 @@ module tile_assembly #(
 
   bank_ram u_bank2 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[2]),
     .waddr      ({write_index, bank_row[5:4]}),
     .wdata      (bank_wdata[191:128]),
@@ -690,6 +696,7 @@ module tile_assembly #(
 
   bank_ram u_bank3 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[3]),
     .waddr      ({write_index, bank_row[7:6]}),
     .wdata      (bank_wdata[255:192]),
@@ -709,6 +716,7 @@ module tile_assembly #(
 
   bank_ram u_bank4 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[4]),
     .waddr      ({write_index, bank_row[9:8]}),
     .wdata      (bank_wdata[319:256]),
@@ -728,6 +736,7 @@ module tile_assembly #(
 
   bank_ram u_bank5 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[5]),
     .waddr      ({write_index, bank_row[11:10]}),
     .wdata      (bank_wdata[383:320]),
@@ -747,6 +756,7 @@ module tile_assembly #(
 
   bank_ram u_bank6 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[6]),
     .waddr      ({write_index, bank_row[13:12]}),
     .wdata      (bank_wdata[447:384]),
@@ -766,6 +776,7 @@ module tile_assembly #(
 
   bank_ram u_bank7 (
     .clk        (clk),
+    .test_enable (test_enable),
     .wen        (bank_wen[7]),
     .waddr      ({write_index, bank_row[15:14]}),
     .wdata      (bank_wdata[511:448]),
