@@ -78,15 +78,486 @@ module gbuffer_writer_checked_tb;
     end
   end
 
+  // READ DATA FLOPS AND MACRO CLOCKS
+  // Checked from the first release of the resets on, through later resets too.
+  bit started = 0;
+
+  always @(posedge clk) begin
+    if (running)
+      started = 1;
+  end
+
+  read_data_check #(.NAME("u_tile.u_bank0"), .WIDTH(64)) bank0_read_data (
+    .clk        (bench.dut.u_tile.u_bank0.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank0.read_done | bench.dut.u_tile.u_bank0.bist_en),
+    .read       (bench.dut.u_tile.u_bank0.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank0.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank0.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank0.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank0 write port")) bank0_write_clock (
+    .clk         (bench.dut.u_tile.u_bank0.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank0.test_enable),
+    .enable      (bench.dut.u_tile.u_bank0.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank0.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank0 read port")) bank0_read_clock (
+    .clk         (bench.dut.u_tile.u_bank0.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank0.test_enable),
+    .enable      (bench.dut.u_tile.u_bank0.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank0.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank1"), .WIDTH(64)) bank1_read_data (
+    .clk        (bench.dut.u_tile.u_bank1.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank1.read_done | bench.dut.u_tile.u_bank1.bist_en),
+    .read       (bench.dut.u_tile.u_bank1.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank1.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank1.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank1.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank1 write port")) bank1_write_clock (
+    .clk         (bench.dut.u_tile.u_bank1.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank1.test_enable),
+    .enable      (bench.dut.u_tile.u_bank1.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank1.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank1 read port")) bank1_read_clock (
+    .clk         (bench.dut.u_tile.u_bank1.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank1.test_enable),
+    .enable      (bench.dut.u_tile.u_bank1.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank1.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank2"), .WIDTH(64)) bank2_read_data (
+    .clk        (bench.dut.u_tile.u_bank2.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank2.read_done | bench.dut.u_tile.u_bank2.bist_en),
+    .read       (bench.dut.u_tile.u_bank2.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank2.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank2.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank2.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank2 write port")) bank2_write_clock (
+    .clk         (bench.dut.u_tile.u_bank2.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank2.test_enable),
+    .enable      (bench.dut.u_tile.u_bank2.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank2.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank2 read port")) bank2_read_clock (
+    .clk         (bench.dut.u_tile.u_bank2.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank2.test_enable),
+    .enable      (bench.dut.u_tile.u_bank2.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank2.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank3"), .WIDTH(64)) bank3_read_data (
+    .clk        (bench.dut.u_tile.u_bank3.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank3.read_done | bench.dut.u_tile.u_bank3.bist_en),
+    .read       (bench.dut.u_tile.u_bank3.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank3.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank3.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank3.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank3 write port")) bank3_write_clock (
+    .clk         (bench.dut.u_tile.u_bank3.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank3.test_enable),
+    .enable      (bench.dut.u_tile.u_bank3.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank3.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank3 read port")) bank3_read_clock (
+    .clk         (bench.dut.u_tile.u_bank3.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank3.test_enable),
+    .enable      (bench.dut.u_tile.u_bank3.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank3.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank4"), .WIDTH(64)) bank4_read_data (
+    .clk        (bench.dut.u_tile.u_bank4.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank4.read_done | bench.dut.u_tile.u_bank4.bist_en),
+    .read       (bench.dut.u_tile.u_bank4.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank4.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank4.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank4.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank4 write port")) bank4_write_clock (
+    .clk         (bench.dut.u_tile.u_bank4.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank4.test_enable),
+    .enable      (bench.dut.u_tile.u_bank4.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank4.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank4 read port")) bank4_read_clock (
+    .clk         (bench.dut.u_tile.u_bank4.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank4.test_enable),
+    .enable      (bench.dut.u_tile.u_bank4.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank4.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank5"), .WIDTH(64)) bank5_read_data (
+    .clk        (bench.dut.u_tile.u_bank5.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank5.read_done | bench.dut.u_tile.u_bank5.bist_en),
+    .read       (bench.dut.u_tile.u_bank5.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank5.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank5.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank5.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank5 write port")) bank5_write_clock (
+    .clk         (bench.dut.u_tile.u_bank5.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank5.test_enable),
+    .enable      (bench.dut.u_tile.u_bank5.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank5.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank5 read port")) bank5_read_clock (
+    .clk         (bench.dut.u_tile.u_bank5.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank5.test_enable),
+    .enable      (bench.dut.u_tile.u_bank5.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank5.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank6"), .WIDTH(64)) bank6_read_data (
+    .clk        (bench.dut.u_tile.u_bank6.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank6.read_done | bench.dut.u_tile.u_bank6.bist_en),
+    .read       (bench.dut.u_tile.u_bank6.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank6.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank6.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank6.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank6 write port")) bank6_write_clock (
+    .clk         (bench.dut.u_tile.u_bank6.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank6.test_enable),
+    .enable      (bench.dut.u_tile.u_bank6.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank6.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank6 read port")) bank6_read_clock (
+    .clk         (bench.dut.u_tile.u_bank6.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank6.test_enable),
+    .enable      (bench.dut.u_tile.u_bank6.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank6.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_tile.u_bank7"), .WIDTH(64)) bank7_read_data (
+    .clk        (bench.dut.u_tile.u_bank7.clk),
+    .checking   (started),
+    .load       (bench.dut.u_tile.u_bank7.read_done | bench.dut.u_tile.u_bank7.bist_en),
+    .read       (bench.dut.u_tile.u_bank7.u_macro.ren_in),
+    .compare    (bench.dut.u_tile.u_bank7.u_collar.check),
+    .macro_data (bench.dut.u_tile.u_bank7.u_macro.rdata_out),
+    .flop_data  (bench.dut.u_tile.u_bank7.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank7 write port")) bank7_write_clock (
+    .clk         (bench.dut.u_tile.u_bank7.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank7.test_enable),
+    .enable      (bench.dut.u_tile.u_bank7.u_macro.wen_in),
+    .gated_clk   (bench.dut.u_tile.u_bank7.u_macro.wclk)
+  );
+
+  gated_clock_check #(.NAME("u_tile.u_bank7 read port")) bank7_read_clock (
+    .clk         (bench.dut.u_tile.u_bank7.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_tile.u_bank7.test_enable),
+    .enable      (bench.dut.u_tile.u_bank7.u_macro.ren_in),
+    .gated_clk   (bench.dut.u_tile.u_bank7.u_macro.rclk)
+  );
+
+  read_data_check #(.NAME("u_dcc.u_tag_ram"), .WIDTH(32)) tag_read_data (
+    .clk        (bench.dut.u_dcc.u_tag_ram.clk),
+    .checking   (started),
+    .load       (bench.dut.u_dcc.u_tag_ram.read_done | bench.dut.u_dcc.u_tag_ram.bist_en),
+    .read       (bench.dut.u_dcc.u_tag_ram.u_macro.ce_in & ~bench.dut.u_dcc.u_tag_ram.u_macro.we_in),
+    .compare    (bench.dut.u_dcc.u_tag_ram.u_collar.check),
+    .macro_data (bench.dut.u_dcc.u_tag_ram.u_macro.rd_out),
+    .flop_data  (bench.dut.u_dcc.u_tag_ram.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_dcc.u_tag_ram")) tag_clock (
+    .clk         (bench.dut.u_dcc.u_tag_ram.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_dcc.u_tag_ram.test_enable),
+    .enable      (bench.dut.u_dcc.u_tag_ram.u_macro.ce_in),
+    .gated_clk   (bench.dut.u_dcc.u_tag_ram.u_macro.clk)
+  );
+
+  read_data_check #(.NAME("u_dcc.u_state_ram"), .WIDTH(32)) state_read_data (
+    .clk        (bench.dut.u_dcc.u_state_ram.clk),
+    .checking   (started),
+    .load       (bench.dut.u_dcc.u_state_ram.read_done | bench.dut.u_dcc.u_state_ram.bist_en),
+    .read       (bench.dut.u_dcc.u_state_ram.u_macro.ce_in & ~bench.dut.u_dcc.u_state_ram.u_macro.we_in),
+    .compare    (bench.dut.u_dcc.u_state_ram.u_collar.check),
+    .macro_data (bench.dut.u_dcc.u_state_ram.u_macro.rd_out),
+    .flop_data  (bench.dut.u_dcc.u_state_ram.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_dcc.u_state_ram")) state_clock (
+    .clk         (bench.dut.u_dcc.u_state_ram.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_dcc.u_state_ram.test_enable),
+    .enable      (bench.dut.u_dcc.u_state_ram.u_macro.ce_in),
+    .gated_clk   (bench.dut.u_dcc.u_state_ram.u_macro.clk)
+  );
+
+  read_data_check #(.NAME("u_burst.u_data_queue"), .WIDTH(256)) data_queue_read_data (
+    .clk        (bench.dut.u_burst.u_data_queue.clk),
+    .checking   (started),
+    .load       (bench.dut.u_burst.u_data_queue.read_done | bench.dut.u_burst.u_data_queue.bist_en),
+    .read       (bench.dut.u_burst.u_data_queue.u_macro.ce_in & ~bench.dut.u_burst.u_data_queue.u_macro.we_in),
+    .compare    (bench.dut.u_burst.u_data_queue.u_collar.check),
+    .macro_data (bench.dut.u_burst.u_data_queue.u_macro.rd_out),
+    .flop_data  (bench.dut.u_burst.u_data_queue.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_burst.u_data_queue")) data_queue_clock (
+    .clk         (bench.dut.u_burst.u_data_queue.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_burst.u_data_queue.test_enable),
+    .enable      (bench.dut.u_burst.u_data_queue.u_macro.ce_in),
+    .gated_clk   (bench.dut.u_burst.u_data_queue.u_macro.clk)
+  );
+
+  read_data_check #(.NAME("u_burst.u_addr_queue"), .WIDTH(28)) address_queue_read_data (
+    .clk        (bench.dut.u_burst.u_addr_queue.clk),
+    .checking   (started),
+    .load       (bench.dut.u_burst.u_addr_queue.read_done | bench.dut.u_burst.u_addr_queue.bist_en),
+    .read       (bench.dut.u_burst.u_addr_queue.u_macro.ce_in & ~bench.dut.u_burst.u_addr_queue.u_macro.we_in),
+    .compare    (bench.dut.u_burst.u_addr_queue.u_collar.check),
+    .macro_data (bench.dut.u_burst.u_addr_queue.u_macro.rd_out),
+    .flop_data  (bench.dut.u_burst.u_addr_queue.rdata)
+  );
+
+  gated_clock_check #(.NAME("u_burst.u_addr_queue")) address_queue_clock (
+    .clk         (bench.dut.u_burst.u_addr_queue.clk),
+    .checking    (started),
+    .test_enable (bench.dut.u_burst.u_addr_queue.test_enable),
+    .enable      (bench.dut.u_burst.u_addr_queue.u_macro.ce_in),
+    .gated_clk   (bench.dut.u_burst.u_addr_queue.u_macro.clk)
+  );
+
+  // INTAKE CAPTURE PAYLOAD
+  // A shadow of the free-running capture: whenever capture_valid is high, the payload must be the
+  // export fields sampled at the same edge.
+  wire [548:0] capture_payload = {bench.dut.u_intake.capture_kind, bench.dut.u_intake.capture_target,
+                                  bench.dut.u_intake.capture_quad_x, bench.dut.u_intake.capture_quad_y,
+                                  bench.dut.u_intake.capture_mask, bench.dut.u_intake.capture_data};
+  wire [548:0] export_fields = {bench.exp_kind, bench.exp_target, bench.exp_quad_x, bench.exp_quad_y,
+                                bench.exp_pixel_mask, bench.exp_data};
+  logic [548:0] export_sampled;
+  longint captures_checked = 0;
+
+  always @(posedge clk) begin
+    export_sampled <= export_fields;
+  end
+
+  always @(negedge clk) begin
+    if (started && bench.dut.u_intake.capture_valid === 1'b1) begin
+      captures_checked++;
+      capture_payload_current: assert (!$isunknown(export_sampled) && capture_payload === export_sampled)
+        else $error("the intake's capture payload %s the export fields sampled with capture_valid (kind %b target %0d quad %0d,%0d mask %h, expected kind %b target %0d quad %0d,%0d mask %h)",
+                    $isunknown(export_sampled) ? "is checked against unknown" : "differs from",
+                    capture_payload[548], capture_payload[547:545], capture_payload[544:531], capture_payload[530:517], capture_payload[516:513],
+                    export_sampled[548], export_sampled[547:545], export_sampled[544:531], export_sampled[530:517], export_sampled[516:513]);
+    end
+  end
+
+  // HEAD OF THE INTAKE
+  // The intake's in_* fields are stale while in_valid is low, so the packet control must not pop,
+  // issue a quad, start a packet or keep one in its sequence then. Only a drain runs without a head.
+  wire in_valid = bench.dut.in_valid;
+  string head_use;
+  longint heads_empty = 0;
+
+  always @(posedge clk) begin
+    if (started && in_valid !== 1'b1) begin
+      heads_empty++;
+      head_use = "";
+      if (bench.dut.in_ready !== 1'b0)
+        head_use = {head_use, " in_ready"};
+      if (bench.dut.u_config.quad_issue !== 1'b0)
+        head_use = {head_use, " quad issue"};
+      if (bench.dut.u_config.packet_start !== 1'b0)
+        head_use = {head_use, " packet start"};
+      if (config_state !== STATE_IDLE && config_operation !== OPERATION_DRAIN)
+        head_use = {head_use, $sformatf(" packet in state %0d with operation %0d", config_state, config_operation)};
+      head_used_with_valid: assert (head_use == "")
+        else $error("the packet control acted on the intake's head with in_valid %b:%s", in_valid, head_use);
+    end
+  end
+
+  // RESET UNDER A STALLED SECOND BEAT
+  // The bench's reset test asserts rst_n right after L2 takes a burst's first beat and then stalls
+  // L2. These count that the second beat waited through rst_n and went out with l2w_last.
+  longint beat1_waits_in_reset = 0;
+  longint beat1_sent_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (bench.rst_n === 1'b0 && bench.por_n === 1'b1 && bench.l2w_valid === 1'b1 && bench.l2w_last === 1'b1) begin
+      if (bench.l2w_ready === 1'b1)
+        beat1_sent_in_reset++;
+      else
+        beat1_waits_in_reset++;
+    end
+  end
+
   // CASES REACHED
   final begin
     string test_name;
     void'($value$plusargs("test=%s", test_name));
     $display("a TARGET settled behind a write-back that found the burst queue full in %0d cycles", settled_behind_writeback);
     $display("%0d drains checked to start at once", drains_checked);
+    $display("%0d captures checked against the export fields, %0d cycles checked with the intake's head empty", captures_checked, heads_empty);
+    $display("a second beat waited for L2 under rst_n in %0d cycles and went out in %0d", beat1_waits_in_reset, beat1_sent_in_reset);
+    if (captures_checked == 0)
+      $error("no capture was checked against the export fields");
     foreach (test_name[i])
       if (test_name.substr(i, i + 7) == "metadata" && settled_behind_writeback == 0)
         $error("no TARGET settled behind a write-back that found the burst queue full, so the case was not reached");
+    foreach (test_name[i])
+      if (test_name.substr(i, i + 4) == "reset" && (beat1_waits_in_reset == 0 || beat1_sent_in_reset == 0))
+        $error("no second beat waited for L2 through rst_n and then went out, so the case was not reached");
+  end
+
+endmodule
+
+// Read data flop of a macro wrapper. At an edge where the flop holds, the macro's output must
+// already equal the flop, because a free-running flop would load that word.
+module read_data_check #(
+  parameter string NAME = "",
+  parameter int    WIDTH = 64
+) (
+  input             clk,
+  input             checking,
+  input             load,          // read_done | bist_en
+  input             read,          // read enable at the macro's pins
+  input             compare,       // the BIST collar compares the flop in this cycle
+  input [WIDTH-1:0] macro_data,
+  input [WIDTH-1:0] flop_data
+);
+
+  longint reads = 0;
+  longint held = 0;
+  longint held_known = 0;
+  longint compares = 0;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      // The collar's compare treats an unknown word as a pass, so the word must be known here.
+      if (compare === 1'b1) begin
+        compares++;
+        bist_word_known: assert (!$isunknown(flop_data))
+          else $error("%s: the BIST collar compared an unknown read word %h", NAME, flop_data);
+      end
+      if (read === 1'b1)
+        reads++;
+      if (load !== 1'b1) begin
+        held++;
+        if (!$isunknown(macro_data))
+          held_known++;
+        read_data_held: assert (macro_data === flop_data)
+          else $error("%s: the read data flop held %h while the macro's output was %h, so it missed a read",
+                      NAME, flop_data, macro_data);
+      end
+    end
+  end
+
+  // The compare is vacuous while both sides are unknown, so a wrapper that was read must also have
+  // held a known word at some edge.
+  final begin
+    $display("%s: %0d reads, read data held at %0d edges, %0d of them with a known word, %0d BIST compares", NAME, reads, held, held_known, compares);
+    if (reads > 0 && held_known == 0)
+      $error("%s: the read data flop never held a known word, so its check compared nothing", NAME);
+  end
+
+endmodule
+
+// Gated clock of a macro pin. It must pulse once in each cycle whose enable was high at the edge,
+// or in every cycle with the test enable high, and never otherwise.
+module gated_clock_check #(
+  parameter string NAME = ""
+) (
+  input clk,
+  input checking,
+  input test_enable,
+  input enable,                    // the macro's own enable pin
+  input gated_clk
+);
+
+  int     pulses = 0;
+  bit     unknown_clock = 0;
+  logic   enable_at_edge;
+  logic   test_at_edge;
+  bit     edge_seen = 0;
+  longint cycles_on = 0;
+  longint cycles_off = 0;
+
+  always @(posedge gated_clk) begin
+    if (gated_clk === 1'b1)
+      pulses++;
+  end
+
+  always @(gated_clk) begin
+    if (gated_clk !== 1'b0 && gated_clk !== 1'b1)
+      unknown_clock = 1;
+  end
+
+  always @(posedge clk) begin
+    enable_at_edge = enable;
+    test_at_edge = test_enable;
+    edge_seen = checking;
+  end
+
+  // Checked half a cycle after the edge, when the gated pulse has come and gone.
+  always @(negedge clk) begin
+    if (edge_seen) begin
+      macro_clock_exact: assert (!unknown_clock && !$isunknown({enable_at_edge, test_at_edge})
+                                 && pulses == ((test_at_edge | enable_at_edge) ? 1 : 0))
+        else $error("%s: the macro clock pulsed %0d times%s in a cycle with enable %b and test enable %b",
+                    NAME, pulses, unknown_clock ? " and went unknown" : "", enable_at_edge, test_at_edge);
+      if (test_at_edge === 1'b0 && enable_at_edge === 1'b1)
+        cycles_on++;
+      if (test_at_edge === 1'b0 && enable_at_edge === 1'b0)
+        cycles_off++;
+    end
+    pulses = 0;
+    unknown_clock = 0;
+    edge_seen = 0;
+  end
+
+  final begin
+    $display("%s: macro clock checked in %0d enabled and %0d idle cycles", NAME, cycles_on, cycles_off);
   end
 
 endmodule

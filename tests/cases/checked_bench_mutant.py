@@ -13,6 +13,32 @@ MUTANTS = {
     "95": ("export_intake.v",
            "    wire capture_ecc = capture_payload[548] & capture_payload[547] & (capture_payload[3:0] == 4'd3);",
            "    wire capture_ecc = 1'b1 & capture_payload[547] & (capture_payload[3:0] == 4'd3);"),
+
+    # clock gating of release 2.0
+    "bank_read": ("bank_ram.v",
+                  "    read_done <= ram_ren;",
+                  "    read_done <= 1'b0;"),
+    "metadata_read": ("meta_ram.v",
+                      "    read_done <= ram_ce & ~ram_we;",
+                      "    read_done <= 1'b0;"),
+    "data_queue_read": ("queue_data_ram.v",
+                        "    read_done <= ram_ce & ~ram_we;",
+                        "    read_done <= 1'b0;"),
+    "address_queue_read": ("queue_addr_ram.v",
+                           "    read_done <= ram_ce & ~ram_we;",
+                           "    read_done <= ram_ce & ram_we;"),
+    "capture_on_accept": ("export_intake.v",
+                          "        if (exp_valid) begin",
+                          "        if (exp_valid & exp_ready) begin"),
+    "stale_head": ("target_config.v",
+                   "    wire head_packet = in_valid & in_kind & ~hold;",
+                   "    wire head_packet = in_kind & ~hold;"),
+    "read_gate": ("bank_ram.v",
+                  "    .enable      (ram_ren),",
+                  "    .enable      (ren),"),
+    "metadata_gate": ("meta_ram.v",
+                      "    .enable      (ram_ce),",
+                      "    .enable      (ce),"),
 }
 
 if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
