@@ -3,9 +3,10 @@
 
 BENCH_CHECKED := tools/bench_checked.sh
 BENCH_CHECKED_DIR := build/tbc_bench
+BENCH_CHECKED_JOBS ?= 6
 
 bench_checked:
-	@$(BENCH_CHECKED) $(BENCH_CHECKED_DIR)
+	@$(BENCH_CHECKED) --jobs $(BENCH_CHECKED_JOBS) $(BENCH_CHECKED_DIR)
 
 # MUTANTS
 # Three mutants that change nothing at the ports and survive the sign-off bench. Each is applied to
@@ -20,7 +21,31 @@ MUTANT_MESSAGE_27 := the encoder reader read a bank in a cycle with no block lis
 MUTANT_RUN_95 := +test=reset,inject
 MUTANT_MESSAGE_95 := the power-down drain did not start with no granted ECC_INJECT in the intake
 
-bench_checked_fails: $(BENCH_MUTANT_TARGETS)
+# Mutants of the clock gating, each breaking the argument that one assertion covers: a read data
+# flop that misses reads, a capture payload that is stale while capture_valid is high, a packet
+# control that acts on a stale head, and macro clock gates that miss the BIST accesses.
+GATING_MUTANTS := bank_read metadata_read data_queue_read address_queue_read capture_on_accept stale_head \
+  read_gate metadata_gate
+GATING_MUTANT_TARGETS := $(addprefix bench_checked_gating_,$(GATING_MUTANTS))
+
+MUTANT_RUN_bank_read := +test=raw
+MUTANT_MESSAGE_bank_read := u_tile.u_bank0: the read data flop held
+MUTANT_RUN_metadata_read := +test=workload
+MUTANT_MESSAGE_metadata_read := u_dcc.u_tag_ram: the read data flop held
+MUTANT_RUN_data_queue_read := +test=backpressure +seed=1
+MUTANT_MESSAGE_data_queue_read := u_burst.u_data_queue: the read data flop held
+MUTANT_RUN_address_queue_read := +test=backpressure +seed=1
+MUTANT_MESSAGE_address_queue_read := u_burst.u_addr_queue: the read data flop held
+MUTANT_RUN_capture_on_accept := +test=backpressure +seed=1
+MUTANT_MESSAGE_capture_on_accept := the intake's capture payload differs from the export fields
+MUTANT_RUN_stale_head := +test=ordering
+MUTANT_MESSAGE_stale_head := the packet control acted on the intake's head with in_valid 0
+MUTANT_RUN_read_gate := +test=bist
+MUTANT_MESSAGE_read_gate := u_tile.u_bank0 read port: the macro clock pulsed 0 times
+MUTANT_RUN_metadata_gate := +test=bist
+MUTANT_MESSAGE_metadata_gate := u_dcc.u_tag_ram: the BIST collar compared an unknown read word
+
+bench_checked_fails: $(BENCH_MUTANT_TARGETS) $(GATING_MUTANT_TARGETS)
 
 $(BENCH_MUTANT_TARGETS): bench_checked_mutant%:
 	@rm -rf build/tbc_mutant$* && mkdir -p build/tbc_mutant$*
@@ -30,4 +55,12 @@ $(BENCH_MUTANT_TARGETS): bench_checked_mutant%:
 	@$(BENCH_CHECKED) --name $@ --rtl build/tbc_mutant$*/rtl --refuse '$(MUTANT_MESSAGE_$*)' \
 	  build/tbc_mutant$* '$(MUTANT_RUN_$*)'
 
-.PHONY: bench_checked bench_checked_fails $(BENCH_MUTANT_TARGETS)
+$(GATING_MUTANT_TARGETS): bench_checked_gating_%:
+	@rm -rf build/tbc_gating_$* && mkdir -p build/tbc_gating_$*
+	@cp -r rtl build/tbc_gating_$*/rtl
+	@python3 -B tests/cases/checked_bench_mutant.py $* build/tbc_gating_$*/rtl > build/tbc_gating_$*/mutant.log 2>&1 \
+	  || { echo "$@ FAIL: $$(tail -n 1 build/tbc_gating_$*/mutant.log)"; exit 1; }
+	@$(BENCH_CHECKED) --name $@ --rtl build/tbc_gating_$*/rtl --refuse "$(MUTANT_MESSAGE_$*)" \
+	  build/tbc_gating_$* '$(MUTANT_RUN_$*)'
+
+.PHONY: bench_checked bench_checked_fails $(BENCH_MUTANT_TARGETS) $(GATING_MUTANT_TARGETS)
