@@ -1,0 +1,60 @@
+# IDLE POWER
+# The final netlist idles in poppy after a reset and a FLUSH, and laypnr reports the power of the
+# final layout at TT on that run's activity. Macros count with their Liberty power alone.
+# IDLE_NAME=1.1 takes the layout that make release_1.1 builds, and IDLE_NETLIST, IDLE_ODB and
+# IDLE_SPEF can name another copy.
+POWER_DIR := build/power
+IDLE_NAME ?= 2.0
+IDLE_NETLIST ?= $(if $(filter 1.1,$(IDLE_NAME)),$(or $(RELEASE_DIR),build/release_1.1)/build/eco,$(FLOW_BUILD_DIR))/final.v
+IDLE_ODB ?= $(IDLE_NETLIST:.v=.odb)
+IDLE_SPEF ?= $(IDLE_NETLIST:.v=.spef)
+IDLE_RUN = $(POWER_DIR)/idle_$(IDLE_NAME)
+
+# 2.0 must idle at a quarter of 1.1 or less.
+IDLE_REFERENCE ?= $(POWER_DIR)/idle_1.1.txt
+IDLE_SHARE_MAX := 0.25
+
+.PHONY: idle_power check_idle_power check_idle_power_fails
+
+idle_power: $(CHECK_CELLS)
+	@for file in $(IDLE_NETLIST) $(IDLE_ODB) $(IDLE_SPEF); do \
+	  test -f $$file || { echo "idle_power FAIL: $$file is missing"; exit 1; }; done
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(IDLE_RUN).txt $(IDLE_RUN).vcd
+	@timeout 900 poppy sim $(CHECK_CELLS) $(CHECK_MACROS) $(IDLE_NETLIST) tb/idle_tb.sv +incdir+tests \
+	  --top idle_tb --seed 1 -nospecify --threads 4 -initreg random:1 +vcd=$(IDLE_RUN).vcd \
+	  > $(IDLE_RUN).sim.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^NETLIST IDLE PASS' $(IDLE_RUN).sim.log; then \
+	    echo "idle_power FAIL: the idle run ended with exit $$status and no pass line, see $(IDLE_RUN).sim.log"; exit 1; fi
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_from_ps" {print $$3}' $(IDLE_RUN).sim.log); \
+	  to=$$(awk '$$1 == "FIGURE" && $$2 == "idle_to_ps" {print $$3}' $(IDLE_RUN).sim.log); \
+	  IDLE_ODB=$(IDLE_ODB) IDLE_SPEF=$(IDLE_SPEF) IDLE_VCD=$(IDLE_RUN).vcd IDLE_FROM_PS=$$from IDLE_TO_PS=$$to \
+	  IDLE_REPORT=$(IDLE_RUN).txt laypnr -threads 4 -no_splash -exit tools/idle_power.tcl > $(IDLE_RUN).log 2>&1 \
+	  && grep -q '^SCRIPT FINISHED' $(IDLE_RUN).log \
+	  || { grep -E '^(FAIL|Error)' $(IDLE_RUN).log; echo "idle_power FAIL: see $(IDLE_RUN).log"; rm -f $(IDLE_RUN).txt; exit 1; }
+	@echo "idle_power $(IDLE_NAME): $$(grep -m1 '^idle power' $(IDLE_RUN).log) ($(IDLE_RUN).txt)"
+
+# Compares the figures of two reports, so that a missing or unread one fails.
+idle_share = awk -v limit=$(IDLE_SHARE_MAX) ' \
+	FNR == 1 { file++ } \
+	$$1 == "idle_total_mw" { power[file] = $$2 } \
+	END { \
+	  if (!(1 in power) || !(2 in power) || power[2] <= 0) { print "FAIL: no idle_total_mw in $(1) or $(2)"; exit 1 } \
+	  share = power[1] / power[2]; \
+	  verdict = share <= limit ? "PASS" : "FAIL"; \
+	  printf "%s: idle %.3f mW is %.1f%% of %.3f mW (at most %.0f%%)\n", verdict, power[1], 100 * share, power[2], 100 * limit; \
+	  exit verdict == "FAIL" }' $(1) $(2)
+
+check_idle_power:
+	@test -f $(IDLE_REFERENCE) || { echo "check_idle_power FAIL: $(IDLE_REFERENCE) is missing (make idle_power IDLE_NAME=1.1)"; exit 1; }
+	@test -f $(IDLE_RUN).txt || { echo "check_idle_power FAIL: $(IDLE_RUN).txt is missing (make idle_power)"; exit 1; }
+	@$(call idle_share,$(IDLE_RUN).txt,$(IDLE_REFERENCE)) | sed 's/^/check_idle_power /'; exit $${PIPESTATUS[0]}
+
+# 1.1 against itself must fail.
+check_idle_power_fails:
+	@test -f $(IDLE_REFERENCE) || { echo "check_idle_power_fails FAIL: $(IDLE_REFERENCE) is missing (make idle_power IDLE_NAME=1.1)"; exit 1; }
+	@if $(call idle_share,$(IDLE_REFERENCE),$(IDLE_REFERENCE)) > $(POWER_DIR)/check_idle_power_fails.log; then \
+	  echo "check_idle_power_fails FAIL: 1.1 passed against itself"; exit 1; fi
+	@grep -q '^FAIL: idle .* is 100.0% of' $(POWER_DIR)/check_idle_power_fails.log \
+	  || { echo "check_idle_power_fails FAIL: see $(POWER_DIR)/check_idle_power_fails.log"; exit 1; }
+	@echo "check_idle_power_fails PASS: refused with '$$(cat $(POWER_DIR)/check_idle_power_fails.log)'"
