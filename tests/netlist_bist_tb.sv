@@ -16,13 +16,40 @@ module netlist_bist_tb;
                                     "metadata state", "burst data queue", "burst address queue"};
 
     int  cycles = 0;
+    int  accepted = 0;
+    int  write_cycles = 0;
+    bit  running = 0;
 
     always #(PERIOD_NS / 2) clk = ~clk;
+
+    // A stuck cell from the command line, so that a fault case plants it in any macro by name
+    initial begin
+        string macro_path;
+        if ($value$plusargs("stuck=%s", macro_path)) begin
+            sram_faults_pkg::stuck_instance = macro_path;
+            void'($value$plusargs("stuck_word=%d", sram_faults_pkg::stuck_word));
+            void'($value$plusargs("stuck_bit=%d", sram_faults_pkg::stuck_bit));
+            void'($value$plusargs("stuck_value=%d", sram_faults_pkg::stuck_value));
+            $display("stuck cell: bit %0d of word %0d at %0d in %s", sram_faults_pkg::stuck_bit,
+                     sram_faults_pkg::stuck_word, sram_faults_pkg::stuck_value, macro_path);
+        end
+    end
+
+    always @(negedge clk) begin
+        if (exp_valid === 1'b1 && exp_ready === 1'b1) begin
+            accepted++;
+        end
+        if (running && l2w_valid !== 1'b0) begin
+            write_cycles++;
+        end
+    end
 
     // The run starts from unknown flops and arrays, with the DCC domain requested on, since its
     // two macros read as failed while it is off. With the request high, pwr_dcc_ack stays high
     // through a block reset while the domain takes its own reset behind closed clamps, so the
-    // testbench waits a fixed time rather than for the acknowledge.
+    // testbench waits a fixed time rather than for the acknowledge. The block is idle when the run
+    // starts, and from then on the export port offers a quad that the intake must hold back, so
+    // that nothing but the run itself opens a clock gate.
     initial begin
         pwr_dcc_req = 1'b1;
         repeat (RESET_CYCLES) @(negedge clk);
@@ -39,7 +66,15 @@ module netlist_bist_tb;
 
         // RUN
         bist_start = 1'b1;
+        exp_valid = 1'b1;
+        exp_kind = 1'b0;
+        exp_target = 3'd2;
+        exp_quad_x = 14'd5;
+        exp_quad_y = 14'd9;
+        exp_pixel_mask = 4'hf;
+        exp_data = {16{32'h3f00_0000}};
         cycles = 0;
+        running = 1;
         do begin
             @(negedge clk);
             cycles++;
@@ -52,14 +87,20 @@ module netlist_bist_tb;
         end while (bist_done !== 1'b1);
 
         // RESULT
-        $display("run of %0d cycles from bist_start to bist_done", cycles);
+        $display("run of %0d cycles from bist_start to bist_done, %0d quads accepted with the intake held", cycles, accepted);
+        running = 0;
+        if (write_cycles > 0) begin
+            $error("l2w_valid was high or unknown in %0d cycles of the run", write_cycles);
+        end
         if (cycles != RUN_CYCLES) begin
             $error("the run took %0d cycles, not %0d", cycles, RUN_CYCLES);
         end
         for (int macro = 0; macro < MACROS; macro++) begin
             $display("  bist_fail[%0d] %b  %s", macro, bist_fail[macro], macro_names[macro]);
         end
-        if (bist_fail !== 12'd0) begin
+        if ($isunknown(bist_fail)) begin
+            $error("bist_fail has unknown bits after the run: bist_fail %b", bist_fail);
+        end else if (bist_fail !== 12'd0) begin
             $error("BIST failed: bist_fail %b", bist_fail);
         end else if (cycles == RUN_CYCLES) begin
             $display("NETLIST BIST PASS: %0d macros, run of %0d cycles", MACROS, cycles);

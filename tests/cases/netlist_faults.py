@@ -82,6 +82,51 @@ def drop_reset(netlist, arguments):
     return replace(netlist, instance, connect(netlist.text[instance.start:instance.end], "D", own))
 
 
+def force_gate(netlist, arguments):
+    drivers = {}
+    for instance in netlist.instances:
+        for pin in ("Y", "QN", "GCLK"):
+            for net in instance.pins.get(pin, []):
+                drivers[net] = instance
+    sources = {left: right for lefts, rights in netlist.assigns for left, right in zip(lefts, rights)}
+
+    def driver(net):
+        while net in sources:
+            net = sources[net]
+        return drivers.get(net)
+
+    if arguments.flop:
+        # Synthesis appends the flop's kind to the register's name.
+        found = [instance for instance in netlist.instances
+                 if instance.name == arguments.flop or instance.name.startswith(arguments.flop + "$")]
+        if len(found) != 1:
+            sys.exit(f"{len(found)} flops named {arguments.flop} in {netlist.path}, not one")
+        flop = found[0]
+        where = f"flop {flop.name}"
+    else:
+        flop = driver(arguments.port)
+        while flop is not None and PASS_THROUGH.match(flop.cell):
+            flop = driver(flop.pins["A"][0])
+        if flop is None or "CLK" not in flop.pins or "QN" not in flop.pins:
+            sys.exit(f"no flop found behind output {arguments.port}")
+        where = f"flop {flop.name} behind {arguments.port}"
+
+    # Clock buffers of the tree may sit between the gate and the flop.
+    gate = driver(flop.pins["CLK"][0])
+    while gate is not None and PASS_THROUGH.match(gate.cell):
+        gate = driver(gate.pins["A"][0])
+    if gate is None or not gate.cell.startswith("ICG"):
+        sys.exit(f"{where} is not clocked through a clock gate")
+    effect = "loads in every cycle" if arguments.enable else "never loads"
+    print(f"clock gate {gate.name} of {where} has its enable {gate.pins['ENA'][0]} tied to "
+          f"{arguments.enable}, so it {effect}")
+    statement = netlist.text[gate.start:gate.end]
+    pattern = re.compile(r"\.\s*ENA\s*\((?:\\\S+\s|[^()])*\)")
+    if not pattern.search(statement):
+        sys.exit(f"no pin ENA in: {statement[:120]}")
+    return replace(netlist, gate, pattern.sub(f".ENA(1'b{arguments.enable})", statement, count=1))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -93,7 +138,12 @@ def main():
     clamp.add_argument("--clamp", default="u_clamp_dcc_valid")
     reset = commands.add_parser("drop-reset")
     reset.add_argument("--port", default="err_ecc_double")
-    for command in (scan, clamp, reset):
+    gate = commands.add_parser("force-gate")
+    gate_target = gate.add_mutually_exclusive_group(required=True)
+    gate_target.add_argument("--port")
+    gate_target.add_argument("--flop")
+    gate.add_argument("--enable", type=int, choices=(0, 1), default=1)
+    for command in (scan, clamp, reset, gate):
         command.add_argument("netlist")
         command.add_argument("out")
     arguments = parser.parse_args()
@@ -101,7 +151,8 @@ def main():
     if not Path(arguments.netlist).is_file():
         sys.exit(f"{arguments.netlist} is missing")
     netlist = gate_netlist.Netlist(arguments.netlist)
-    make = {"cut-scan": cut_scan, "bypass-clamp": bypass_clamp, "drop-reset": drop_reset}[arguments.command]
+    make = {"cut-scan": cut_scan, "bypass-clamp": bypass_clamp, "drop-reset": drop_reset,
+            "force-gate": force_gate}[arguments.command]
     text = make(netlist, arguments)
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(text)
