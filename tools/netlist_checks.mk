@@ -1,6 +1,7 @@
 # NETLIST CHECKS
-# The project's own checks of the final netlist. CHECK_NETLIST=build/flow/detail_place.v runs them
-# on the placed one. A missing netlist, DEF or chain list fails the check.
+# The project's own checks of the final netlist. CHECK_NETLIST=build/layout/detail_place.v runs them
+# on the placed one, and CHECK_NETLIST=build/synth/gbuffer_writer.v the checks that need no chain
+# list or DEF on the synthesized one. A missing netlist, DEF or chain list fails the check.
 
 CHECKS_DIR := build/checks
 CHECK_NETLIST ?= $(or $(FLOW_BUILD_DIR),build/flow)/final.v
@@ -11,7 +12,7 @@ CHECK_MACROS := tb/sram_faults_pkg.sv $(sort $(wildcard macros/*.v))
 CHECK_CELLS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v)
 NETLIST_SIM := tools/netlist_sim.sh
 
-NETLIST_CHECKS := check_scan check_power_cycle check_reset check_bist check_slvt
+NETLIST_CHECKS := check_scan check_power_cycle check_reset check_burst_reset check_bist check_slvt
 netlist_checks: $(NETLIST_CHECKS)
 netlist_checks_fails: $(addsuffix _fails,$(NETLIST_CHECKS))
 .PHONY: netlist_checks netlist_checks_fails $(NETLIST_CHECKS) $(addsuffix _fails,$(NETLIST_CHECKS))
@@ -83,15 +84,49 @@ check_reset_fails: $(CHECK_CELLS)
 	@$(NETLIST_SIM) --refuse 'err_ecc_double x' $@ netlist_reset_tb $(CHECK_CELLS) $(CHECK_MACROS) \
 	  $(CHECKS_DIR)/cases/reset_dropped.v tests/netlist_reset_tb.sv -- +dcc_request=1
 
+# RESET UNDER A STALLED BURST
+# L2 takes a burst's first beat, stalls, and rst_n falls in the same cycle. The second beat must
+# hold through the reset and go out with l2w_last.
+check_burst_reset: $(CHECK_CELLS)
+	@$(NETLIST_SIM) $@ netlist_burst_reset_tb $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_NETLIST) \
+	  tests/netlist_burst_reset_tb.sv
+
+# The clock gate of the l2w_data flops is forced on, so they load the next beat while L2 stalls.
+check_burst_reset_fails: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	@python3 -B tests/cases/netlist_faults.py force-gate --port 'l2w_data[40]' \
+	  $(CHECK_NETLIST) $(CHECKS_DIR)/cases/gate_forced.v > $(CHECKS_DIR)/$@.case.log 2>&1 \
+	  || { echo "$@ FAIL: $$(tail -n 1 $(CHECKS_DIR)/$@.case.log)"; exit 1; }
+	@$(NETLIST_SIM) --refuse 'second beat, [0-9]+ cycles into rst_n with L2 stalled: beat at' $@ netlist_burst_reset_tb \
+	  $(CHECK_CELLS) $(CHECK_MACROS) $(CHECKS_DIR)/cases/gate_forced.v tests/netlist_burst_reset_tb.sv
+
 # MEMORY SELF-TEST
+# Once from unknown flops and once from random ones. A flop that the run never clocks stays
+# unknown in the first and may read 1 in the second.
 check_bist: $(CHECK_CELLS)
 	@$(NETLIST_SIM) $@ netlist_bist_tb $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_NETLIST) tests/netlist_bist_tb.sv
+	@$(NETLIST_SIM) $@_random_start netlist_bist_tb $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_NETLIST) \
+	  tests/netlist_bist_tb.sv -- -initreg random:1
 
-# The burst address queue's model has one bit stuck at 1.
+# The burst address queue's model has one bit stuck at 1. A stuck cell is then planted in the
+# burst data queue and in the metadata state macro, whose bits 10 and 9 must show it alone. Last,
+# the clock gate of the burst data queue's read data flops is closed, so that bit 10 stays unknown.
 check_bist_fails: $(CHECK_CELLS)
 	@$(NETLIST_SIM) --refuse 'bist_fail\[11\] 1' $@ netlist_bist_tb $(CHECK_CELLS) \
 	  $(filter-out macros/fakeram7_64x28.v,$(CHECK_MACROS)) tests/cases/fakeram7_64x28_stuck_bit.v \
 	  $(CHECK_NETLIST) tests/netlist_bist_tb.sv
+	@$(NETLIST_SIM) --refuse 'BIST failed: bist_fail 010000000000' $@_data_queue netlist_bist_tb $(CHECK_CELLS) \
+	  $(CHECK_MACROS) $(CHECK_NETLIST) tests/netlist_bist_tb.sv -- +stuck=u_data_queue.u_macro +stuck_word=45 \
+	  +stuck_bit=211 +stuck_value=0
+	@$(NETLIST_SIM) --refuse 'BIST failed: bist_fail 001000000000' $@_metadata_state netlist_bist_tb $(CHECK_CELLS) \
+	  $(CHECK_MACROS) $(CHECK_NETLIST) tests/netlist_bist_tb.sv -- +stuck=u_state_ram.u_macro +stuck_word=200 \
+	  +stuck_bit=30 +stuck_value=1
+	@mkdir -p $(CHECKS_DIR)/cases
+	@python3 -B tests/cases/netlist_faults.py force-gate --flop 'u_burst.u_data_queue.rdata[0]' --enable 0 \
+	  $(CHECK_NETLIST) $(CHECKS_DIR)/cases/read_gate_closed.v > $(CHECKS_DIR)/$@.case.log 2>&1 \
+	  || { echo "$@ FAIL: $$(tail -n 1 $(CHECKS_DIR)/$@.case.log)"; exit 1; }
+	@$(NETLIST_SIM) --refuse 'bist_fail has unknown bits after the run: bist_fail 0x0{10}$$' $@_read_gate netlist_bist_tb \
+	  $(CHECK_CELLS) $(CHECK_MACROS) $(CHECKS_DIR)/cases/read_gate_closed.v tests/netlist_bist_tb.sv
 
 # SLVT SHARE
 check_slvt:
