@@ -58,3 +58,34 @@ check_idle_power_fails:
 	@grep -q '^FAIL: idle .* is 100.0% of' $(POWER_DIR)/check_idle_power_fails.log \
 	  || { echo "check_idle_power_fails FAIL: see $(POWER_DIR)/check_idle_power_fails.log"; exit 1; }
 	@echo "check_idle_power_fails PASS: refused with '$$(cat $(POWER_DIR)/check_idle_power_fails.log)'"
+
+# CLOCK GATING
+# Every macro clock pin behind a gate on its own access enable, 85% of the registers gated, and a
+# reason for every group that is not. The newest netlist of the layout is read, else synthesis'.
+GATING_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD_DIR)/final.v $(FLOW_BUILD_DIR)/detail_place.v) $(SYNTH_NETLIST))
+GATING_LIBERTY := $(foreach pattern,asap7sc7p5t_*_RVT_TT_nldm_2*.lib* fakeregfile_128x64.lib fakeram7_256x32.lib \
+  fakeram7_64x256.lib fakeram7_64x28.lib,--liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(pattern)')
+GATING_REPORT = python3 -B scripts/gating_report.py $(1) $(GATING_LIBERTY) --reasons scripts/gating_reasons.tsv
+
+.PHONY: check_gating check_gating_fails
+
+check_gating:
+	@test -f $(GATING_NETLIST) || { echo "check_gating FAIL: $(GATING_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@$(call GATING_REPORT,$(GATING_NETLIST)) --report $(POWER_DIR)/ungated_groups.txt > $(POWER_DIR)/check_gating.log 2>&1; \
+	  status=$$?; grep -E '^(macro clock|registers behind|ungated groups)' $(POWER_DIR)/check_gating.log; \
+	  echo "check_gating $$(tail -n 1 $(POWER_DIR)/check_gating.log) ($(GATING_NETLIST), $(POWER_DIR)/check_gating.log)"; exit $$status
+
+# Bank 3's write clock taken from ahead of its gate, and the inferred gates turned into buffers.
+check_gating_fails:
+	@test -f $(GATING_NETLIST) || { echo "check_gating_fails FAIL: $(GATING_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(POWER_DIR)/cases
+	@for case in bypass-macro-gate:'^FAIL: macro pin u_tile.u_bank3.u_macro/wclk: driven by' \
+	  strip-gates:'^FAIL: [0-9]+ of [0-9]+ registers .* behind a clock gate, under 85%'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=$(POWER_DIR)/cases/$$name.log; \
+	  python3 -B tests/cases/gating_faults.py $$name $(GATING_NETLIST) $(POWER_DIR)/cases/$$name.v > $$log.case 2>&1 \
+	    || { echo "check_gating_fails FAIL: $$(tail -n 1 $$log.case)"; exit 1; }; \
+	  if $(call GATING_REPORT,$(POWER_DIR)/cases/$$name.v) > $$log 2>&1; then \
+	    echo "check_gating_fails FAIL: the $$name case passed"; exit 1; fi; \
+	  grep -q -E "$$expected" $$log || { echo "check_gating_fails FAIL: the $$name case failed for another reason, see $$log"; exit 1; }; \
+	  echo "check_gating_fails PASS: $$name refused with '$$(grep -m1 -E "$$expected" $$log)'"; done
