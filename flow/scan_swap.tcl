@@ -67,5 +67,82 @@ if {[llength $refused]} {
 }
 puts "SCAN $swapped flops swapped"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Each of
+# them takes scan_en instead, as the RTL's gates do, so that shift clocks
+# every flop behind them. A tie left without loads goes.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [net_driver $net]
+  return [expr {$driver eq "NULL" || [string match TIE* [[$driver getMaster] getName]]}]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates 0
+set joined {}
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set enable [$inst findITerm SE]
+  if {![tied $enable]} {
+    continue
+  }
+  set net [$enable getNet]
+  if {$net ne "NULL" && [net_driver $net] ne "NULL"} {
+    lappend ties [net_driver $net]
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  lappend joined $inst
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+  set net NULL
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+set still_tied 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [tied [$inst findITerm SE]]} {
+    incr still_tied
+  }
+}
+if {$still_tied} {
+  error "$still_tied clock gates still have a tied test enable"
+}
+set in_region 0
+foreach inst $joined {
+  if {[$inst getGroup] eq $region_group} {
+    incr in_region
+  }
+}
+puts "SCAN [llength $joined] of $gates clock gates take scan_en ($in_region in region $region_name), $removed ties removed"
+
 connect_supplies
 save_stage scan_swap
