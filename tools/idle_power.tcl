@@ -79,6 +79,18 @@ foreach master $macro_masters {
 }
 with_output_to_variable by_macro { report_power -instances [get_cells $macros] -digits 6 }
 
+# Clock and access pins of each macro, as toggles a cycle and high share.
+set period [expr {1e-9 * [get_property [get_clocks clk] period] / 1000.0}]
+set macro_pins {}
+foreach name $macros {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[regexp {/(clk|wclk|rclk|ce_in|wen_in|ren_in)$} [get_full_name $pin]]} {
+      lassign [get_property $pin activity] rate duty
+      lappend macro_pins [format "macro_pin %s %.4f %.4f" [get_full_name $pin] [expr {$rate * $period}] $duty]
+    }
+  }
+}
+
 set report [open $::env(IDLE_REPORT) w]
 puts $report "idle power at TT of $::env(IDLE_ODB) with $::env(IDLE_SPEF)"
 puts $report "window $::env(IDLE_FROM_PS) to $::env(IDLE_TO_PS) ps of $::env(IDLE_VCD)"
@@ -89,6 +101,7 @@ foreach group {Total Macro Sequential Clock Combinational} {
 foreach unit [lsort [dict keys $units]] {
   puts $report [format "unit %-12s %6d cells %8.3f mW" $unit [dict get $cells $unit] [expr {1000.0 * [dict get $units $unit]}]]
 }
+puts $report [join $macro_pins \n]
 puts $report ""
 puts $report $groups
 puts $report $by_macro
