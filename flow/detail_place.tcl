@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage scan_stitch
+open_stage spares
 read_sdc $::env(SDC_FUNC)
 set_wire_model
 estimate_parasitics -placement

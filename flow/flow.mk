@@ -13,8 +13,8 @@ export FLOW_BUILD_DIR SYNTH_NETLIST SDC_FUNC SDC_DCC_OFF SDC_FLOW LIMITS_FILE
 # script, of its other inputs or of any earlier stage's inputs changes: the
 # .inputs file is rewritten only when its sums differ, and the layout of the
 # stage before is an order-only prerequisite.
-FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch detail_place \
-  cts global_route detail_route eco fill final
+FLOW_STAGES := floorplan macros region pins tapcell pdn scan_swap global_place scan_stitch clock_gates \
+  spares detail_place cts global_route detail_route eco fill final
 fill_INPUTS := flow/fill.tcl $(FLOW_BUILD_DIR)/eco.inputs
 
 floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST)
@@ -26,7 +26,9 @@ pdn_INPUTS := flow/pdn.tcl $(FLOW_BUILD_DIR)/tapcell.inputs
 scan_swap_INPUTS := flow/scan_swap.tcl $(FLOW_BUILD_DIR)/pdn.inputs
 global_place_INPUTS := flow/global_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_swap.inputs
 scan_stitch_INPUTS := flow/scan_stitch.tcl $(FLOW_BUILD_DIR)/global_place.inputs
-detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/scan_stitch.inputs
+clock_gates_INPUTS := flow/clock_gates.tcl $(FLOW_BUILD_DIR)/scan_stitch.inputs
+spares_INPUTS := flow/spares.tcl $(FLOW_BUILD_DIR)/clock_gates.inputs
+detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/spares.inputs
 cts_INPUTS := flow/cts.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
 global_route_INPUTS := flow/global_route.tcl $(FLOW_BUILD_DIR)/cts.inputs
 detail_route_INPUTS := flow/detail_route.tcl $(FLOW_BUILD_DIR)/global_route.inputs
@@ -58,7 +60,9 @@ pdn_FROM := tapcell
 scan_swap_FROM := pdn
 global_place_FROM := scan_swap
 scan_stitch_FROM := global_place
-detail_place_FROM := scan_stitch
+clock_gates_FROM := scan_stitch
+spares_FROM := clock_gates
+detail_place_FROM := spares
 cts_FROM := detail_place
 global_route_FROM := cts
 detail_route_FROM := global_route
