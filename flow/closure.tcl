@@ -162,6 +162,51 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_enables $stage
+}
+
+# CLOCK GATE ENABLES
+# A gate's enable is timed against the gate's own clock, which comes earlier
+# than its flops' clock, so enables are the paths that clock gating shortens.
+# The worst enable of each unit is reported, and the gates whose enable has
+# under 30 ps, so that the RTL can take such an enable from a register.
+proc report_enables {stage} {
+  global build_dir
+  set units [dict create]
+  set short {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]/ENA]
+    set slack [get_property $pin slack_max]
+    set parts [split $name .]
+    set unit [lindex $parts 0]
+    if {[string match u_* [lindex $parts 1]] && [llength $parts] > 2} {
+      append unit .[lindex $parts 1]
+    }
+    if {![dict exists $units $unit] || $slack < [lindex [dict get $units $unit] 1]} {
+      set count [expr {[dict exists $units $unit] ? [lindex [dict get $units $unit] 0] : 0}]
+      dict set units $unit [list $count $slack $name]
+    }
+    dict set units $unit [lreplace [dict get $units $unit] 0 0 [expr {[lindex [dict get $units $unit] 0] + 1}]]
+    if {$slack < 30} {
+      lappend short [list $slack $name]
+    }
+  }
+  set file [open $build_dir/reports/${stage}_enables.txt w]
+  puts $file [format "%-28s %6s %10s  %s" unit gates worst_ps "worst gate"]
+  foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] count slack name
+    puts $file [format "%-28s %6d %10.1f  %s" $unit $count $slack $name]
+  }
+  puts $file "\ngates with under 30 ps of enable slack: [llength $short]"
+  foreach entry [lsort -real -index 0 $short] {
+    puts $file [format "%10.1f  %s" {*}$entry]
+  }
+  close $file
+  puts "ENABLES $stage [dict size $units] units, [llength $short] gates under 30 ps, see reports/${stage}_enables.txt"
 }
 
 # PARASITICS

@@ -9,37 +9,50 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the flops. Their clock pins come off the net now and return
-# after the tree is built. For each macro the flops that shared its clock are
-# kept, so that a macro behind the DCC clock gate returns to that gate's tree.
+# well before the flops. Every macro clock pin has a clock gate of its own,
+# placed beside it, so the gate's clock pin comes off the tree now and
+# returns to it once the tree is built. The flops that shared the gate's
+# clock are kept, so that a gate of the DCC domain returns to the tree of
+# that domain's gate.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set macro_clocks {}
+set macro_feeds {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pins {}
-  set flops {}
-  foreach iterm [$inst getITerms] {
-    if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+  foreach pin [$inst getITerms] {
+    if {![string match *clk [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
       continue
     }
-    foreach pin [[$iterm getNet] getITerms] {
-      set master [[$pin getInst] getMaster]
+    set gate [net_driver [$pin getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$pin getMTerm] getName] has no clock gate of its own"
+    }
+    set clock [$gate findITerm CLK]
+    set flops {}
+    foreach sink [[$clock getNet] getITerms] {
+      set master [[$sink getInst] getMaster]
       if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        lappend flops $pin
+        lappend flops $sink
       }
     }
-    lappend pins $iterm
+    if {![llength $flops]} {
+      error "no flop shares the clock of [$gate getName]"
+    }
+    $clock disconnect
+    lappend macro_clocks $pin $gate $flops
   }
-  if {![llength $flops]} {
-    error "no flop shares the clock of [$inst getName]"
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-  }
-  lappend macro_clocks $inst $pins $flops
 }
-puts "CLOCK [expr {[llength $macro_clocks] / 3}] macros taken off the tree"
+puts "CLOCK [expr {[llength $macro_clocks] / 3}] macro clock gates taken off the tree"
 
 # TREE
 set before [instance_names]
@@ -59,58 +72,68 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# Each clock pin of the SRAMs loads 25 fF, as much as seventy flops, so a
-# leaf buffer that took them on would slow all its flops. Each macro gets a
-# BUFx12 of its own instead, fed from the net that feeds the nearest leaf
-# buffer of its clock, and stands beside the macro's clock pins. Its delay is
-# close to that of a leaf buffer with its flops.
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach {inst pins flops} $macro_clocks {
-  lassign [pin_location [lindex $pins 0]] x y
+# Each gate returns to the net that feeds the leaf buffer nearest its macro
+# pin, so that its own delay stands in for that of a leaf buffer and the
+# macro is clocked close to the flops around it.
+foreach {pin gate flops} $macro_clocks {
+  lassign [pin_location $pin] x y
   set leaf NULL
   set best_distance inf
   foreach flop $flops {
-    foreach pin [[$flop getNet] getITerms] {
-      if {![$pin isOutputSignal]} {
-        continue
-      }
-      lassign [pin_location $pin] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set leaf [$pin getInst]
-        set best_distance $distance
+    set driver [net_driver [$flop getNet]]
+    foreach driver_pin [$driver getITerms] {
+      if {[$driver_pin isOutputSignal]} {
+        lassign [pin_location $driver_pin] driver_x driver_y
       }
     }
-  }
-  set feed NULL
-  foreach pin [$leaf getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      set feed [$pin getNet]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set leaf $driver
+      set best_distance $distance
     }
   }
-  set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-  set net [odb::dbNet_create $block clknet_macro_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  set box [$inst getBBox]
-  set halo [dbu [expr {$macro_halo + 0.3}]]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $halo}]
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  if {[$inst getGroup] ne "NULL"} {
-    [$inst getGroup] addInst $buffer
-  }
-  puts [format "CLOCK %s on %s beside leaf %s, %.1f um away" [$inst getName] [$net getName] [$leaf getName] \
+  set feed [[$leaf findITerm A] getNet]
+  [$gate findITerm CLK] connect $feed
+  lappend macro_feeds $pin $gate $leaf
+  puts [format "CLOCK %s on %s beside leaf %s, %.1f um away" [$gate getName] [$feed getName] [$leaf getName] \
     [microns $best_distance]]
+}
+
+# A gate is slower than a leaf buffer, so each gate then moves up the tree,
+# one buffer at a time, while that brings its macro pin nearer the arrival
+# at the leaf's output.
+proc arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {pin gate leaf} $macro_feeds {
+  set macro [$pin getInst]
+  set pin_name [[$pin getMTerm] getName]
+  set target [arrival $leaf Y]
+  set error [expr {[arrival $macro $pin_name] - $target}]
+  set level 0
+  while {$error > 0} {
+    set driver [net_driver [[$gate findITerm CLK] getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $upper
+    estimate_parasitics -placement
+    set next [expr {[arrival $macro $pin_name] - $target}]
+    if {abs($next) >= abs($error)} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [[$driver findITerm Y] getNet]
+      estimate_parasitics -placement
+      break
+    }
+    set error $next
+    incr level
+  }
+  puts [format "CLOCK %s/%s %.1f ps from its leaf, %d levels up" [$macro getName] $pin_name $error $level]
 }
 
 assign_load_domains $before
