@@ -42,9 +42,9 @@ set die [box_of [$block getDieArea]]
 lassign $die die_left die_bottom die_right die_top
 
 # OUTLINE
-# The die is 3:2, and cells, taps and macros fill 54% of the core once the
-# design is routed. Before the tree and the final repair the share sits
-# lower, by up to the growth that the floorplan allows for.
+# The die is 3:2, and cells, taps and macros fill 54% of the core, within a
+# point, once the design is routed. Before the tree and the final repair the
+# share sits lower, by up to the growth that the floorplan allows for.
 set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
 if {abs($ratio - 1.5) > 0.001} {
   fail "die is [format %.2f $ratio]:1, not 3:2"
@@ -60,7 +60,16 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set share [expr {$area / (($core_right - $core_left) * ($core_top - $core_bottom))}]
-if {$share < $utilisation / (1 + $growth) - 0.01 || $share > $utilisation + 0.02} {
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set lowest [expr {$routed ? $utilisation - 0.01 : $utilisation / (1 + $growth) - 0.01}]
+set highest [expr {$routed ? $utilisation + 0.01 : $utilisation + 0.02}]
+if {$share < $lowest || $share > $highest} {
   fail "utilisation [format %.1f [expr {100 * $share}]]% is not near [expr {round(100 * $utilisation)}]%"
 } else {
   pass "utilisation [format %.1f [expr {100 * $share}]]%"
@@ -311,9 +320,10 @@ proc next_stage {net} {
   return $seen
 }
 
+# Spare flops stay off the chains until a metal change uses them.
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flop_count
   }
 }
@@ -374,6 +384,55 @@ if {[dict size $chained] != $flop_count} {
   fail "[dict size $chained] of $flop_count scan flops are on a chain"
 } elseif {[llength $lengths(default)] == 6 && [llength $lengths(dcc)] == 2} {
   pass "8 chains over $flop_count flops, lengths $lengths(default) and $lengths(dcc)"
+}
+
+# CLOCK GATE TEST ENABLES
+# Every clock gate opens in shift: its test enable comes from scan_en, at
+# most through buffers or the RTL's own logic, never from a tie or nothing.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates 0
+set tied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  set source none
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      set source [expr {$net eq $scan_enable ? "scan_en" : "port"}]
+      break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      set source tie
+      break
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      set source logic
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$source ni {scan_en logic}} {
+    incr tied
+    if {$tied <= 10} {
+      fail "clock gate [$inst getName] takes its test enable from [expr {$source eq "none" ? "nothing" : "a $source"}]"
+    }
+  }
+}
+if {!$tied} {
+  pass "$gates clock gates open under scan_en"
 }
 
 # LAYERS
