@@ -165,7 +165,8 @@ power of the gates themselves. The clock tree is then the largest part.
 Not checked
 -----------
 
-* The 2.0 idle figure is not measured yet, since the 2.0 layout does not exist.
+* The 2.0 idle figure stands in the idle power record (``power_idle.rst``), measured on the first
+  2.0 layout after this note's estimate.
 * The savings are estimates from the 1.1 activity. The gates' own power, the 2.0 clock tree and the
   registers that 2.0 loads only with their valid are not modelled.
 * The unit split puts the clock tree, hold and repair buffers under ``top``, and the idle column

@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-# Each macro clock pin and the access enable that must gate it.
+# Macro clock pins and their access enables
 MACRO_PORTS = {
     "fakeregfile_128x64": {"wclk": "wen_in", "rclk": "ren_in"},
     "fakeram7_256x32": {"clk": "ce_in"},
@@ -28,7 +28,6 @@ KINDS = ("free_gate", "free_running", "every_cycle")
 
 # LIBERTY
 def read_liberty(paths):
-    """Cells with their pin directions, clock pins, function and kind."""
     cells = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -71,7 +70,6 @@ def read_liberty(paths):
 
 
 def buffer_kind(cell):
-    """'buffer' or 'inverter' for a cell with one input A and one output, else None."""
     inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
     outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
     if cell["kind"] != "logic" or inputs != ["A"] or len(outputs) != 1:
@@ -90,7 +88,6 @@ def name_of(token):
 
 
 def read_netlist(path):
-    """Instances (master, connections of one-bit pins), top ports and aliases of assignments."""
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -104,7 +101,6 @@ def read_netlist(path):
     count = len(tokens)
 
     def expression(start):
-        """One net, a bit of a bus, or a constant; a concatenation gives None."""
         token = tokens[start]
         if token == "{":
             depth = 0
@@ -164,7 +160,7 @@ def read_netlist(path):
                 position += 1
             position += 1
             continue
-        # An instance: MASTER NAME ( .PIN ( NET ) , ... ) ;
+        # Instance with named pins
         master = name_of(token)
         name = name_of(tokens[position + 1])
         position += 2
@@ -231,8 +227,6 @@ class Design:
         return self.cells[VT_SUFFIX.sub("", self.instances[name][0])]
 
     def trace(self, net, through):
-        """Follows a net back through assignments and the cells that 'through' allows, and returns
-        the driver (instance, pin), the net it drives and the number of inversions."""
         inversions = 0
         seen = set()
         while True:
@@ -258,12 +252,10 @@ class Design:
 
 
 def group_of(instance):
-    """The register that a flop belongs to: its name without bit indices and synthesis suffix."""
     return BIT.sub("", instance.split("$")[0])
 
 
 def has_enable(instance):
-    """True or False from the flop's name, None where the name does not tell."""
     match = FLOP_KIND.search(instance)
     return None if match is None else match.group(1).endswith("E")
 

@@ -6,7 +6,7 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# Each macro clock pin and the access enable that clocks it usefully.
+# Macro clock pins and their access enables
 MACRO_PORTS = {
     "fakeregfile_128x64": {"wclk": "wen_in", "rclk": "ren_in"},
     "fakeram7_256x32": {"clk": "ce_in"},
@@ -31,7 +31,6 @@ def group_of(name):
 
 
 def read_activity(path):
-    """Toggle rate (per second) and high share of every pin, keyed 'instance.pin'."""
     activity = {}
     with open(path) as handle:
         for line in handle:
@@ -43,7 +42,6 @@ def read_activity(path):
 
 
 def clock_energy_pj(liberty, pin):
-    """Energy of one rising and one falling edge of a clock pin, from its internal_power tables."""
     with open(liberty) as handle:
         text = handle.read()
     match = re.search(r"pin\s*\(\s*" + pin + r"\s*\)\s*\{(.*?)\n    \}", text, re.S)

@@ -13,7 +13,6 @@ def pin(body, name):
 
 
 def bypass_macro_gate(text, macro, clock):
-    """The macro's clock pin takes the clock from ahead of its gate."""
     instance = re.search(r"^\s*\w+\s+\\?" + re.escape(macro) + r"\s*\((.*?)\);", text, re.S | re.M)
     if instance is None:
         sys.exit(f"no instance {macro}")
@@ -46,7 +45,6 @@ def bypass_macro_gate(text, macro, clock):
 
 
 def strip_gates(text, pattern):
-    """Gates whose names match become clock buffers."""
     count = 0
 
     def replace(match):
