@@ -345,6 +345,7 @@ def main():
 
     # REGISTERS
     groups = defaultdict(lambda: [0, 0, set()])
+    branches = defaultdict(lambda: [0, 0])
     registers = 0
     gated = 0
     for name, (master, connections) in instances.items():
@@ -356,15 +357,19 @@ def main():
         registers += 1
         clock = next(iter(cell["clock"] & set(connections)), None)
         behind_gate = False
+        branch = "clock root"
         net = connections.get(clock) if clock else None
         while net is not None:
             driver, _, _ = design.trace(net, clock_path)
             if driver[0] not in instances or design.cell(driver[0])["kind"] != "gate":
                 break
-            if not any(fnmatch.fnmatchcase(driver[0], pattern) for pattern in free_gates):
+            if any(fnmatch.fnmatchcase(driver[0], pattern) for pattern in free_gates):
+                branch = driver[0]
+            else:
                 behind_gate = True
-                break
             net = instances[driver[0]][1].get("CLK")
+        branches[branch][0] += 1
+        branches[branch][1] += behind_gate
         group = groups[group_of(name)]
         group[0] += 1
         if behind_gate:
@@ -416,6 +421,8 @@ def main():
             print(f"note: no ungated group matches '{pattern}'")
     print(f"macro clock pins gated by their own access enable: {gated_pins} of {macro_pins}")
     print(f"registers behind a clock gate: {gated} of {registers} ({100 * share:.1f}%)")
+    for branch, (size, behind) in sorted(branches.items()):
+        print(f"  under {branch}: {behind} of {size} ({100 * behind / size:.1f}%)")
     print(f"ungated groups: {len(lines)}, {unexplained} without a reason")
     for failure in failures:
         print(f"FAIL: {failure}")
