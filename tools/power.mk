@@ -73,7 +73,7 @@ check_gating:
 	@test -f $(GATING_NETLIST) || { echo "check_gating FAIL: $(GATING_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(POWER_DIR)
 	@$(call GATING_REPORT,$(GATING_NETLIST)) --report $(POWER_DIR)/ungated_groups.txt > $(POWER_DIR)/check_gating.log 2>&1; \
-	  status=$$?; grep -E '^(macro clock|registers behind|ungated groups)' $(POWER_DIR)/check_gating.log; \
+	  status=$$?; grep -E '^(macro clock|registers behind|  under|ungated groups)' $(POWER_DIR)/check_gating.log; \
 	  echo "check_gating $$(tail -n 1 $(POWER_DIR)/check_gating.log) ($(GATING_NETLIST), $(POWER_DIR)/check_gating.log)"; exit $$status
 
 # Bank 3's write clock taken from ahead of its gate, and the inferred gates turned into buffers.
