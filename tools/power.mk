@@ -65,7 +65,8 @@ check_idle_power_fails:
 GATING_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD_DIR)/final.v $(FLOW_BUILD_DIR)/detail_place.v) $(SYNTH_NETLIST))
 GATING_LIBERTY := $(foreach pattern,asap7sc7p5t_*_RVT_TT_nldm_2*.lib* fakeregfile_128x64.lib fakeram7_256x32.lib \
   fakeram7_64x256.lib fakeram7_64x28.lib,--liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(pattern)')
-GATING_REPORT = python3 -B scripts/gating_report.py $(1) $(GATING_LIBERTY) --reasons scripts/gating_reasons.tsv
+GATING_REASONS := scripts/gating_reasons.tsv
+GATING_REPORT = python3 -B scripts/gating_report.py $(1) $(GATING_LIBERTY) --reasons $(or $(2),$(GATING_REASONS))
 
 .PHONY: check_gating check_gating_fails
 
@@ -76,7 +77,8 @@ check_gating:
 	  status=$$?; grep -E '^(macro clock|registers behind|  under|ungated groups)' $(POWER_DIR)/check_gating.log; \
 	  echo "check_gating $$(tail -n 1 $(POWER_DIR)/check_gating.log) ($(GATING_NETLIST), $(POWER_DIR)/check_gating.log)"; exit $$status
 
-# Bank 3's write clock taken from ahead of its gate, and the inferred gates turned into buffers.
+# Bank 3's write clock taken from ahead of its gate, the inferred gates turned into buffers, and
+# the reasons without the power sequencer's row.
 check_gating_fails:
 	@test -f $(GATING_NETLIST) || { echo "check_gating_fails FAIL: $(GATING_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(POWER_DIR)/cases
@@ -89,3 +91,10 @@ check_gating_fails:
 	    echo "check_gating_fails FAIL: the $$name case passed"; exit 1; fi; \
 	  grep -q -E "$$expected" $$log || { echo "check_gating_fails FAIL: the $$name case failed for another reason, see $$log"; exit 1; }; \
 	  echo "check_gating_fails PASS: $$name refused with '$$(grep -m1 -E "$$expected" $$log)'"; done
+	@grep -v 'u_sequencer' $(GATING_REASONS) > $(POWER_DIR)/cases/reasons_without_sequencer.tsv
+	@log=$(POWER_DIR)/cases/reasons_without_sequencer.log; \
+	  if $(call GATING_REPORT,$(GATING_NETLIST),$(POWER_DIR)/cases/reasons_without_sequencer.tsv) > $$log 2>&1; then \
+	    echo "check_gating_fails FAIL: the table without the sequencer's row passed"; exit 1; fi; \
+	  grep -q -E '^FAIL: ungated group u_sequencer\..* has no reason' $$log \
+	    || { echo "check_gating_fails FAIL: the table without the sequencer's row failed for another reason, see $$log"; exit 1; }; \
+	  echo "check_gating_fails PASS: reasons-without-sequencer refused with '$$(grep -m1 '^FAIL: ungated group u_sequencer' $$log)'"
