@@ -23,7 +23,7 @@ BIT = re.compile(r"\[\d+\]")
 # Synthesis names a flop after its register and its kind, as in 'slot_tag[3]$_DFFE_PP_'. A kind
 # ending in E holds under an enable.
 FLOP_KIND = re.compile(r"\$_([A-Z]+)_")
-KINDS = ("free_gate", "free_running", "every_cycle")
+KINDS = ("free_gate", "free_running", "every_cycle", "small_enable")
 
 
 # LIBERTY
@@ -386,8 +386,8 @@ def main():
             failures.append(f"{gated} of {registers} registers ({100 * share:.1f}%) behind a clock gate, under {100 * MIN_GATED_SHARE:.0f}%")
 
     # UNGATED GROUPS
-    # A group that loads in every cycle must have no enable, and a group that must run free is
-    # taken at its reason.
+    # A group that loads in every cycle must have no enable, one listed with a small enable must hold
+    # under one, and a group that must run free is taken at its reason.
     ungated_rows = [(kind, pattern, reason) for kind, pattern, reason in reasons if kind != "free_gate"]
     lines = []
     unexplained = 0
@@ -408,6 +408,12 @@ def main():
             held = "holds under an enable" if True in enables else "has flops whose names do not tell"
             lines.append(f"{count}  NOT EVERY CYCLE: {held}")
             failures.append(f"ungated group {group} is listed as loading in every cycle, but {held}")
+            continue
+        if row[0] == "small_enable" and enables != {True}:
+            unexplained += 1
+            held = "loads in every cycle" if False in enables else "has flops whose names do not tell"
+            lines.append(f"{count}  NO SMALL ENABLE: {held}")
+            failures.append(f"ungated group {group} is listed as holding under a small enable, but {held}")
             continue
         lines.append(f"{count}  {row[2]}")
 
