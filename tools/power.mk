@@ -77,8 +77,9 @@ check_gating:
 	  status=$$?; grep -E '^(macro clock|registers behind|  under|ungated groups)' $(POWER_DIR)/check_gating.log; \
 	  echo "check_gating $$(tail -n 1 $(POWER_DIR)/check_gating.log) ($(GATING_NETLIST), $(POWER_DIR)/check_gating.log)"; exit $$status
 
-# Bank 3's write clock taken from ahead of its gate, the inferred gates turned into buffers, and
-# the reasons without the power sequencer's row.
+# Bank 3's write clock taken from ahead of its gate, the inferred gates turned into buffers, the
+# reasons without the power sequencer's row, and capture_valid, which loads in every cycle, listed
+# under a small enable.
 check_gating_fails:
 	@test -f $(GATING_NETLIST) || { echo "check_gating_fails FAIL: $(GATING_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(POWER_DIR)/cases
@@ -98,3 +99,10 @@ check_gating_fails:
 	  grep -q -E '^FAIL: ungated group u_sequencer\..* has no reason' $$log \
 	    || { echo "check_gating_fails FAIL: the table without the sequencer's row failed for another reason, see $$log"; exit 1; }; \
 	  echo "check_gating_fails PASS: reasons-without-sequencer refused with '$$(grep -m1 '^FAIL: ungated group u_sequencer' $$log)'"
+	@sed 's/^every_cycle\tu_intake\.capture_valid\t/small_enable\tu_intake.capture_valid\t/' $(GATING_REASONS) > $(POWER_DIR)/cases/reasons_small_enable.tsv
+	@log=$(POWER_DIR)/cases/reasons_small_enable.log; \
+	  if $(call GATING_REPORT,$(GATING_NETLIST),$(POWER_DIR)/cases/reasons_small_enable.tsv) > $$log 2>&1; then \
+	    echo "check_gating_fails FAIL: the table with capture_valid under a small enable passed"; exit 1; fi; \
+	  grep -q -E '^FAIL: ungated group u_intake.capture_valid is listed as holding under a small enable' $$log \
+	    || { echo "check_gating_fails FAIL: the table with capture_valid under a small enable failed for another reason, see $$log"; exit 1; }; \
+	  echo "check_gating_fails PASS: reasons-small-enable refused with '$$(grep -m1 '^FAIL: ungated group u_intake.capture_valid' $$log)'"
