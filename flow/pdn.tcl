@@ -18,9 +18,9 @@ set_voltage_domain -name $region_name -region $region_name -power VDD_DCC -groun
 # STRAPS
 # Each domain has the same stack: rails on M1 and M2, sparse straps on M5 to
 # M7, and meshes on M8 and M9 whose straps line up across the region edge.
-# On M8 and M9, VSS straps are centred at 18 + 8k um and supply straps at
-# 22 + 8k um from the die's corner, so every 16 um bump pad, centred at
-# 20 + 40i um, covers two straps of its own net in either direction.
+# On M8 and M9, VSS straps start 2 um before each bump column and row of the
+# array and repeat every 8 um, with the supply straps 4 um after them, so
+# every 16 um bump pad covers two straps of its own net in either direction.
 # The sign-off drop solve gives M8 and M9 the sheet resistance of M7, so the
 # mesh is as wide as the rules allow: M8 at its maximum width of 2 um, M9 at
 # 3 um with the 1 um spacing that wide metal needs.
@@ -29,14 +29,19 @@ proc mesh_offset {start phase} {
   return [expr {$offset < 0 ? $offset + 8.0 : $offset}]
 }
 
+set die [$block getDieArea]
+set mesh_x [expr {[bump_origin [microns [$die xMax]]] - 2}]
+set mesh_y [expr {[bump_origin [microns [$die yMax]]] - 2}]
+
 proc add_stack {grid left bottom} {
+  global mesh_x mesh_y
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset [mesh_offset $bottom 18.0]
-  add_pdn_stripe -grid $grid -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset [mesh_offset $left 18.0]
+  add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset [mesh_offset $bottom $mesh_y]
+  add_pdn_stripe -grid $grid -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset [mesh_offset $left $mesh_x]
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
@@ -89,5 +94,15 @@ define_pdn_grid -name dcc_macros -voltage_domains $region_name -macro -instances
 add_pdn_connect -grid dcc_macros -layers {M4 M5}
 
 pdngen
+
+# BUMPS
+set counts [dict create VSS 0 VDD 0 VDD_DCC 0]
+foreach site [bump_sites] {
+  dict incr counts [lindex $site 2]
+}
+puts "BUMPS [llength [bump_sites]] whole pads: $counts"
+if {![dict get $counts VDD_DCC]} {
+  error "no VDD_DCC bump site lies over region $region_name"
+}
 
 save_stage pdn

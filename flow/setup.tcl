@@ -181,19 +181,33 @@ proc region_left_edge {} {
 }
 
 # SUPPLY
-# Bump sites stand on a 40 um array from 20 um off the die's lower-left
-# corner, VSS and supply in a checkerboard. A supply site whose centre lies in
-# the region carries VDD_DCC.
+# Bump sites stand on a 40 um array of whole 16 um pads, VSS and supply in a
+# checkerboard from a VSS site at the lower left. The array is centred on the
+# die in each direction, which fits as many whole pads as the die allows. A
+# supply site whose centre lies in the region carries VDD_DCC.
+set bump_pitch 40.0
+set bump_pad 16.0
+
+proc bump_origin {length} {
+  global bump_pitch bump_pad
+  set count [expr {int(floor(($length - $bump_pad) / $bump_pitch)) + 1}]
+  return [expr {($length - $bump_pitch * ($count - 1)) / 2}]
+}
+
 proc bump_sites {} {
-  global region_name
+  global region_name bump_pitch bump_pad
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  set width [microns [$die xMax]]
+  set height [microns [$die yMax]]
+  set left [bump_origin $width]
+  set bottom [bump_origin $height]
   set box [[lindex [[$block findRegion $region_name] getBoundaries] 0] getBox]
   set sites {}
-  for {set i 0} {20 + 40 * $i < [microns [$die xMax]]} {incr i} {
-    for {set j 0} {20 + 40 * $j < [microns [$die yMax]]} {incr j} {
-      set x [expr {20 + 40 * $i}]
-      set y [expr {20 + 40 * $j}]
+  for {set i 0} {$left + $bump_pitch * $i + $bump_pad / 2 <= $width} {incr i} {
+    for {set j 0} {$bottom + $bump_pitch * $j + $bump_pad / 2 <= $height} {incr j} {
+      set x [expr {$left + $bump_pitch * $i}]
+      set y [expr {$bottom + $bump_pitch * $j}]
       if {($i + $j) % 2 == 0} {
         set net VSS
       } elseif {[$box intersects [odb::Point x [dbu $x] [dbu $y]]]} {

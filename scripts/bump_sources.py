@@ -5,8 +5,7 @@ import sys
 from pathlib import Path
 
 PITCH = 40.0           # bump array, both ways
-OFFSET = 20.0          # first site from the die's lower-left corner
-PAD = 16.0             # square bump pad
+PAD = 16.0             # square bump pad, whole on the die
 POINT_STEP = 4.0       # spacing of source points along a strap under a pad
 LAYER = "M9"
 SUPPLY_PARITY = 1      # checkerboard: (column + row) % 2 of the supply sites, so the lower-left site is VSS
@@ -55,16 +54,22 @@ def inside(x, y, box):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+def array(length):
+    """Site count and first site of the array centred on one side of the die, as in flow/setup.tcl."""
+    count = int((length - PAD) // PITCH) + 1
+    return count, (length - PITCH * (count - 1)) / 2
+
+
 def sources(die, region, straps):
     found = {"VDD": [], "VDD_DCC": []}
     missed = []
-    columns = int((die[2] - die[0] - OFFSET) // PITCH) + 1
-    rows = int((die[3] - die[1] - OFFSET) // PITCH) + 1
+    columns, first_x = array(die[2] - die[0])
+    rows, first_y = array(die[3] - die[1])
     for column in range(columns):
         for row in range(rows):
             if (column + row) % 2 != SUPPLY_PARITY:
                 continue
-            x, y = die[0] + OFFSET + column * PITCH, die[1] + OFFSET + row * PITCH
+            x, y = die[0] + first_x + column * PITCH, die[1] + first_y + row * PITCH
             # A supply site over the DCC region carries VDD_DCC.
             net = "VDD_DCC" if any(inside(x, y, box) for box in region) else "VDD"
             pad = (x - PAD / 2, y - PAD / 2, x + PAD / 2, y + PAD / 2)
