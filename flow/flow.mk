@@ -143,8 +143,19 @@ $(HANDOFF_DIR)/gbuffer_writer_%.spef: $(HANDOFF_DIR)/gbuffer_writer_%.lib ;
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD_DIR)/detail_place.def LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
 
+# The final picture marks the spare cells in magenta and the clock gates in green.
 $(FLOW_BUILD_DIR)/final.png: scripts/layout_image.py $(FLOW_BUILD_DIR)/final.odb
-	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {gsub(/\\/, "", $$2); \
+	  if ($$2 ~ /^spare_/) print $$2; else if ($$3 ~ /^ICG/) print $$2, "gate"}' \
+	  $(FLOW_FINAL_DEF) > $(FLOW_BUILD_DIR)/reports/final_marked.txt
+	LAYOUT_DEF=$(FLOW_FINAL_DEF) LAYOUT_PNG=$@ LAYOUT_MARK=$(FLOW_BUILD_DIR)/reports/final_marked.txt \
+	  $(PYTHON_EXE) scripts/layout_image.py
+
+# The spare cells' list for the integration notes.
+SPARE_LIST := doc/spare_cells.csv
+spare_list: $(FLOW_BUILD_DIR)/final.odb
+	python3 scripts/spare_cells.py $(FLOW_FINAL_DEF) $(SPARE_LIST)
+.PHONY: spare_list
 
 # The floorplan checks of the placed and the final layout, and the failing
 # case, run in the router and stand in tools/pnr.mk.

@@ -35,7 +35,8 @@ picture.dbu = source.dbu
 canvas = picture.create_cell("layout")
 layers = {}
 for name, colour in [("die", 0x000000), ("cells", 0xc8c8c8), ("taps", 0x70a070), ("wires", 0x4f8fcf),
-                     ("macros", 0x3060d0), ("region", 0xe08020), ("pins", 0xd02020), ("marked", 0xd000d0)]:
+                     ("macros", 0x3060d0), ("region", 0xe08020), ("pins", 0xd02020), ("marked", 0xd000d0),
+                     ("gates", 0x108010)]:
     layers[name] = (picture.layer(db.LayerInfo(name)), colour)
 
 # Every LEF macro here has its origin at 0 0, so its SIZE gives the outline.
@@ -50,10 +51,14 @@ for index in source.layer_indexes():
 canvas.shapes(layers["die"][0]).insert(die)
 
 # Cells named in LAYOUT_MARK (one a line, name first), such as those an ECO added, are drawn again
-# 1.5 um larger on top, so that single cells show at this scale.
-marked = set()
+# 1.5 um larger on top, so that single cells show at this scale. A line whose second word is "gate"
+# draws its cell in the colour of clock gates instead, only 0.3 um larger, since there are some 2,000.
+marked = {}
 if os.environ.get("LAYOUT_MARK"):
-    marked = {line.split()[0] for line in open(os.environ["LAYOUT_MARK"]) if line.strip()}
+    for line in open(os.environ["LAYOUT_MARK"]):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            marked[words[0]] = "gates" if words[1:2] == ["gate"] else "marked"
     if not marked:
         raise SystemExit(f"{os.environ['LAYOUT_MARK']} names no cell")
 found = 0
@@ -69,8 +74,9 @@ for instance in top.each_inst():
         kind = "cells"
     canvas.shapes(layers[kind][0]).insert(sizes[cell.name].transformed(instance.trans))
     if instance.property("name") in marked:
-        box = sizes[cell.name].transformed(instance.trans).enlarged(round(1.5 / source.dbu), round(1.5 / source.dbu))
-        canvas.shapes(layers["marked"][0]).insert(box)
+        kind = marked[instance.property("name")]
+        margin = round((0.3 if kind == "gates" else 1.5) / source.dbu)
+        canvas.shapes(layers[kind][0]).insert(sizes[cell.name].transformed(instance.trans).enlarged(margin, margin))
         found += 1
 if found != len(marked):
     raise SystemExit(f"{len(marked) - found} of the {len(marked)} cells to mark are not in the layout")
