@@ -60,8 +60,8 @@ puts "PORT REGISTERS [llength $port_flops] flops in [llength $row_ends] rows und
 # keeps cells near their nets and still leaves room in every bin for repair
 # and hold buffers. It leaves the free core along the west edge and in the
 # north-east, where no pins or macros pull cells, nearly empty. A target of
-# 50%, which spreads the cells over the whole core, cost 9.6 ps of routed
-# setup slack and 8.8% more routed wire, and so more power.
+# 50%, which spreads the cells over the whole core, cost 6.0 ps of routed
+# setup slack and 8.6% more routed wire, and so more power.
 global_placement -timing_driven \
   -density 0.62 \
   -keep_resize_below_overflow 0
