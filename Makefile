@@ -119,13 +119,24 @@ ci: bench
 	$(MAKE) bench_checked bench_checked_fails
 	$(MAKE) release_check release_check_fails
 	$(MAKE) equivalence
+	$(MAKE) place check_floorplan check_floorplan_fails check_gating check_gating_fails
+	$(MAKE) early
+
+# IDLE POWER
+# Release 2.0 idles at a quarter of 1.1's power or less, measured the same way on both layouts, so
+# the 1.1 layout is built too.
+idle: final
+	$(MAKE) release_1.1
+	$(MAKE) idle_power IDLE_NAME=1.1
+	$(MAKE) idle_power
 
 # The project's own checks of the final netlist run first, all of them even where one fails, and
 # the target fails at the end if any did, after the sign-off command has run.
 signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k bench_checked bench_checked_fails netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
-	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails || touch build/checks/failed
+	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails check_gating check_gating_fails \
+	  idle check_idle_power check_idle_power_fails || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
 
@@ -136,10 +147,12 @@ help:
 	@echo "make release_1.1  release 1.1: the ECO of the 1.0 layout to GDS and hand-off views, checksums matched"
 	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
+	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
+	@echo "make idle         idle power of the 2.0 and 1.1 layouts; make check_idle_power compares them"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
 	@echo "make check_handoff_sdc | check_domains    hand-off SDC against constraints/, final layout against the UPF"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth base release_1.1 release_check release_check_fails bumps validate lock bench early ci signoff help
+.PHONY: synth base release_1.1 release_check release_check_fails bumps validate lock bench early ci idle signoff help
