@@ -87,285 +87,68 @@ module gbuffer_writer_checked_tb;
       started = 1;
   end
 
-  read_data_check #(.NAME("u_tile.u_bank0"), .WIDTH(64)) bank0_read_data (
-    .clk        (bench.dut.u_tile.u_bank0.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank0.read_done | bench.dut.u_tile.u_bank0.bist_en),
-    .read       (bench.dut.u_tile.u_bank0.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank0.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank0.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank0.rdata)
-  );
+  // Each tile bank's read data flop and its two port clocks
+  `define BANK_CHECKS(BANK) \
+    read_data_check #(.NAME(`"u_tile.BANK`"), .WIDTH(64)) BANK``_read_data ( \
+      .clk        (bench.dut.u_tile.BANK.clk), \
+      .checking   (started), \
+      .load       (bench.dut.u_tile.BANK.read_done | bench.dut.u_tile.BANK.bist_en), \
+      .read       (bench.dut.u_tile.BANK.u_macro.ren_in), \
+      .compare    (bench.dut.u_tile.BANK.u_collar.check), \
+      .macro_data (bench.dut.u_tile.BANK.u_macro.rdata_out), \
+      .flop_data  (bench.dut.u_tile.BANK.rdata) \
+    ); \
+    gated_clock_check #(.NAME(`"u_tile.BANK write port`")) BANK``_write_clock ( \
+      .clk         (bench.dut.u_tile.BANK.clk), \
+      .checking    (started), \
+      .test_enable (bench.dut.u_tile.BANK.test_enable), \
+      .enable      (bench.dut.u_tile.BANK.u_macro.wen_in), \
+      .gated_clk   (bench.dut.u_tile.BANK.u_macro.wclk) \
+    ); \
+    gated_clock_check #(.NAME(`"u_tile.BANK read port`")) BANK``_read_clock ( \
+      .clk         (bench.dut.u_tile.BANK.clk), \
+      .checking    (started), \
+      .test_enable (bench.dut.u_tile.BANK.test_enable), \
+      .enable      (bench.dut.u_tile.BANK.u_macro.ren_in), \
+      .gated_clk   (bench.dut.u_tile.BANK.u_macro.rclk) \
+    );
 
-  gated_clock_check #(.NAME("u_tile.u_bank0 write port")) bank0_write_clock (
-    .clk         (bench.dut.u_tile.u_bank0.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank0.test_enable),
-    .enable      (bench.dut.u_tile.u_bank0.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank0.u_macro.wclk)
-  );
+  `BANK_CHECKS(u_bank0)
+  `BANK_CHECKS(u_bank1)
+  `BANK_CHECKS(u_bank2)
+  `BANK_CHECKS(u_bank3)
+  `BANK_CHECKS(u_bank4)
+  `BANK_CHECKS(u_bank5)
+  `BANK_CHECKS(u_bank6)
+  `BANK_CHECKS(u_bank7)
 
-  gated_clock_check #(.NAME("u_tile.u_bank0 read port")) bank0_read_clock (
-    .clk         (bench.dut.u_tile.u_bank0.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank0.test_enable),
-    .enable      (bench.dut.u_tile.u_bank0.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank0.u_macro.rclk)
-  );
+  `undef BANK_CHECKS
 
-  read_data_check #(.NAME("u_tile.u_bank1"), .WIDTH(64)) bank1_read_data (
-    .clk        (bench.dut.u_tile.u_bank1.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank1.read_done | bench.dut.u_tile.u_bank1.bist_en),
-    .read       (bench.dut.u_tile.u_bank1.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank1.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank1.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank1.rdata)
-  );
+  // Each single-port macro's read data flop and its clock
+  `define RAM_CHECKS(UNIT, RAM, BITS) \
+    read_data_check #(.NAME(`"UNIT.RAM`"), .WIDTH(BITS)) RAM``_read_data ( \
+      .clk        (bench.dut.UNIT.RAM.clk), \
+      .checking   (started), \
+      .load       (bench.dut.UNIT.RAM.read_done | bench.dut.UNIT.RAM.bist_en), \
+      .read       (bench.dut.UNIT.RAM.u_macro.ce_in & ~bench.dut.UNIT.RAM.u_macro.we_in), \
+      .compare    (bench.dut.UNIT.RAM.u_collar.check), \
+      .macro_data (bench.dut.UNIT.RAM.u_macro.rd_out), \
+      .flop_data  (bench.dut.UNIT.RAM.rdata) \
+    ); \
+    gated_clock_check #(.NAME(`"UNIT.RAM`")) RAM``_clock ( \
+      .clk         (bench.dut.UNIT.RAM.clk), \
+      .checking    (started), \
+      .test_enable (bench.dut.UNIT.RAM.test_enable), \
+      .enable      (bench.dut.UNIT.RAM.u_macro.ce_in), \
+      .gated_clk   (bench.dut.UNIT.RAM.u_macro.clk) \
+    );
 
-  gated_clock_check #(.NAME("u_tile.u_bank1 write port")) bank1_write_clock (
-    .clk         (bench.dut.u_tile.u_bank1.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank1.test_enable),
-    .enable      (bench.dut.u_tile.u_bank1.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank1.u_macro.wclk)
-  );
+  `RAM_CHECKS(u_dcc, u_tag_ram, 32)
+  `RAM_CHECKS(u_dcc, u_state_ram, 32)
+  `RAM_CHECKS(u_burst, u_data_queue, 256)
+  `RAM_CHECKS(u_burst, u_addr_queue, 28)
 
-  gated_clock_check #(.NAME("u_tile.u_bank1 read port")) bank1_read_clock (
-    .clk         (bench.dut.u_tile.u_bank1.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank1.test_enable),
-    .enable      (bench.dut.u_tile.u_bank1.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank1.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_tile.u_bank2"), .WIDTH(64)) bank2_read_data (
-    .clk        (bench.dut.u_tile.u_bank2.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank2.read_done | bench.dut.u_tile.u_bank2.bist_en),
-    .read       (bench.dut.u_tile.u_bank2.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank2.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank2.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank2.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank2 write port")) bank2_write_clock (
-    .clk         (bench.dut.u_tile.u_bank2.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank2.test_enable),
-    .enable      (bench.dut.u_tile.u_bank2.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank2.u_macro.wclk)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank2 read port")) bank2_read_clock (
-    .clk         (bench.dut.u_tile.u_bank2.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank2.test_enable),
-    .enable      (bench.dut.u_tile.u_bank2.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank2.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_tile.u_bank3"), .WIDTH(64)) bank3_read_data (
-    .clk        (bench.dut.u_tile.u_bank3.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank3.read_done | bench.dut.u_tile.u_bank3.bist_en),
-    .read       (bench.dut.u_tile.u_bank3.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank3.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank3.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank3.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank3 write port")) bank3_write_clock (
-    .clk         (bench.dut.u_tile.u_bank3.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank3.test_enable),
-    .enable      (bench.dut.u_tile.u_bank3.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank3.u_macro.wclk)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank3 read port")) bank3_read_clock (
-    .clk         (bench.dut.u_tile.u_bank3.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank3.test_enable),
-    .enable      (bench.dut.u_tile.u_bank3.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank3.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_tile.u_bank4"), .WIDTH(64)) bank4_read_data (
-    .clk        (bench.dut.u_tile.u_bank4.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank4.read_done | bench.dut.u_tile.u_bank4.bist_en),
-    .read       (bench.dut.u_tile.u_bank4.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank4.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank4.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank4.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank4 write port")) bank4_write_clock (
-    .clk         (bench.dut.u_tile.u_bank4.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank4.test_enable),
-    .enable      (bench.dut.u_tile.u_bank4.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank4.u_macro.wclk)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank4 read port")) bank4_read_clock (
-    .clk         (bench.dut.u_tile.u_bank4.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank4.test_enable),
-    .enable      (bench.dut.u_tile.u_bank4.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank4.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_tile.u_bank5"), .WIDTH(64)) bank5_read_data (
-    .clk        (bench.dut.u_tile.u_bank5.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank5.read_done | bench.dut.u_tile.u_bank5.bist_en),
-    .read       (bench.dut.u_tile.u_bank5.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank5.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank5.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank5.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank5 write port")) bank5_write_clock (
-    .clk         (bench.dut.u_tile.u_bank5.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank5.test_enable),
-    .enable      (bench.dut.u_tile.u_bank5.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank5.u_macro.wclk)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank5 read port")) bank5_read_clock (
-    .clk         (bench.dut.u_tile.u_bank5.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank5.test_enable),
-    .enable      (bench.dut.u_tile.u_bank5.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank5.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_tile.u_bank6"), .WIDTH(64)) bank6_read_data (
-    .clk        (bench.dut.u_tile.u_bank6.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank6.read_done | bench.dut.u_tile.u_bank6.bist_en),
-    .read       (bench.dut.u_tile.u_bank6.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank6.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank6.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank6.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank6 write port")) bank6_write_clock (
-    .clk         (bench.dut.u_tile.u_bank6.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank6.test_enable),
-    .enable      (bench.dut.u_tile.u_bank6.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank6.u_macro.wclk)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank6 read port")) bank6_read_clock (
-    .clk         (bench.dut.u_tile.u_bank6.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank6.test_enable),
-    .enable      (bench.dut.u_tile.u_bank6.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank6.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_tile.u_bank7"), .WIDTH(64)) bank7_read_data (
-    .clk        (bench.dut.u_tile.u_bank7.clk),
-    .checking   (started),
-    .load       (bench.dut.u_tile.u_bank7.read_done | bench.dut.u_tile.u_bank7.bist_en),
-    .read       (bench.dut.u_tile.u_bank7.u_macro.ren_in),
-    .compare    (bench.dut.u_tile.u_bank7.u_collar.check),
-    .macro_data (bench.dut.u_tile.u_bank7.u_macro.rdata_out),
-    .flop_data  (bench.dut.u_tile.u_bank7.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank7 write port")) bank7_write_clock (
-    .clk         (bench.dut.u_tile.u_bank7.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank7.test_enable),
-    .enable      (bench.dut.u_tile.u_bank7.u_macro.wen_in),
-    .gated_clk   (bench.dut.u_tile.u_bank7.u_macro.wclk)
-  );
-
-  gated_clock_check #(.NAME("u_tile.u_bank7 read port")) bank7_read_clock (
-    .clk         (bench.dut.u_tile.u_bank7.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_tile.u_bank7.test_enable),
-    .enable      (bench.dut.u_tile.u_bank7.u_macro.ren_in),
-    .gated_clk   (bench.dut.u_tile.u_bank7.u_macro.rclk)
-  );
-
-  read_data_check #(.NAME("u_dcc.u_tag_ram"), .WIDTH(32)) tag_read_data (
-    .clk        (bench.dut.u_dcc.u_tag_ram.clk),
-    .checking   (started),
-    .load       (bench.dut.u_dcc.u_tag_ram.read_done | bench.dut.u_dcc.u_tag_ram.bist_en),
-    .read       (bench.dut.u_dcc.u_tag_ram.u_macro.ce_in & ~bench.dut.u_dcc.u_tag_ram.u_macro.we_in),
-    .compare    (bench.dut.u_dcc.u_tag_ram.u_collar.check),
-    .macro_data (bench.dut.u_dcc.u_tag_ram.u_macro.rd_out),
-    .flop_data  (bench.dut.u_dcc.u_tag_ram.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_dcc.u_tag_ram")) tag_clock (
-    .clk         (bench.dut.u_dcc.u_tag_ram.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_dcc.u_tag_ram.test_enable),
-    .enable      (bench.dut.u_dcc.u_tag_ram.u_macro.ce_in),
-    .gated_clk   (bench.dut.u_dcc.u_tag_ram.u_macro.clk)
-  );
-
-  read_data_check #(.NAME("u_dcc.u_state_ram"), .WIDTH(32)) state_read_data (
-    .clk        (bench.dut.u_dcc.u_state_ram.clk),
-    .checking   (started),
-    .load       (bench.dut.u_dcc.u_state_ram.read_done | bench.dut.u_dcc.u_state_ram.bist_en),
-    .read       (bench.dut.u_dcc.u_state_ram.u_macro.ce_in & ~bench.dut.u_dcc.u_state_ram.u_macro.we_in),
-    .compare    (bench.dut.u_dcc.u_state_ram.u_collar.check),
-    .macro_data (bench.dut.u_dcc.u_state_ram.u_macro.rd_out),
-    .flop_data  (bench.dut.u_dcc.u_state_ram.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_dcc.u_state_ram")) state_clock (
-    .clk         (bench.dut.u_dcc.u_state_ram.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_dcc.u_state_ram.test_enable),
-    .enable      (bench.dut.u_dcc.u_state_ram.u_macro.ce_in),
-    .gated_clk   (bench.dut.u_dcc.u_state_ram.u_macro.clk)
-  );
-
-  read_data_check #(.NAME("u_burst.u_data_queue"), .WIDTH(256)) data_queue_read_data (
-    .clk        (bench.dut.u_burst.u_data_queue.clk),
-    .checking   (started),
-    .load       (bench.dut.u_burst.u_data_queue.read_done | bench.dut.u_burst.u_data_queue.bist_en),
-    .read       (bench.dut.u_burst.u_data_queue.u_macro.ce_in & ~bench.dut.u_burst.u_data_queue.u_macro.we_in),
-    .compare    (bench.dut.u_burst.u_data_queue.u_collar.check),
-    .macro_data (bench.dut.u_burst.u_data_queue.u_macro.rd_out),
-    .flop_data  (bench.dut.u_burst.u_data_queue.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_burst.u_data_queue")) data_queue_clock (
-    .clk         (bench.dut.u_burst.u_data_queue.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_burst.u_data_queue.test_enable),
-    .enable      (bench.dut.u_burst.u_data_queue.u_macro.ce_in),
-    .gated_clk   (bench.dut.u_burst.u_data_queue.u_macro.clk)
-  );
-
-  read_data_check #(.NAME("u_burst.u_addr_queue"), .WIDTH(28)) address_queue_read_data (
-    .clk        (bench.dut.u_burst.u_addr_queue.clk),
-    .checking   (started),
-    .load       (bench.dut.u_burst.u_addr_queue.read_done | bench.dut.u_burst.u_addr_queue.bist_en),
-    .read       (bench.dut.u_burst.u_addr_queue.u_macro.ce_in & ~bench.dut.u_burst.u_addr_queue.u_macro.we_in),
-    .compare    (bench.dut.u_burst.u_addr_queue.u_collar.check),
-    .macro_data (bench.dut.u_burst.u_addr_queue.u_macro.rd_out),
-    .flop_data  (bench.dut.u_burst.u_addr_queue.rdata)
-  );
-
-  gated_clock_check #(.NAME("u_burst.u_addr_queue")) address_queue_clock (
-    .clk         (bench.dut.u_burst.u_addr_queue.clk),
-    .checking    (started),
-    .test_enable (bench.dut.u_burst.u_addr_queue.test_enable),
-    .enable      (bench.dut.u_burst.u_addr_queue.u_macro.ce_in),
-    .gated_clk   (bench.dut.u_burst.u_addr_queue.u_macro.clk)
-  );
+  `undef RAM_CHECKS
 
   // INTAKE CAPTURE PAYLOAD
   // A shadow of the free-running capture: whenever capture_valid is high, the payload must be the
