@@ -48,8 +48,8 @@ module netlist_bist_tb;
     // two macros read as failed while it is off. With the request high, pwr_dcc_ack stays high
     // through a block reset while the domain takes its own reset behind closed clamps, so the
     // testbench waits a fixed time rather than for the acknowledge. The block is idle when the run
-    // starts, and from then on the export port offers a quad. The intake takes it until its hold
-    // begins, two cycles in, and then holds it, so that nothing but the run opens a clock gate.
+    // starts, and from then on the export port offers a quad. The intake takes it in the three
+    // cycles before its hold begins and then holds it, so that nothing but the run opens a clock gate.
     initial begin
         pwr_dcc_req = 1'b1;
         repeat (RESET_CYCLES) @(negedge clk);
