@@ -95,6 +95,7 @@ module gbuffer_writer_checked_tb;
       .load       (bench.dut.u_tile.BANK.read_done | bench.dut.u_tile.BANK.bist_en), \
       .read       (bench.dut.u_tile.BANK.u_macro.ren_in), \
       .compare    (bench.dut.u_tile.BANK.u_collar.check), \
+      .bist       (bench.dut.u_tile.BANK.bist_en), \
       .macro_data (bench.dut.u_tile.BANK.u_macro.rdata_out), \
       .flop_data  (bench.dut.u_tile.BANK.rdata) \
     ); \
@@ -132,6 +133,7 @@ module gbuffer_writer_checked_tb;
       .load       (bench.dut.UNIT.RAM.read_done | bench.dut.UNIT.RAM.bist_en), \
       .read       (bench.dut.UNIT.RAM.u_macro.ce_in & ~bench.dut.UNIT.RAM.u_macro.we_in), \
       .compare    (bench.dut.UNIT.RAM.u_collar.check), \
+      .bist       (bench.dut.UNIT.RAM.bist_en), \
       .macro_data (bench.dut.UNIT.RAM.u_macro.rd_out), \
       .flop_data  (bench.dut.UNIT.RAM.rdata) \
     ); \
@@ -246,9 +248,23 @@ module read_data_check #(
   input             load,          // read_done | bist_en
   input             read,          // read enable at the macro's pins
   input             compare,       // the BIST collar compares the flop in this cycle
+  input             bist,          // bist_en of the wrapper
   input [WIDTH-1:0] macro_data,
   input [WIDTH-1:0] flop_data
 );
+
+  // The flop must load exactly in the cycle after a read, or during BIST: a flop that loads in
+  // every cycle holds the same words, so only its enable shows it.
+  logic read_before = 1'bx;
+
+  always @(posedge clk) begin
+    if (checking && !$isunknown({read_before, bist})) begin
+      read_data_load_after_read: assert (load === (read_before | bist))
+        else $error("%s: the read data flop had load enable %b in a cycle after read enable %b with bist_en %b",
+                    NAME, load, read_before, bist);
+    end
+    read_before <= read;
+  end
 
   longint reads = 0;
   longint held = 0;

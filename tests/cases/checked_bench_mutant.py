@@ -15,6 +15,12 @@ MUTANTS = {
            "    wire capture_ecc = 1'b1 & capture_payload[547] & (capture_payload[3:0] == 4'd3);"),
 
     # clock gating of release 2.0
+    "25": ("queue_addr_ram.v",
+           "    read_done <= ram_ce & ~ram_we;",
+           "    read_done <= 1'b1;"),
+    "102": ("bank_ram.v",
+            "    read_done <= ram_ren;",
+            "    read_done <= 1'b1;"),
     "bank_read": ("bank_ram.v",
                   "    read_done <= ram_ren;",
                   "    read_done <= 1'b0;"),
