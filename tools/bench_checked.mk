@@ -9,9 +9,10 @@ bench_checked:
 	@$(BENCH_CHECKED) --jobs $(BENCH_CHECKED_JOBS) $(BENCH_CHECKED_DIR)
 
 # MUTANTS
-# Three mutants that change nothing at the ports and survive the sign-off bench. Each is applied to
-# a copy of rtl/ and must fail the run that reaches it with its own assertion.
-BENCH_MUTANTS := 26 27 95
+# Mutants that change nothing at the ports and survive the sign-off bench: three since 1.1, and two
+# of 2.0 whose read data flops load in every cycle, which only their enables show. Each is applied
+# to a copy of rtl/ and must fail the run that reaches it with its own assertion.
+BENCH_MUTANTS := 26 27 95 25 102
 BENCH_MUTANT_TARGETS := $(addprefix bench_checked_mutant,$(BENCH_MUTANTS))
 
 MUTANT_RUN_26 := +test=metadata
@@ -20,6 +21,10 @@ MUTANT_RUN_27 := +test=metadata
 MUTANT_MESSAGE_27 := the encoder reader read a bank in a cycle with no block listed or in flight, or outside its phase
 MUTANT_RUN_95 := +test=reset,inject
 MUTANT_MESSAGE_95 := the power-down drain did not start with no granted ECC_INJECT in the intake
+MUTANT_RUN_25 := +test=backpressure +seed=1
+MUTANT_MESSAGE_25 := u_burst.u_addr_queue: the read data flop had load enable 1 in a cycle after read enable 0
+MUTANT_RUN_102 := +test=raw
+MUTANT_MESSAGE_102 := u_tile.u_bank0: the read data flop had load enable 1 in a cycle after read enable 0
 
 # Mutants of the clock gating, each breaking the argument that one assertion covers: a read data
 # flop that misses reads, a capture payload that is stale while capture_valid is high, a packet
