@@ -232,17 +232,80 @@ Review of the first full pass
        Resets and Power handshake.
      - test=reset,inject (all 41 steps pass on the current RTL)
 
+Release 2.0 review
+------------------
+
+The clock gating plan of release 2.0 was read against the requirements and the 1.1 design, hunting
+faults in operation, at resets, at power and test mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A target of 116 mW took the logic as 97 mW. The macro views charge 1.345 pJ on every clock
+       edge, 2.85 mW a pin at 1.06 GHz and 57 mW over the 20 pins, beside the 35 mW of fixed
+       estimates, so register gating alone would end near 122 to 125 mW.
+     - high
+     - Each macro clock pin has a gate on its own access enable; the target is 100 mW, set from the
+       measured split.
+     - runs/power_1.1.rst (measured breakdown and access duties); the sign-off power figure
+   * - P2
+     - BIST started on an idle block with the intake held finds a queue or metadata collar whose
+       read data flop or macro clock never opens, and bist_fail stays at its power-on value (x in
+       the final-netlist simulation).
+     - high
+     - The macro gates take the enable after the collar's multiplexer, and the read data flops and
+       the collars load throughout BIST.
+     - make check_bist and check_bist_fails on the final netlist, from unknown and from random flops
+       with the intake held; macro_clock_exact and bist_word_known in make bench_checked
+   * - P3
+     - A gate forced open during rst_n in the burst writer: beat 0 accepted, L2 stalls, and l2w_data
+       loads the next beat instead of holding beat 1.
+     - medium
+     - Inferred gates take the exact load condition of the RTL, which opens them in reset only
+       where every register behind them resets.
+     - test=reset,inject (run_reset, first case) on the RTL; make check_burst_reset on the final
+       netlist
+   * - P4
+     - At 54% the die falls under the old area goal's floor, and the bump column and row at the old
+       die's edges fall off.
+     - medium
+     - The die area goal is a ceiling only; the outline check holds 54%; the bump array is centred
+       on the die with whole pads, and IR drop is solved again.
+     - make check_floorplan; sign-off goals and ir (runs/layout_2.0.rst)
+   * - P5
+     - make base builds 1.0 from the current sources with three files swapped in, so the first 2.0
+       edit breaks the 1.0 checksums and the 1.1 ECO is derived against 2.0 RTL.
+     - medium
+     - The 1.1 sources are kept in release/1.1 and tools/release_1.1, and make base and make
+       release_1.1 build from them alone.
+     - make base, make release_1.1 and make release_check on a clean clone, all checksums matched
+       (release/1.1/README.rst)
+
 Open cases
 ----------
 
 * The stuck cells of test=bist are applied to each SRAM model's read data, so coupling and address
   decoder faults are not exercised.
+* The checked bench's guards that a wrapper's read data check compared a known word, that a capture
+  was checked against the export fields, and that the reset test reached the stalled burst have not
+  been seen to fail.
 * Three checks that a run reached its case have not been seen to fail: the range check of the
   acceptance sweep over the domain's reset in test=inject, the check that the export port stalled,
   and the checked bench's final check that a TARGET settled behind a write-back into a full burst
   queue.
 * The compare lets an alternative reading of the packet order account for bursts that only that
   reading predicts, which the held-quad case of test=inject needs. That loosens the check slightly.
+* Two mutants of the 2.0 RTL survive the sign-off bench as well: #25 and #102, read_done of the
+  address queue and of the banks stuck at 1, which makes the read data flop free-running as in 1.1
+  and changes only the power. The checked bench's read data load assertion catches both (make
+  bench_checked_fails), and the sign-off counts them as survivors for the reason below.
 * Three mutants change nothing at the ports and survive the sign-off bench: #26 (metadata busy left
   out of the domain's busy), now reached by test=metadata with an L2 stall and the burst queue
   exactly full while a TARGET settles, #27 (the encoder reader's bank read enable held high), and
