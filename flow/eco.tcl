@@ -12,9 +12,11 @@ extract_for_timing eco_before
 # CHECK
 # The stage changes nothing while setup and hold meet their margins (ps) at
 # both corners. A margin above 0 covers what sign-off reads worse than this
-# extraction.
+# extraction. On the first 2.0 layout sign-off read hold at FF 7.7 ps worse
+# than this timer on a scan_in port's path (+1.0 against +8.8 ps), so hold
+# is repaired to 8 ps.
 set setup_margin 0
-set hold_margin 0
+set hold_margin 8
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "ECO routed setup %.1f hold %.1f ps, margins %.1f and %.1f" $setup $hold $setup_margin $hold_margin]
