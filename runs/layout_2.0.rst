@@ -275,8 +275,7 @@ Sign-off timing
 
 ``signoff run signoff/gbuffer_writer.toml --only slack,electrical`` read the layout before the hold
 ECO (``build/signoff_h2``, stopped after four of its nine modes and corners once the ECO was
-decided) and the final layout (``build/signoff_h2_eco``, eight of nine read when this note was
-written, shift at FF still running). The flow's figures are for the flow's constraints, in which
+decided) and the final layout (``build/signoff_h2_eco``, all nine). The flow's figures are for the flow's constraints, in which
 scan_en and test_mode are free. Slack in ps:
 
 .. list-table::
@@ -345,6 +344,11 @@ scan_en and test_mode are free. Slack in ps:
    * - Final, shift TT
      - +9,201.7
      - +15.4
+     - 
+     - 
+   * - Final, shift FF
+     - +9,270.7
+     - +10.0
      - 
      - 
 
