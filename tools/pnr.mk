@@ -74,6 +74,12 @@ check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
 	  > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
+	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CASE_DEF=$(FLOW_BUILD_DIR)/cases/tied_gate.def \
+	  $(LAYPNR) tests/cases/check_floorplan_tied_gate.tcl
+	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/tied_gate.def $(LAYPNR) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD_DIR)/cases/tied_gate.log 2>&1; then \
+	  echo "check_floorplan passed a clock gate with its test enable tied low"; exit 1; fi
+	grep "FAIL clock gate .* takes its test enable from a tie" $(FLOW_BUILD_DIR)/cases/tied_gate.log
 
 # PLACEMENT FIGURES
 # Wire length, the export capture flops' distance from their pins and the
