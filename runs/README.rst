@@ -139,3 +139,23 @@ rest on their typical-only view and are estimates.
      - 0 router; drc passes on 74 of 368 windows
      - 33,239 core, 53.8% used
      - signoff.rst, eco.rst
+   * - Release 2.0 synthesis with clock gating (RTL commit 1143f86): 1,842 inferred gates, 92.1% of
+       the registers and all 20 macro clock pins gated
+     - synthesis
+     - +11 (estimate)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 14,646 cells
+     - layout_2.0.rst
+   * - Release 2.0 layout on the gated netlist, hold ECO to 8 ps (commit d380954); sign-off slack,
+       electrical and power checks
+     - GDS
+     - +17.5 flow, +26.1 sign-off (SS)
+     - 0
+     - +10.3 flow, +10.0 sign-off (FF)
+     - 24 edges at the bank pins after repair
+     - 0 router
+     - 31,523 core, 54.7% used
+     - layout_2.0.rst, power_idle.rst
