@@ -147,7 +147,7 @@ rest on their typical-only view and are estimates.
      - not judged
      - not routed
      - not routed
-     - 14,646 cells
+     - 14,646
      - layout_2.0.rst
    * - Release 2.0 layout on the gated netlist, hold ECO to 8 ps (commit d380954); sign-off slack,
        electrical and power checks
