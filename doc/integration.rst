@@ -7,21 +7,27 @@ signal pins on the north, south and west edges and feeds its supplies through bu
 on M9. Behaviour at the ports is specified in the interface specification, and the units, floorplan and
 grid in the design plan.
 
-Release 1.1 is the 1.0 layout with a functional ECO (runs/eco.rst). Its ports, pins and their order,
-outline, supplies and bumps, clock tree and the places of all 1.0 cells are those of 1.0, so a chip
-floorplan built around 1.0 takes 1.1 unchanged. The views are written again from the ECO layout. At
-the ports only the ordering of ECC_INJECT against a block reset and a power-down has changed, as the
-interface specification (sections Ordering, Resets and Power handshake) now states.
+Release 2.0 gates the clock of all 20 macro ports and of most registers to cut power, and it is a new
+layout of that RTL at 54% utilisation. The clock gates are described in doc/clock_gating.rst. The
+behaviour at the ports, the pins, their order and their layers are those of release 1.1. The outline,
+bump array, VDD_DCC region, clock tree, scan chains and the hand-off's reference registers are new,
+so a chip floorplan built around 1.x must take the new abstract and bump map.
 
-Figures that depend on the layout come from the 1.1 release run (runs/signoff.rst), die
-225.99 x 150.66 um and core 223.83 x 148.50 um.
+Figures that depend on the layout come from the 2.0 release run, ``make signoff`` on a clean clone of
+commit d380954, unless a section names another source. Its die is 220.32 x 146.88 um and its core
+218.16 x 144.72 um inside a 1.08 um margin, at 54.7% utilisation by the floorplan check.
+
+Release 1.1 (commit 4fc2484) was the 1.0 layout with a functional ECO, on a die of
+225.99 x 150.66 um.
 
 Abstract
 --------
 
 The LEF view has every signal pin on the die edge and the three supplies as M9 pins. It blocks M1 to
 M9 over the whole die, so the chip routes nothing across the block. The pin sides and layers are set by
-flow/pins.tcl and held by scripts/check_floorplan.tcl in CI and on the final layout.
+flow/pins.tcl and held by scripts/check_floorplan.tcl in CI and on the final layout. On each edge the
+release layout has the same pins in the same order and on the same layers as the 1.1 release layout.
+Pins are spread evenly along their edge segment, so their coordinates moved with the smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -29,30 +35,32 @@ flow/pins.tcl and held by scripts/check_floorplan.tcl in CI and on the final lay
    * - Edge
      - Layer
      - Pins
+     - Pin centres (release layout)
      - Order
    * - North
      - M5
      - 550 (exp_*) in 560 slots across the core width
+     - x 3.23 to 217.12 um
      - exp_data pixels 0 and 1 on the west half, the 38 control pins (exp_valid, exp_ready, exp_kind,
        exp_target, exp_quad_x, exp_quad_y, exp_pixel_mask) in the middle, pixels 2 and 3 on the east
        half, and 5 free slots at each end
    * - South
      - M5
      - 319 (l2w_*)
+     - x 60.73 to 111.61 um
      - From the burst address queue's halo to the region's keep-out: l2w_valid, l2w_ready, l2w_last,
        l2w_addr, then each byte of l2w_data followed by its strobe bit
    * - West
      - M4 and M6 in turn
      - 40
+     - y 85.69 to 143.95 um
      - Above the tile bank row, from the bottom: bist_*, scan_*, test_mode, clk, rst_n, por_n, pwr_*,
        err_*
    * - Top
      - M9
      - VDD, VDD_DCC, VSS
+     - 
      - The supply straps of the top mesh (below)
-
-Pins are spread evenly along their edge segment, so their coordinates scale with the outline while
-their order and layers stay.
 
 Supplies and bumps
 ------------------
@@ -63,7 +71,7 @@ Supplies and bumps
    * - Supply
      - Domain
      - Feeds
-     - Bump sites (runs/signoff.rst layout)
+     - Bump sites (release layout)
    * - VDD
      - PD_TOP
      - Everything outside ``u_dcc``: intake, format encode, tile banks, burst writer, clamps, power
@@ -71,8 +79,8 @@ Supplies and bumps
      - 9
    * - VDD_DCC
      - PD_DCC
-     - ``u_dcc`` (encoder, metadata update, the two 256x32 macros) and the buffers of its clock branch
-       and of its nets, all inside the fenced region
+     - ``u_dcc`` (encoder, metadata update, the two 256x32 macros), its clock gates and the buffers
+       of its clock branch and of its nets, all inside the fenced region
      - 3
    * - VSS
      - both
@@ -82,20 +90,22 @@ Supplies and bumps
 Both supplies are at the same voltage (0.63 V at SS), so the block has no level shifters. VDD_DCC
 must be switched outside the block, since the block holds no power switch.
 
-Bump sites stand on a 40 um array starting 20 um from the die's lower-left corner, with VSS and supply
-sites in a checkerboard and VSS at the lower-left site. A supply site whose centre lies in the VDD_DCC
-region carries VDD_DCC, every other supply site VDD. The sites are listed by ``bump_sites`` in
-flow/setup.tcl, and scripts/bump_sources.py turns the same rule into the source points of the drop
-analysis, so the chip's bump map must follow this rule or the drop figures below no longer hold. The
-grid assumes a 16 um square pad on M9 at each site. The array has 6 columns and 4 rows. The pads of
-the east column (x 220 um) reach 2 um past the die edge, so the chip's bumps there must sit inside
-the block's outline or on the neighbouring grid.
+Bump sites stand on a 40 um array of whole 16 um pads, centred on the die in each direction. On the
+2.0 die that gives 6 columns and 4 rows, with the first site 10.16 um from the west edge and 13.44 um
+from the south edge, so the sites lie at x = 10.16 to 210.16 um and y = 13.44 to 133.44 um and all
+pads lie wholly on the die. VSS and supply sites alternate in a checkerboard with VSS at the
+lower-left site. A supply site whose centre lies in the VDD_DCC region carries VDD_DCC, every other
+supply site VDD. The release run's floorplan stage reports 24 whole pads (12 VSS, 9 VDD, 3 VDD_DCC).
+The sites are listed by ``bump_sites`` in flow/setup.tcl, and scripts/bump_sources.py turns the same
+rule into the source points of the drop analysis, so the chip's bump map must follow this rule or the
+drop figures below no longer hold. The M8 and M9 meshes follow the array, so every pad covers two
+straps of its net in each direction.
 
-The VDD_DCC region is the south-east corner of the core, from the tile bank row's halo and keep-out
-to the east core edge (x 112.75 to 224.91 um, y 1.08 to 86.40 um).
-Its supply sites there are (140, 20), (180, 60) and (220, 20) um. The region has its own VDD_DCC
-grid, and VSS is shared. A keep-out of 1.08 um on each side edge keeps the n-wells of the two
-domains apart.
+The VDD_DCC region is a fence in the south-east corner of the core. It runs from one halo and one
+keep-out east of the tile bank row to the east core edge, at x 112.752 to 219.24 um and y 1.08 to
+83.16 um (106.5 x 82.1 um). Its supply sites are (130.16, 13.44), (170.16, 53.44) and
+(210.16, 13.44) um. The region has its own VDD_DCC grid, and VSS is shared. A keep-out of 1.08 um
+along its west edge keeps the n-wells of the two domains apart, and its east edge is the core edge.
 
 Power intent and sequence
 -------------------------
@@ -106,20 +116,26 @@ ordinary AND gates (clamp value 0), and by OR gates (clamp value 1) on the two m
 flags, all enabled by ``u_sequencer/clamp_open``. Inputs into PD_DCC need no clamp. Scan stitching adds
 two NOR gates in PD_TOP (``scan_clamp_6``, ``scan_clamp_7``) that hold scan_out[6] and scan_out[7]
 low outside test mode. They are written after the UPF and are not named in it.
+
+Clock gates follow their domain. The 699 gates of ``u_dcc``, the two metadata macro gates among them,
+are VDD_DCC cells in the region with enables from the same domain. The gate of the whole domain
+(``u_dcc_clock_gate``), which stops the DCC clock at power-down, is a VDD cell in PD_TOP.
+
 ``make check_domains`` holds the final layout to the UPF: every cell of ``u_dcc`` and its two macros
 in the region with its supply pins on VDD_DCC, every clamp and every other cell outside it on VDD,
 and no signal of PD_DCC reaching PD_TOP except through a clamp. Buffers that the flow adds to the
 domain's nets and clock branch carry no hierarchy in their names, so they take the domain of the
-region's group. On the release layout the check passes with 63,875 cells in PD_DCC, 2 macros among them, and
-133,261 in PD_TOP, 375 clamp gates among them, and it refuses a region cell moved onto VDD, an intake
-cell moved onto VDD_DCC and a bypassed clamp.
+region's group. In the release run the check passes with 54,914 cells in PD_DCC, 2 macros among
+them, and 122,764 in PD_TOP, 375 clamp gates among them (the counts include fill and tap cells). It
+refuses a region cell moved onto VDD, an intake cell moved onto VDD_DCC and a bypassed clamp.
 
 The chip's power controller drives a four-phase handshake on pwr_dcc_req and pwr_dcc_ack,
 synchronous to clk:
 
 * Power-up: the controller raises VDD_DCC, and only once it is up raises pwr_dcc_req. The
   block starts the domain clock, holds the domain in reset for 16 cycles, opens the clamps and raises
-  pwr_dcc_ack. The metadata cache starts with every line invalid.
+  pwr_dcc_ack. The metadata cache starts with every line invalid. Gates of the domain whose
+  registers take its reset are open during that reset, so no gate latch stays unknown after it.
 * Power-down: the controller lowers pwr_dcc_req while ack is high. The block holds quads of
   compression-enabled targets, closes their open blocks, drains the encoder, writes back every held
   metadata field, closes the clamps, stops the domain clock and lowers pwr_dcc_ack. The controller
@@ -167,12 +183,24 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps, with derates of 5% early a
 the macros. In func and dcc_off the case analysis holds test_mode and scan_en at 0, and dcc_off also
 holds the clamps closed at their enable flop. Shift holds both at 1.
 
-The mean is taken over the 18,452 rising-edge register clock pins of the tree, macros and clock gates
-aside, each at the midpoint of its early and late arrival. On the release layout it is
-290.8 ps at SS, 219.5 ps at TT and 178.6 ps at FF after the clk pin, and every port register lies
-within 9.6 ps of it (``make check_clock_ports``). A chip register that talks to the block should
-therefore see its clock about that much later than the block's clk pin does, so that the budgets
-above hold as planned.
+The mean is taken over the rising-edge register clock pins of the tree, macros and clock gates
+aside, each at the midpoint of its early and late arrival. In the release run
+(``make check_clock_ports``, hand-off SPEF) it is taken over 18,492 pins and is 347.7 ps at SS,
+261.1 ps at TT and 211.1 ps at FF after the clk pin. The 605 port registers lie within 18.3, 15.1
+and 13.1 ps of it at those corners, inside the check's window of 47.2 ps (5% of the period). A chip
+register that talks to the block should therefore see its clock about that much later than the
+block's clk pin does, so that the budgets above hold as planned.
+
+A clock gate's enable is timed against the clock at the gate, which the tree reaches earlier than
+the registers behind it, so an enable path has less time than a register path. This matters most for
+the gates whose enables come from exp_valid and l2w_ready. In the release run the router's timer gives
+the worst enable slack as +38.6 ps for the intake's gates (from exp_valid), +47.4 ps for the
+burst writer's (from l2w_ready) and +28.6 ps overall (``u_dcc.u_metadata``). At TT and FF the
+sign-off's worst setup path runs from exp_valid to the enable of ``u_intake.clockgate$_43``.
+
+We take the sign-off slack from the sign-off's slack and electrical checks on the release layout
+(``signoff run --only slack,electrical``, whose input DEF is byte-identical to the release run's
+final DEF). Slew and capacitance met their limits there in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -182,26 +210,28 @@ above hold as planned.
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +18.3 ps
-     - +136.2 ps
-     - +177.7 ps
-   * - Hold, every mode
-     - +17.2 ps
-     - +10.6 ps
-     - +6.0 ps
+     - +26.1 ps
+     - +127.5 ps
+     - +167.1 ps
+   * - Hold, func and shift
+     - +21.9 ps
+     - +15.4 ps
+     - +10.0 ps
+   * - Hold, dcc_off
+     - +26.4 ps
+     - +15.4 ps
+     - +10.0 ps
    * - Setup, shift
-     - +9,075 ps
-     - +9,206 ps
-     - +9,268 ps
+     - +9,072.5 ps
+     - +9,201.7 ps
+     - +9,270.7 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
 does not have. The hand-off files are written by the timer from those constraints on the final
 layout, and each names the register clock pin nearest the mean at its corner with
 ``-reference_pin``. That register differs between corners, and so does its common clock path with
-the port registers, which moved port slacks by up to 9 ps at TT and 18.5 ps at FF when one file
-served all three corners, so each corner has its own file. On the release layout the reference
-registers are:
+the port registers, so each corner has its own file. In the release run the reference registers are:
 
 .. list-table::
    :header-rows: 1
@@ -209,31 +239,38 @@ registers are:
    * - Corner
      - Reference clock pin
    * - SS
-     - ``u_intake.capture_data[174]$_DFF_P_/CLK``
+     - ``u_tile.a_block[21]$_DFFE_PP_/CLK``
    * - TT
-     - ``u_dcc.u_encoder.line_data[694]$_DFFE_PP_/CLK``
+     - ``u_format.g_lane[1].u_lane.u_green.stage_window[6]$_DFFE_PP_/CLK``
    * - FF
-     - ``u_dcc.u_encoder.line_data[36]$_DFFE_PP_/CLK``
+     - ``u_burst.fifo_data[0][121]$_DFFE_PP_/CLK``
 
-Note that the TT and FF references lie behind the DCC clock gate. A chip flow that stops that branch
-by case analysis loses the reference and must use the SS file's register instead. The references
-are picked anew on each layout, and the ECO of release 1.1 changed all three.
+All three lie in PD_TOP behind register clock gates, none behind the DCC clock gate, and each
+corner's register is the same in func, dcc_off and shift. The references are picked anew on each
+layout, and all three changed from 1.1.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
 and once with the hand-off file, and fails on a difference over 1 ps in worst setup or hold slack or
-in the slack through any port. On the release layout every one of the 9 pairs agrees within
-1 ps (router's timer: worst setup -1.0 / +132.9 / +176.6 ps and hold +16.8 / +10.5 / +6.0 ps at
-SS / TT / FF in func and dcc_off, shift setup +9,056 ps at SS). Note that the router's timer reads
-the worst setup at SS 19 ps worse than sign-off does (+18.3 ps). A copy with the write port's output
+in the slack through any port. In the release run every one of the 9 pairs agrees within 1 ps. The
+router's timer reads worst setup +17.5 / +124.8 / +165.5 ps and hold +22.9 / +15.8 / +10.3 ps at
+SS / TT / FF in func (dcc_off hold +26.5 ps at SS), and shift setup +9,065.5 ps at SS. Note that it
+reads the worst setup at SS about 9 ps worse than sign-off does. A copy with the write port's output
 budget 10 ps over is refused.
 
 Test
 ----
 
-Scan shift runs with test_mode and scan_en high on a 10 ns clock. test_mode opens every clock gate
-and clamp and runs the DCC clock whatever pwr_dcc_req is, so VDD_DCC must be on during scan and
-during BIST in test mode. Each chain passes SI to QN of its scan flops, so the data inverts at every
-flop. The flow writes the chain order to ``scan_chains.txt`` beside the final layout.
+Scan shift runs with test_mode and scan_en high on a 10 ns clock, and all clock gates are open in
+shift. The gates written in the RTL (the 20 macro gates and 13 unit gates, the DCC domain's gate
+among them) take ``scan_en | test_mode`` as their test enable, and the gates that synthesis inferred
+take scan_en. The floorplan check finds all 1,893 gates of the release layout open under scan_en.
+With test_mode high and scan_en low the inferred gates follow their load conditions.
+test_mode opens the clamps and runs the DCC clock whatever pwr_dcc_req is, so VDD_DCC must be on
+during scan and during BIST in test mode.
+
+Each chain passes SI to QN of its scan flops, so the data inverts at every flop. The flow writes the
+chain order to ``scan_chains.txt`` beside the final layout. In the release run the scan shift
+simulation passed on all 8 chains in 3,536 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -241,21 +278,26 @@ flop. The flow writes the chain order to ``scan_chains.txt`` beside the final la
    * - Chains
      - Domain
      - Flops each (release layout)
-   * - 0 to 5
+   * - 0 to 4
      - PD_TOP
-     - 2,068 and 2,069
+     - 2,070
+   * - 5
+     - PD_TOP
+     - 2,071
    * - 6 and 7
      - PD_DCC
-     - 3,014 and 3,015
+     - 3,015 and 3,016
 
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
 BIST runs March C- on all 12 macros at once at the functional clock. A rising edge of bist_start from
 an idle block starts a run, bist_done falls on the second edge after bist_start is sampled high, and
-the run takes 10,246 cycles. bist_fail is valid while bist_done is high, one bit a macro: 0 to 7 the
-tile banks, 8 metadata tags, 9 metadata state, 10 burst data queue, 11 burst address queue. A run
-overwrites every macro, so the block must be reset with rst_n before it is used again. While the DCC
-domain is off, bits 8 and 9 read 1.
+the run takes 10,246 cycles (release run, final netlist, also from a random register start).
+bist_fail is valid while bist_done is high, one bit a macro: 0 to 7 the tile banks, 8 metadata tags,
+9 metadata state, 10 burst data queue, 11 burst address queue. BIST clocks each macro through its
+gate, because the collar's multiplexer drives the gate's enable. A run overwrites every macro, so the
+block must be reset with rst_n before it is used again. While the DCC domain is off, bits 8 and 9
+read 1.
 
 Error outputs
 -------------
@@ -280,39 +322,70 @@ The sticky flags are held in the power sequencer in PD_TOP, so they survive a po
 domain, and only rst_n or por_n clears them. err_ecc_single comes through a clamp and is 0 while the
 domain is off.
 
-IR drop
--------
+IR drop and power
+-----------------
 
 The specification's limit is 3% on VDD and on VDD_DCC at 1.25 times the power of a compressed fill at
 full export rate. Static drop is linear in current, so sign-off holds each rail to 2.4% at the
-workload's own power (131.8 mW). Its solve counts from the bump pads on M9 down to the cells, and
-everything above the pads (bumps, package and, for VDD_DCC, the chip's power switch) is the chip's.
+workload's own power. Its solve counts from the bump pads on M9 down to the cells, and everything
+above the pads (bumps, package and, for VDD_DCC, the chip's power switch) is the chip's.
+
+The sign-off's drop solve of the release layout is recorded in runs/signoff.rst. Here we give the
+flow's estimate (``make ir`` on the placed 2.0 layout, 0.2 toggles a cycle, the macros at the
+specification's power, on the 24 bump sites above), which runs/layout_2.0.rst records. It is not the
+sign-off's figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block, at the workload
-     - Block, at 1.25 times
-     - Left to the chip of 3%
+     - Worst drop (flow's estimate)
+     - Share of 0.7 V
+     - Held to
    * - VDD
-     - 1.48% (10.4 mV at tile bank 4)
-     - 1.85%
-     - 1.15%
+     - 6.23 mV
+     - 0.89%
+     - 2.4%
    * - VDD_DCC
-     - 1.42% (9.9 mV at the tag macro)
-     - 1.78%
-     - 1.22%
+     - 8.48 mV
+     - 1.21%
+     - 2.4%
    * - VSS
-     - 1.05%
+     - 9.19 mV
      - 1.31%
-     - not limited
+     - 2.4%
 
-The figures come from runs/ir.rst. Most of the drop is in the path from the nearest bumps to the
-macros, whose current is concentrated (a tile bank draws about 12 mA). The banks' 70 mW crosses 30 to 40 um of
-M8 and M9 mesh to the nearest VDD bumps, and each macro's current leaves through its own M5 to M7
-straps. A denser bump array over the bank row would lower the block's share. A sparser one, or a bump
-map that does not follow the rule above, raises it.
+A sparser bump array, or a bump map that does not follow the rule above, raises the block's drop and
+leaves less of the 3% to the chip.
+
+The design plan holds release 2.0 to 100.0 mW on the compressed-fill workload at the typical corner,
+against 131.8 mW for release 1.1 in its release run. The workload power of 2.0 is a sign-off figure
+and is recorded in runs/signoff.rst.
+
+Spare cells
+-----------
+
+The release layout carries 308 spare cells in 28 groups for a metal-only change, 7 of the groups in
+the VDD_DCC region. Each group holds two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AOI22x1, an
+AO22x1 and an SDFHx1, with a TIELOx1 of its own. The kit has no two-input multiplexer, so the
+AO22x1 with one of the group's inverters on the select stands in for one.
+
+* Groups stand on a 30 um grid over the core, offset by half a pitch, so group ``spare_C_R`` sits at
+  x = 16.08 + 30 C and y = 16.08 + 30 R um. A site on a macro, its halo or the keep-out beside the
+  region is left out. Detailed placement spreads each group into the rows around its site.
+* The tie holds every input of the group low, and no output is read. Gates and ties are set
+  dont-touch, so timing repair leaves them alone.
+* The flop's clock pin is on the tree, on clk, or in the region on the DCC domain's gated clock, so
+  it is clocked like any register nearby. Its D, SI and SE are tied low, and it is on no scan chain.
+* Groups in the region are VDD_DCC cells of PD_DCC, the rest VDD cells of PD_TOP.
+
+doc/spare_cells.csv lists the spare cells with their name, cell, place, orientation and supply. It is
+written by ``make spare_list`` from the final DEF and matches the release layout cell for cell.
+
+A metal-only change cuts a spare's inputs from its group's tie net and wires them and its output to
+the logic it joins, on the metal and via layers only. A spare must serve logic of the same domain. A
+VDD_DCC spare loses its state while the domain is off, and any of its outputs into PD_TOP must pass a
+clamp, which ``make check_domains`` will hold. A flop taken into use stays off the scan chains.
 
 Caveats
 -------
@@ -321,8 +394,16 @@ Caveats
   derate, and their power is the specification's estimate. Every timing and IR figure here is
   therefore an estimate, and so are the macro arcs of the block's Liberty views.
 * The GDS holds the SRAM macros as empty cells, since the kit's macros have no layout.
-* The block is signed off at release 1.0 (commit 3616a13, SIGNOFF PASS in func, dcc_off and shift).
+* Release 1.1 is signed off at commit 4fc2484. Release 2.0's sign-off is recorded in
+  runs/signoff.rst.
+* The sign-off checks other than slack and electrical (IR drop, power, clocks, DRC, LVS and the rest)
+  had not reported on the release layout when these figures were taken.
 * The block's Liberty views are written from the func constraints without the driving cell, one
   corner a session.
-* The figures above come from the release run on the 54% outline (runs/signoff.rst), in which the
-  hand-off SDC, domain and clock-port checks passed as well.
+* In shift the case analysis holds scan_en at 1, and with it the test enable of every clock gate.
+  A timer that passes no clock edge through a gate held open that way (OpenSTA, for one) leaves the
+  registers behind the gates, the shift files' reference registers among them, without a clock.
+  The sign-off's shift figures above time them.
+* In the release run the clock-port check passed, but its failing case stopped on a register name of
+  1.1 (``u_intake.capture_data[5]``), whose cell changed with its new load enable. The check was
+  therefore not seen to refuse a bad input on this layout.
