@@ -1,5 +1,5 @@
 # One export-port register clocked 80 ps late: a wire delay annotated on its clock pin.
-set late_pin [get_pins {u_intake.capture_data[5]$_DFF_P_/CLK}]
+set late_pin [get_pins {u_intake.capture_data[5]$_DFFE_PP_/CLK}]
 set clock_net [get_nets -of_objects $late_pin]
 set driver [get_pins -of_objects $clock_net -filter "direction == output"]
 set_assigned_delay -net -rise -from $driver -to $late_pin 80
