@@ -293,6 +293,10 @@ Open cases
 
 * The stuck cells of test=bist are applied to each SRAM model's read data, so coupling and address
   decoder faults are not exercised.
+* The BIST collar's compare (``check & mismatch``) passes a read word that is unknown, so in an RTL
+  simulation a macro that BIST never reads can still report bist_fail 0. The checked bench's
+  bist_word_known assertion and the netlist BIST check, which fails on an unknown bist_fail bit, cover
+  it; the RTL is unchanged.
 * The checked bench's guards that a wrapper's read data check compared a known word, that a capture
   was checked against the export fields, and that the reset test reached the stalled burst have not
   been seen to fail.
