@@ -1,6 +1,62 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 is the gated RTL on a new layout (doc/clock_gating.rst, runs/layout_2.0.rst). We cloned
+commit d380954 into an empty folder and ran ``make signoff`` there with an empty ``build/`` and an
+empty HOME, from 06:59. That synthesized the netlist, ran the flow to GDS and hand-off views, ran the
+project's checks, built the 1.1 layout again from release/1.1 for the idle comparison, and started
+``signoff run signoff/gbuffer_writer.toml --record`` at about 07:25. The final DEF was the same file,
+byte for byte, as the layout judged in parts before (sha256 9748cd84...).
+
+The project's checks all passed but one: ``check_clock_ports_fails`` failed for another reason,
+because its case named capture_data[5] by its 1.1 flop name, which the 2.0 enable changed. Commit
+c8faa66 names the 2.0 flop, and the check then refuses the late register (80.5 ps from the mean) on
+the same final layout in the working tree. ``make signoff`` therefore ends with the project's
+failure flag set, whatever the sign-off command's verdict.
+
+Idle power, from the same run::
+
+   idle_power 1.1: idle power 87.304 mW, macros 58.593 mW (build/power/idle_1.1.txt)
+   idle_power 2.0: idle power 15.919 mW, macros 1.547 mW (build/power/idle_2.0.txt)
+   check_idle_power PASS: idle 15.919 mW is 18.2% of 87.304 mW (at most 25%)
+
+When this record was written, 22 checks of the sign-off command had passed and 4 were not
+applicable (lock, since the clone has no lock beside it; frozen, since 2.0 is a new layout; rebuilt;
+antenna). The timing audit (clocks, sdc, constrained and exceptions) had run for 130 minutes of its
+240, and goals and record wait for it, so the run has no verdict yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure
+     - pass; 66,136 synthesized logic cells, 18,452 registers
+   * - bench, coverage, mutants
+     - pass; compressed fill 50%, raw fill 100%; 27 of 30 mutants caught and 18 of 20 in control
+       logic; survivors #25, #26, #27, #95 and #102, which the checked bench catches
+       (signoff/gbuffer_writer.toml, MUTANTS)
+   * - gatesim
+     - pass, every bench run on the synthesized and the final netlist
+   * - equiv, rtl, crossings
+     - pass; rtl proves all but about 40 compare points (u_config.q_addr and q_block bits) and
+       checks those over 20,000 random cycles; clock gates proved as enables
+   * - placement, macros, grid, routing, lvs, drc
+     - pass
+   * - power, ir
+     - pass; 80.4 mW at the workload (131.8 in 1.1); drop 0.90% on VDD, 0.71% on VDD_DCC, 0.58% on
+       VSS (estimates)
+   * - corners, parasitics, electrical
+     - pass; worst slew 221 ps (limit 320), worst capacitance 12.9 fF (limit 23.0)
+   * - slack
+     - pass in every mode and corner (54 items): setup +26.1 / +127.5 / +167.1 ps at SS / TT / FF in
+       func and dcc_off, hold +21.9 / +15.4 / +10.0 ps; shift setup +9,072 ps at SS
+   * - clocks, sdc, constrained, exceptions, goals, record
+     - running when this was written
+
 Release 1.1
 -----------
 
