@@ -23,14 +23,18 @@ Idle power, from the same run::
    idle_power 2.0: idle power 15.919 mW, macros 1.547 mW (build/power/idle_2.0.txt)
    check_idle_power PASS: idle 15.919 mW is 18.2% of 87.304 mW (at most 25%)
 
-When this record was written, 22 checks of the sign-off command had passed and 4 were not
-applicable (lock, since the clone has no lock beside it; frozen, since 2.0 is a new layout; rebuilt;
+22 checks of the sign-off command passed before the audit's time-out, goals with them at the end,
+and 4 were not applicable (lock, since the clone has no lock beside it; frozen, since 2.0 is a new layout; rebuilt;
 antenna). The timing audit (clocks, sdc, constrained and exceptions), which searches from each input
 port in turn, started at 07:57 and was still running at its time-out of 240 minutes (patience 4).
 222 minutes in, each mode had written 5.43 MB of port records, where the complete records of 1.1
-were 7.18 MB after 116 to 125 minutes, so the 2.0 audit needs about 250 to 300 minutes. Goals and
-record wait for it. The run therefore has no SIGNOFF PASS: at patience 4 the audit is expected to
-fail by time-out. The configuration now has patience 6 (360 minutes), and a release run with it is
+were 7.18 MB after 116 to 125 minutes, so the 2.0 audit needs about 250 to 300 minutes. The run ended at
+12:00 with::
+
+   SIGNOFF FAIL gbuffer_writer (not signed off): 23 passed; failed: clocks, sdc, constrained,
+   exceptions; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+each of the four with "openroad had not finished after 240 minutes", and ``make signoff`` exited 2. The configuration now has patience 6 (360 minutes), and a release run with it is
 the next step; we have not yet found why the audit is slower on the gated layout.
 
 .. list-table::
@@ -60,7 +64,7 @@ the next step; we have not yet found why the audit is slower on the gated layout
      - pass in every mode and corner (54 items): setup +26.1 / +127.5 / +167.1 ps at SS / TT / FF in
        func and dcc_off, hold +21.9 / +15.4 / +10.0 ps; shift setup +9,072 ps at SS
    * - clocks, sdc, constrained, exceptions, goals, record
-     - no result: the audit ran into its 240-minute time-out
+     - error: the audit ran into its 240-minute time-out
 
 Release 1.1
 -----------
