@@ -2,17 +2,20 @@
 set -uo pipefail
 
 # ARGUMENTS
-# bench_checked.sh [--name NAME] [--rtl DIR] [--jobs N] [--refuse MESSAGE] OUT [RUN...]
+# bench_checked.sh [--name NAME] [--rtl DIR] [--tb DIR] [--jobs N] [--refuse MESSAGE] OUT [RUN...]
 # A run is one entry of the bench's plusargs, such as '+test=partial +seed=2'. Without RUN every
-# entry of design.json is run. With --refuse each run must fail with MESSAGE in an error line.
+# entry of design.json is run. --tb takes the files of tb/ from a copy. With --refuse each run must
+# fail, by its exit status or a BENCH FAIL line, with MESSAGE in an error line.
 name=bench_checked
 rtl=rtl
+tb=tb
 jobs=6
 refuse=""
 while [ $# -gt 0 ]; do
   case $1 in
     --name) name=$2; shift 2 ;;
     --rtl) rtl=${2%/}; shift 2 ;;
+    --tb) tb=${2%/}; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --refuse) refuse=$2; shift 2 ;;
     *) break ;;
@@ -33,34 +36,43 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # SOURCES
-# The bench's files and the design's come from design.json, with the RTL taken from DIR. The
-# clock gate wrapper instantiates the kit's ICG cell, whose model is read as a library.
+# The bench's files and the design's come from design.json, with the RTL and tb/ taken from their
+# folders. The clock gate wrapper instantiates the kit's ICG cell, whose model is read as a library.
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 if [ ! -f "$cells" ]; then
   echo "$name FAIL: no cell models at $cells"
   exit 1
 fi
 
-python3 - "$rtl" > "$out/files.f" <<'EOF' || { echo "$name FAIL: design.json cannot be read"; exit 1; }
+python3 - "$rtl" "$tb" > "$out/files.f" <<'EOF' || { echo "$name FAIL: design.json cannot be read"; exit 1; }
 import glob
 import json
 import sys
 
-rtl = sys.argv[1]
+rtl, tb = sys.argv[1:]
+
+
+def moved(path):
+    for folder, copy in (("rtl", rtl), ("tb", tb)):
+        if path == folder or path.startswith(folder + "/"):
+            return copy + path[len(folder):]
+    return path
+
+
 design = json.load(open("design.json"))
 bench = design["bench"]
 for folder in bench["inc"]:
-    print(f"+incdir+{folder}")
+    print(f"+incdir+{moved(folder)}")
 for path in bench["files"]:
-    print(path)
+    print(moved(path))
 for path in sorted(glob.glob("macros/*.v")):
     print(path)
 for path in design["files"]:
-    print(rtl + path[3:] if path.startswith("rtl/") else path)
-print("tb/gbuffer_writer_checked_tb.sv")
+    print(moved(path))
+print(moved("tb/gbuffer_writer_checked_tb.sv"))
 EOF
 
-options=(-f "$out/files.f" -v "$cells" --timescale 1ns/1ps --top gbuffer_writer_checked_tb -nospecify)
+options=(-f "$out/files.f" -v "$cells" --timescale 1ns/1ps --top gbuffer_writer_checked_tb -nospecify --build-threads 1)
 
 # BUILD
 if ! poppy elab "${options[@]}" > "$out/build.log" 2>&1; then
@@ -88,6 +100,7 @@ run_one() {
   reason=$(grep -E -m 1 '^(ERROR|FATAL)|^BENCH FAIL|error:' "$log" | sed -E 's/^(ERROR|FATAL): [^ ]+: //')
   [ $status -eq 124 ] && reason="stopped after 600 s"
 
+  # The sign-off bench's own checks print an error line and BENCH FAIL but exit 0.
   local result
   if [ -z "$refuse" ]; then
     if [ $status -eq 0 ] && [ "$passed" -gt 0 ] && [ -z "$reason" ]; then
@@ -95,8 +108,10 @@ run_one() {
     else
       result="FAIL: ${reason:-poppy exit $status without a BENCH PASS line}, $log"
     fi
-  elif [ $status -eq 0 ]; then
-    result="FAIL: the run passed its mutant, $log"
+  elif [ $status -eq 0 ] && [ "$passed" -gt 0 ] && [ -z "$reason" ]; then
+    result="FAIL: the run passed its changed copy, $log"
+  elif [ $status -eq 124 ]; then
+    result="FAIL: $reason, $log"
   elif awk -v message="$refuse" '/^(ERROR|FATAL)/ && index($0, message) { found = 1 } END { exit !found }' "$log"; then
     result="PASS: refused with '$refuse'"
   else
