@@ -116,7 +116,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 ci: bench
-	$(MAKE) bench_checked bench_checked_fails
+	$(MAKE) bench_checked bench_checked_fails bench_checked_reach_fails
 	$(MAKE) release_check release_check_fails
 	$(MAKE) equivalence
 	$(MAKE) place check_floorplan check_floorplan_fails check_gating check_gating_fails
@@ -134,9 +134,10 @@ idle: final
 # the target fails at the end if any did, after the sign-off command has run.
 signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
-	$(MAKE) -k bench_checked bench_checked_fails netlist_checks netlist_checks_fails check_final check_clock_ports check_clock_ports_fails \
-	  check_handoff_sdc check_handoff_sdc_fails check_domains check_domains_fails check_gating check_gating_fails \
-	  idle check_idle_power check_idle_power_fails || touch build/checks/failed
+	$(MAKE) -k bench_checked bench_checked_fails bench_checked_reach_fails netlist_checks netlist_checks_fails \
+	  check_final check_clock_ports check_clock_ports_fails check_handoff_sdc check_handoff_sdc_fails check_domains \
+	  check_domains_fails check_gating check_gating_fails idle check_idle_power check_idle_power_fails \
+	  || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
 
