@@ -297,26 +297,42 @@ Open cases
   simulation a macro that BIST never reads can still report bist_fail 0. The checked bench's
   bist_word_known assertion and the netlist BIST check, which fails on an unknown bist_fail bit, cover
   it; the RTL is unchanged.
-* The checked bench's guards that a wrapper's read data check compared a known word, that a capture
-  was checked against the export fields, and that the reset test reached the stalled burst have not
-  been seen to fail.
-* Three checks that a run reached its case have not been seen to fail: the range check of the
-  acceptance sweep over the domain's reset in test=inject, the check that the export port stalled,
-  and the checked bench's final check that a TARGET settled behind a write-back into a full burst
-  queue.
+* The three checks that a run reached its case have each been seen to fail on a copy of the
+  testbench in which the run misses it (make bench_checked_reach_fails). The range check of the
+  acceptance sweep over the domain's reset in test=inject fails when the sweep stops at offset 15
+  (bench_checked_reach_inject_sweep). The check that the export port stalled fails when L2 is not
+  held while the one-quad blocks are sent (bench_checked_reach_export_stall). The checked bench's
+  final check that a TARGET settled behind a write-back into a full burst queue fails when that
+  TARGET is sent ahead of the tile whose miss writes back (bench_checked_reach_target_writeback).
+* That last check counts every cycle in which the write-back waits with md_ready low, which includes
+  a TARGET that waits one cycle for the queue's arbiter. It therefore still passes on a copy whose
+  fill loop never holds L2, so it shows that the case was approached rather than that the queue was
+  full.
+* The three guards of the checked bench have each been seen to fail the same way. The guard that a
+  wrapper's read data check compared a known word fails when the banks leave their macro's write
+  mask unconnected, so that every read returns an unknown word (bench_checked_reach_read_known). The
+  sign-off bench fails on that copy too, since the banks' words reach L2. The guard that a capture
+  was checked against the export fields fails when test=bist sends no export traffic
+  (bench_checked_reach_capture), and the guard that the reset test reached the stalled burst fails
+  when L2 is held until two cycles after rst_n rises (bench_checked_reach_reset_beat).
 * The compare lets an alternative reading of the packet order account for bursts that only that
   reading predicts, which the held-quad case of test=inject needs. That loosens the check slightly.
 * Two mutants of the 2.0 RTL survive the sign-off bench as well: #25 and #102, read_done of the
   address queue and of the banks stuck at 1, which makes the read data flop free-running as in 1.1
   and changes only the power. The checked bench's read data load assertion catches both (make
   bench_checked_fails), and the sign-off counts them as survivors for the reason below.
-* Three mutants change nothing at the ports and survive the sign-off bench: #26 (metadata busy left
-  out of the domain's busy), now reached by test=metadata with an L2 stall and the burst queue
-  exactly full while a TARGET settles, #27 (the encoder reader's bank read enable held high), and
-  #95 (the grant bit of an ECC_INJECT in the capture stage held high, drawn from the new RTL), which
-  only delays a due drain behind an ECC_INJECT that has no effect. All three are caught by the
+* Three mutants survive the sign-off bench as in 1.1, because what they change at the ports is
+  left free by the interface specification or lies inside the block. #26 (metadata busy left out of the
+  domain's busy) lets a packet finish while the metadata write-back buffer still holds a burst, so
+  later packets are accepted earlier and the writes and power-downs behind them move. test=metadata
+  reaches it with an L2 stall and the burst queue exactly full while a TARGET settles. #95 (the
+  grant bit of an ECC_INJECT in the capture stage held high, drawn from the new RTL) lets a due
+  drain wait while an ECC_INJECT that has no effect is taken first, so the power-down's bursts and
+  the fall of pwr_dcc_ack come a few cycles later and exp_ready differs in the cycles between, while
+  no packet is offered. #27 (the encoder reader's bank read enable held high) adds bank reads that
+  no output uses, which changes only the macro reads and the power. All three are caught by the
   assertions of the bench with internal checks (gbuffer_writer_checked_tb), which reads signals
   inside the design. make bench_checked runs it on every bench run, and bench_checked_fails shows
-  each of the three mutants failing it. CI and make signoff run both. The sign-off bench may not reach inside the design, and the mutants check
-  simulates a flattened netlist in which that bench does not build, so it still counts the three as
-  survivors.
+  each of the three mutants failing it. CI and make signoff run both. The sign-off bench may not
+  reach inside the design, and the mutants check simulates a flattened netlist in which that bench
+  does not build, so it still counts the three as survivors.
