@@ -315,6 +315,11 @@ Open cases
   was checked against the export fields fails when test=bist sends no export traffic
   (bench_checked_reach_capture), and the guard that the reset test reached the stalled burst fails
   when L2 is held until two cycles after rst_n rises (bench_checked_reach_reset_beat).
+* The sign-off bench fails a reset case that the interface specification allows. When L2 is still
+  ready at the edge that asserts rst_n, the write port can offer a new first beat and then withdraw
+  it, which the Resets table permits for a first beat that L2 has not taken. The bench then reports
+  "l2w_valid fell before L2 took the beat". Its own stimulus never reaches that case, which was seen
+  only on a changed copy of test=reset, and the bench is a locked file, so it is unchanged.
 * The compare lets an alternative reading of the packet order account for bursts that only that
   reading predicts, which the held-quad case of test=inject needs. That loosens the check slightly.
 * Two mutants of the 2.0 RTL survive the sign-off bench as well: #25 and #102, read_done of the
