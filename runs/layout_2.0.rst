@@ -357,6 +357,197 @@ scan input's path. The final layout keeps +26.1 ps of setup at SS and +10.0 ps o
 +18.3 and +6.0 ps for release 1.1. Slew, capacitance and fanout met their limits in every mode and
 corner that was read (worst slew slack 99 ps, worst capacitance slack 10.1 fF).
 
+Hold at scan inputs, flow and sign-off
+--------------------------------------
+
+Before the ECO, sign-off read hold at FF of +1.0 ps from scan_in[1] to the SI pin of
+``u_tile.u_raw_reader.out_data[38]``, where the flow's timer read +8.8 ps. We timed that path and
+every hold endpoint at FF again in func, on the databases of the release run of commit aafb965
+(``build/layout/detail_route.odb`` before the ECO, ``final.odb`` after it). We started from the
+router's timer as the flow runs it and changed one input at a time until it read what sign-off
+reads. Sign-off's figures for the final layout are its own (``timing/func/FF`` of its out folder).
+Before the ECO they come from an OpenROAD session set up as sign-off's, which gives sign-off's
+figures to 0.01 ps on the final layout. Hold slack of the path at FF in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer and inputs
+     - Before the ECO
+     - Final
+   * - Router's timer as the flow runs it (its own extraction, constraints/flow.sdc, port delays
+       from ``u_tile.a_addr[0]``)
+     - +8.62
+     - +30.15
+   * - Port delays from sign-off's reference register
+     - +4.37
+     - +27.36
+   * - Also sign-off's extraction
+     - +0.92
+     - +23.17
+   * - Also constraints/func.sdc (scan_en and test_mode held at 0)
+     - +0.92
+     - +23.17
+   * - Sign-off
+     - +1.03
+     - +23.29
+
+Sign-off's reference register is ``u_dcc.u_encoder.line_data[1267]`` before the ECO and
+``u_tile.u_encoder_reader.out_data[391]`` on the final layout. The +8.8 ps of the first reading is
++8.62 ps in ours, on a database whose flow figures (+6.2 ps worst hold) and sign-off figures
+(+1.0 ps) are those above.
+
+The worst scan input path is scan_in[2] to ``u_bist.bist_fail[1]``. Sign-off's hold rows for the
+two paths on the final layout (slack in ns), and the flow's timer on the same layout:
+
+::
+
+   slack  min  hold  0  0.015900  u_bist.bist_fail[1]$_SDFFE_PP0P_/SI  scan_in[2]
+   slack  min  hold  0  0.023290  u_tile.u_raw_reader.out_data[38]$_DFFE_PP_/SI  scan_in[1]
+
+   u_bist.bist_fail[1]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)  256.30  275.75   19.45 (MET)
+   u_tile.u_raw_reader.out_data[38]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  242.18  272.33   30.15 (MET)
+
+Two causes add up to the difference:
+
+* The reference register. Port delays count from the register nearest the mean clock arrival,
+  which ``at_mean_arrival`` of the sign-off command's SDC procedures picks when the constraints
+  are read. The detailed routing, ECO and final stages read the flow's constraints before their
+  extraction, so it ranks the registers on clock arrivals without wires. At FF their mean is then
+  128.1 ps, against 212.1 ps with the extraction. On the final layout the register it picks,
+  ``u_tile.a_addr[0]``, arrives 2.85 ps after the extracted mean at FF and 4.66 ps after it at
+  SS. Sign-off ranks after reading its own extraction. Every input's hold path in the flow
+  therefore starts later than in sign-off, on this path by 4.25 ps before the ECO and 2.79 ps on
+  the final layout, and no register path moves.
+* The extraction. On the final layout the router's extraction holds 93.2 pF over all nets, 11%
+  more than sign-off's 83.7 pF, with about the same resistance (24.5 against 24.9 MOhm, vias
+  included in both). The slower data path reads better hold, and the extra load on the clock tree
+  moves the capturing clock against the reference. On this path that is 3.45 ps before the ECO and
+  4.19 ps on the final layout, 1.3 ps of it at the capturing register's clock.
+
+Nothing else counts. With sign-off's reference register and extraction, the router's timer
+reads sign-off's slack within 0.12 ps on the path. Holding scan_en and test_mode at 0 changed no
+endpoint by more than 0.01 ps, and the capturing register's clock gate
+(``u_tile.u_raw_reader.clockgate$_18``) passes the clock at the same time either way. The port's
+drive (BUFx2 at the fast corner, 0 ps of -min budget in both) gives the same 8.7 ps slew at
+scan_in[1] in both timers on the same extraction.
+
+By class, flow minus sign-off at FF in ps, as the mean and then the largest amount by which the
+flow reads better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class and layout
+     - Endpoints
+     - As the flow runs
+     - Sign-off's reference
+     - Also sign-off's extraction
+   * - scan_in to the first SI of each chain, before the ECO
+     - 8
+     - +5.39, +7.59
+     - +1.14, +3.34
+     - -0.03, +0.08
+   * - The same, final
+     - 8
+     - +4.44, +6.86
+     - +1.65, +4.07
+     - -0.03, +0.08
+   * - Other inputs to registers, before the ECO
+     - 708
+     - +4.74, +6.65
+     - +0.49, +2.40
+     - -0.05, +0.08
+   * - The same, final
+     - 708
+     - +3.75, +5.66
+     - +0.96, +2.87
+     - -0.05, +0.08
+   * - Register to SI, before the ECO
+     - 18,444
+     - +0.67, +4.11
+     - +0.67, +4.11
+     - 0.00, +0.12
+   * - The same, final
+     - 18,444
+     - +0.69, +4.13
+     - +0.69, +4.13
+     - 0.00, +0.12
+
+Of the 1,270 hold buffers that the ECO put in front of SI pins, 4 sit on scan input paths and the
+rest on register-to-SI paths, where only the extraction differs. Before the ECO, 118 of those
+18,444 endpoints read more than 2 ps better in the flow, and the 523 under 12 ps in sign-off read
+0.6 ps better on average. Sign-off then read 5 endpoints under 8 ps and none under 0. The flow read
+3 under 8 ps, all register to SI, as the ECO's log reports.
+
+A repair by class for the next release, with the flow and constraints of 2.0 left as they are:
+
+* The routed stages read their extraction before the flow's constraints, as the hand-off
+  constraints stage does. This alone took the path before the ECO from +8.62 to +5.76 ps. The
+  rest comes from the one reference register that a session with SS and FF holds for both. Picked
+  at FF alone, with sign-off's extraction, it gave +23.45 ps on the final layout against
+  sign-off's +23.29 ps.
+* Hold is repaired on sign-off's extraction, which OpenROAD writes from the routed DEF in about a
+  minute on one thread. With sign-off's reference register and extraction, the flow's timer read
+  no scan input, input port or SI endpoint of either layout more than 0.12 ps better than
+  sign-off, so the ECO's margin can go from 8 ps to about 1 ps.
+* Where the router's extraction stays, a margin of about 4 ps covers it on every class we timed.
+  After the reference fix, inputs read at most 4.07 ps better than in sign-off, and register paths
+  within 20 ps of the limit at most 3.5 ps.
+
+Not checked: setup and the SS corner, where the flow's reference register is 4.66 ps late and
+reads input setup worse and output setup better by about that much. The TT corner, dcc_off and
+shift were not timed again, nor hold at the SRAM pins, which the flow already covers with 10 ps of
+hold uncertainty on their clock pins.
+
+The figures come from these sessions, one thread each, with detail_route in place of final for the
+layout before the ECO. Sign-off's extraction, in openroad, equals its FF parasitics apart from the
+date line:
+
+::
+
+   read_lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+   foreach lef [glob $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+     read_lef $lef
+   }
+   foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28} {
+     read_lef $FLOW_HOME/platforms/asap7/lef/$macro.lef
+   }
+   read_def build/layout/final.def
+   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+   }
+   define_process_corner -ext_model_index 0 X
+   extract_parasitics -ext_model_file $FLOW_HOME/platforms/asap7/rcx_patterns.rules
+   write_spef signoff_ff.spef
+
+The flow's side ran in the router's shell from the repository root, with FLOW_BUILD_DIR at a copy
+of the stage's database and SDC_FLOW at the constraints:
+
+::
+
+   source flow/setup.tcl
+   source flow/closure.tcl
+   open_stage final {SS FF}
+   set ::clock_tree_built 1
+   read_flow_constraints
+   set_wire_model
+   read_spef SPEF
+   report_checks -path_delay min -scenes FF -from [get_ports {scan_in[1]}] \
+     -to [get_pins {u_tile.u_raw_reader.out_data\[38\]$_DFFE_PP_/SI}] -format full_clock_expanded
+   foreach end [sta::find_timing_paths -path_delay min -scenes FF \
+       -group_path_count 10000000 -endpoint_path_count 1] {
+     puts "[get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] [$end slack]"
+   }
+
+SPEF is the flow's own ``final.spef`` or the file above. For sign-off's reference register,
+SDC_FLOW named a copy of constraints/ whose ports.sdc sets ``outside`` to ``-clock clk
+-reference_pin`` and that register's clock pin. The endpoints were matched with the hold rows of
+sign-off's ``sta.tsv``. The session set up as sign-off's reads the FF libraries (with the clock
+gate arcs mended as sign-off mends them), the DEF and this SPEF, sources
+``/opt/signoff/sdc.tcl``, sets ``::clock_tree_built``, sources constraints/func.sdc from the root,
+propagates the clocks and reads the SPEF again, as sign-off does.
+
 Checks
 ------
 
