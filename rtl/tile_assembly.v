@@ -65,6 +65,7 @@ module tile_assembly #(
   reg [SLOTS-1:0]    slot_compress;
   reg [29*SLOTS-1:0] slot_key;       // {target, block}
   reg [64*SLOTS-1:0] slot_cov;       // one bit a dword
+  reg [SLOTS-1:0]    slot_full;      // every dword of slot_cov written
   reg [5*SLOTS-1:0]  slot_next;      // read-out list links
 
   // Base (address less block index) and format of each target. A config
@@ -72,12 +73,10 @@ module tile_assembly #(
   reg [26*8-1:0] record_base;
   reg [2*8-1:0]  record_format;
 
-  wire [SLOTS-1:0] slot_full;
   wire [8*SLOTS-1:0] slot_target_hot;
 
   generate
     for (g = 0; g < SLOTS; g = g + 1) begin : slot_decode
-      assign slot_full[g] = &slot_cov[64*g +: 64];
       assign slot_target_hot[8*g +: 8] = 8'd1 << slot_key[29*g+26 +: 3];
     end
   endgenerate
@@ -256,6 +255,8 @@ module tile_assembly #(
     end
   end
 
+  wire quad_full = &quad_cov;
+
   // CLOSING
   // At most one slot is closed and listed a cycle: a filled slot, an evicted
   // slot or one slot of those that close_valid marked. A filled slot cancels
@@ -393,6 +394,7 @@ module tile_assembly #(
         end
         if (alloc_slot[g] | write_slot[g]) begin
           slot_cov[64*g +: 64] <= (slot_cov[64*g +: 64] & ~{64{alloc_slot[g]}}) | (quad_cov & {64{write_slot[g]}});
+          slot_full[g] <= write_slot[g] & (alloc_slot[g] ? quad_full : &(slot_cov[64*g +: 64] | quad_cov));
         end
       end
     end
