@@ -217,6 +217,24 @@ module gbuffer_writer_checked_tb;
     end
   end
 
+  // SLOT FULL FLAGS
+  // slot_full is registered beside the coverage it summarises, so for every open slot it must be
+  // the AND of that slot's 64 coverage bits.
+  wire [31:0]   slot_open = bench.dut.u_tile.slot_open;
+  wire [31:0]   slot_full = bench.dut.u_tile.slot_full;
+  wire [2047:0] slot_cov = bench.dut.u_tile.slot_cov;
+  longint full_flags_checked = 0;
+
+  always @(negedge clk) begin
+    if (running)
+      for (int slot = 0; slot < 32; slot++)
+        if (slot_open[slot] === 1'b1) begin
+          full_flags_checked++;
+          slot_full_exact: assert (slot_full[slot] === &slot_cov[64*slot +: 64])
+            else $error("u_tile: slot %0d has slot_full %b with coverage %h", slot, slot_full[slot], slot_cov[64*slot +: 64]);
+        end
+  end
+
   // CASES REACHED
   final begin
     string test_name;
@@ -225,6 +243,9 @@ module gbuffer_writer_checked_tb;
     $display("%0d drains checked to start at once", drains_checked);
     $display("%0d captures checked against the export fields, %0d cycles checked with the intake's head empty", captures_checked, heads_empty);
     $display("a second beat waited for L2 under rst_n in %0d cycles and went out in %0d", beat1_waits_in_reset, beat1_sent_in_reset);
+    $display("%0d open slots checked for slot_full", full_flags_checked);
+    if (full_flags_checked == 0)
+      $error("no open slot was checked for slot_full");
     if (captures_checked == 0)
       $error("no capture was checked against the export fields");
     foreach (test_name[i])
