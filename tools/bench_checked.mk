@@ -52,7 +52,14 @@ MUTANT_MESSAGE_read_gate := u_tile.u_bank0 read port: the macro clock pulsed 0 t
 MUTANT_RUN_metadata_gate := +test=bist
 MUTANT_MESSAGE_metadata_gate := u_dcc.u_tag_ram: the BIST collar compared an unknown read word
 
-bench_checked_fails: $(BENCH_MUTANT_TARGETS) $(GATING_MUTANT_TARGETS)
+# A registered slot full flag that misses the quad which fills its slot.
+FLAG_MUTANTS := full_flag
+FLAG_MUTANT_TARGETS := $(addprefix bench_checked_flag_,$(FLAG_MUTANTS))
+
+MUTANT_RUN_full_flag := +test=raw
+MUTANT_MESSAGE_full_flag := u_tile: slot
+
+bench_checked_fails: $(BENCH_MUTANT_TARGETS) $(GATING_MUTANT_TARGETS) $(FLAG_MUTANT_TARGETS)
 
 $(BENCH_MUTANT_TARGETS): bench_checked_mutant%:
 	@rm -rf $(BENCH_CHECKED_ROOT)/tbc_mutant$* && mkdir -p $(BENCH_CHECKED_ROOT)/tbc_mutant$*
@@ -69,6 +76,14 @@ $(GATING_MUTANT_TARGETS): bench_checked_gating_%:
 	  || { echo "$@ FAIL: $$(tail -n 1 $(BENCH_CHECKED_ROOT)/tbc_gating_$*/mutant.log)"; exit 1; }
 	@$(BENCH_CHECKED) --name $@ --rtl $(BENCH_CHECKED_ROOT)/tbc_gating_$*/rtl --refuse "$(MUTANT_MESSAGE_$*)" \
 	  $(BENCH_CHECKED_ROOT)/tbc_gating_$* '$(MUTANT_RUN_$*)'
+
+$(FLAG_MUTANT_TARGETS): bench_checked_flag_%:
+	@rm -rf $(BENCH_CHECKED_ROOT)/tbc_flag_$* && mkdir -p $(BENCH_CHECKED_ROOT)/tbc_flag_$*
+	@cp -r rtl $(BENCH_CHECKED_ROOT)/tbc_flag_$*/rtl
+	@python3 -B tests/cases/checked_bench_mutant.py $* $(BENCH_CHECKED_ROOT)/tbc_flag_$*/rtl > $(BENCH_CHECKED_ROOT)/tbc_flag_$*/mutant.log 2>&1 \
+	  || { echo "$@ FAIL: $$(tail -n 1 $(BENCH_CHECKED_ROOT)/tbc_flag_$*/mutant.log)"; exit 1; }
+	@$(BENCH_CHECKED) --name $@ --rtl $(BENCH_CHECKED_ROOT)/tbc_flag_$*/rtl --refuse "$(MUTANT_MESSAGE_$*)" \
+	  $(BENCH_CHECKED_ROOT)/tbc_flag_$* '$(MUTANT_RUN_$*)'
 
 # REACH CHECKS AND GUARDS
 # Three checks that a run reached its case (two of the sign-off bench, one of the checked bench) and
