@@ -87,10 +87,10 @@ $(FLAG_MUTANT_TARGETS): bench_checked_flag_%:
 
 # REACH CHECKS AND GUARDS
 # Three checks that a run reached its case (two of the sign-off bench, one of the checked bench) and
-# three guards of the checked bench against a check that compared nothing. Each case changes a copy
+# four guards of the checked bench against a check that compared nothing. Each case changes a copy
 # of tb/ or rtl/ so that its run misses what the check looks for, and the run must fail with the
 # check's own message.
-REACH_CASES := inject_sweep export_stall target_writeback read_known capture reset_beat
+REACH_CASES := inject_sweep export_stall target_writeback read_known capture full_flags reset_beat
 REACH_CASE_TARGETS := $(addprefix bench_checked_reach_,$(REACH_CASES))
 
 REACH_RUN_inject_sweep := +test=inject
@@ -103,6 +103,8 @@ REACH_RUN_read_known := +test=ordering
 REACH_MESSAGE_read_known := u_tile.u_bank0: the read data flop never held a known word, so its check compared nothing
 REACH_RUN_capture := +test=bist
 REACH_MESSAGE_capture := no capture was checked against the export fields
+REACH_RUN_full_flags := +test=bist
+REACH_MESSAGE_full_flags := no open slot was checked for slot_full
 REACH_RUN_reset_beat := +test=reset
 REACH_MESSAGE_reset_beat := no second beat waited for L2 through rst_n and then went out, so the case was not reached
 
