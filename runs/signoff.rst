@@ -4,9 +4,75 @@ Release runs
 Release 2.0
 -----------
 
-Release 2.0 is the gated RTL on a new layout (doc/clock_gating.rst, runs/layout_2.0.rst). We cloned
-commit d380954 into an empty folder and ran ``make signoff`` there with an empty ``build/`` and an
-empty HOME, from 06:59. That synthesized the netlist, ran the flow to GDS and hand-off views, ran the
+Release 2.0 is the gated RTL on a new layout (doc/clock_gating.rst, runs/layout_2.0.rst). Four
+release runs of ``make signoff`` were started, each in a fresh clone with an empty ``build/`` and an
+empty HOME. The newest comes first.
+
+Run of 51718c3, registered full flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This run is the release run of the layout with registered full flags (runs/layout_2.0.rst,
+section Registered full flags). The clone started at 15:32:34. ``make bumps`` in the run wrote the
+configuration's power sources for the new die, the same as those of commit 75e4ff3.
+
+Run of aafb965
+~~~~~~~~~~~~~~
+
+The clone started at 13:27:31 and the sign-off command at 14:05:51. The final DEF was the same file
+as in the run of d380954 (sha256 9748cd84...). Every project check passed, each with its bad
+input refused, check_clock_ports_fails among them (idle 15.919 mW, 18.2% of 1.1's 87.304 mW).
+These sign-off checks passed, with the seconds from the command's start:
+
+::
+
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  size         2 of 2 items passed, 139 s
+   PASS  structure    6 of 6 items passed, 165 s
+   PASS  grid         9 of 9 items passed, 264 s
+   PASS  equiv        6 of 6 items passed, 423 s
+   PASS  crossings    4 of 4 items passed, 677 s
+   PASS  bench        15 of 15 items passed, 812 s
+   PASS  lvs          7 of 7 items passed, 940 s
+   PASS  coverage     3 of 3 items passed, 1011 s
+   PASS  macros       19 of 19 items passed, 1605 s
+   PASS  electrical   19 of 19 items passed, 1761 s
+   PASS  parasitics   3 of 3 items passed, 1765 s
+   PASS  slack        54 of 54 items passed, 1784 s
+   PASS  corners      14 of 14 items passed, 1784 s
+   PASS  rtl          7 of 7 items passed, 2007 s
+   PASS  power        3 of 3 items passed, 2016 s
+   PASS  routing      6 of 6 items passed, 2267 s
+   PASS  ir           3 of 3 items passed, 2406 s
+   PASS  drc          3 of 3 items passed, 2419 s
+   PASS  gatesim      24 of 24 items passed, 2422 s
+   PASS  mutants      2 of 2 items passed, 2527 s
+
+The timing audit wrote its scripts at 14:35:03. Its records grow by port in name order, and by
+15:31 each mode had searched from 58 of its 905 ports in the first of its two passes. Between 15:15
+and 15:31 it took 43 ports, mostly exp_data inputs, at 22.7 s a port. The two passes over the 564
+inputs would therefore take about 7 hours, past the 360-minute time-out and past the session. With
+the cause found and the registered full flags built, we stopped this run at 15:32:23, so its four
+audit checks have no verdict. Its timing reports are those of runs/worst_paths.rst.
+
+The same estimate also reads the run of d380954 again. Each mode's records start with 3.75 MB of
+data pin and SDC lines before the first port, so the 5.43 MB of that run at 222 minutes held about
+half of the ports' records, not three quarters. That audit would have needed about 7 hours as well.
+
+Run of 21e7330
+~~~~~~~~~~~~~~
+
+The clone started at 12:27:46 and the sign-off command at 12:59:04. At 13:08, nine minutes in, the
+kernel's out-of-memory killer stopped the command's main process (8.4 GB), while its nine timing
+sessions of about 4 GB each and two scratch timing sessions of 2 to 3 GB shared the 47 GB
+machine, and ``make signoff`` ended with "Killed". From then on every process outside a release
+run's folder was given the highest out-of-memory score, so that the kernel would stop those first.
+
+Run of d380954
+~~~~~~~~~~~~~~
+
+We cloned commit d380954 into an empty folder and ran ``make signoff`` there with an empty
+``build/`` and an empty HOME, from 06:59. That synthesized the netlist, ran the flow to GDS and hand-off views, ran the
 project's checks, built the 1.1 layout again from release/1.1 for the idle comparison, and started
 ``signoff run signoff/gbuffer_writer.toml --record`` at about 07:25. The final DEF was the same file,
 byte for byte, as the layout judged in parts before (sha256 9748cd84...).
@@ -27,15 +93,16 @@ Idle power, from the same run::
 and 4 were not applicable (lock, since the clone has no lock beside it; frozen, since 2.0 is a new layout; rebuilt;
 antenna). The timing audit (clocks, sdc, constrained and exceptions), which searches from each input
 port in turn, started at 07:57 and was still running at its time-out of 240 minutes (patience 4).
-222 minutes in, each mode had written 5.43 MB of port records, where the complete records of 1.1
-were 7.18 MB after 116 to 125 minutes, so the 2.0 audit needs about 250 to 300 minutes. The run ended at
-12:00 with::
+222 minutes in, each mode had written 5.43 MB of records, where the complete records of 1.1 were
+7.18 MB after 116 to 125 minutes. We read that as 250 to 300 minutes for the whole 2.0 audit, which
+left out the 3.75 MB written before the first port (run of aafb965 above). The run ended at 12:00
+with::
 
    SIGNOFF FAIL gbuffer_writer (not signed off): 23 passed; failed: clocks, sdc, constrained,
    exceptions; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-each of the four with "openroad had not finished after 240 minutes", and ``make signoff`` exited 2. The configuration now has patience 6 (360 minutes), and a release run with it is
-the next step; we have not yet found why the audit is slower on the gated layout.
+each of the four with "openroad had not finished after 240 minutes", and ``make signoff`` exited 2.
+The configuration then got patience 6 (360 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +388,213 @@ Removal can't be switched off for the check, and it is worth 36 ps on this layou
 +19.6 ps with it and -16.4 ps without). The sign-off command was not run in these sessions, which did
 not load its audit script or its wrappers of the SDC commands, and only a search from an input port
 was timed, not the audit's census as a whole.
+
+Audit search time on the gated layout
+-------------------------------------
+
+We timed the search again on the 2.0 final layout and on the 1.1 layout side by side, the same way
+as on the 54% outline above: scratch OpenROAD sessions at one thread each, the kit's LEFs and the
+final DEF, the router's SPEF of that layout, the sign-off run's SS Liberty list, the tree's own
+``constraints/func.sdc`` with ``::clock_tree_built`` set, propagated clocks, on-chip variation,
+recovery, removal and gating checks. The full update is the first worst slack after that, and each
+search is ``sta::find_timing_paths -path_delay min_max -from [get_ports PORT]``, timed with
+``clock milliseconds``. ``sta::path_count`` after the update is the number of arrival records that
+the timer holds. The inputs came from the release run of 21e7330 (section Release 2.0): the
+2.0 ``final.def`` (sha256 9748cd84..., the same file as in the run of aafb965) and the 1.1 ECO
+layout that ``make idle`` rebuilt (sha256 88ff1273..., release 1.1's checksum). Both sessions ran
+from 13:05 to 13:23 beside that run's checks, at a load average of 9 to 18 on 15 cores.
+
+.. list-table:: Seconds, with pessimism removal on unless stated
+   :header-rows: 1
+
+   * - Session
+     - Reading the SDC
+     - Full update
+     - From exp_data[0]
+     - From exp_valid
+     - From l2w_ready
+     - From bist_start
+     - Records
+   * - 1.1
+     - 253
+     - 155
+     - 6.3
+     - 6.0
+     - 6.7
+     - 7.0
+     - 14.49 M
+   * - 2.0
+     - 438
+     - 362
+     - 25.4
+     - 25.2
+     - 27.3
+     - 27.8
+     - 36.82 M
+   * - 1.1, pessimism removal off
+     -
+     - 8.0
+     - 0.5
+     - 0.5
+     - 0.9
+     - 0.9
+     -
+   * - 2.0, pessimism removal off
+     -
+     - 10.7
+     - 0.5
+     - 0.5
+     - 0.5
+     - 0.5
+     -
+
+Each search takes about four times as long on 2.0, the full update 2.3 times, and the timer holds
+2.5 times as many records (3.3 GB at its peak against 2.2 GB). Without the pessimism removal both
+layouts search in half a second, as on the 54% outline.
+
+Where the records are
+~~~~~~~~~~~~~~~~~~~~~
+
+With the removal on, the timer keeps an arrival for each launching register's clock pin at every
+pin, and drops one only where it is earlier than the latest by more than the latest one's largest
+possible credit, the late less the early arrival at its own clock pin. We counted the records at
+every pin of both layouts (``sta::Vertex_tag_group_index`` and ``sta::report_tag_groups``).
+
+.. list-table:: Records by module of the pin, millions
+   :header-rows: 1
+
+   * - Module
+     - 1.1
+     - 2.0
+   * - u_tile
+     - 9.53
+     - 33.64
+   * - u_dcc
+     - 3.11
+     - 1.28
+   * - Others
+     - 1.85
+     - 1.89
+   * - Largest record set at one pin
+     - 1,316 (1,214 from slot_cov)
+     - 4,374 (4,307 from slot_cov)
+   * - Pins holding 2,000 records or more
+     - none
+     - 13,675, with 33.40 M of the records
+
+The growth is all in the tile assembly, and it comes from the 2,048 coverage registers
+(``u_tile.slot_cov``). Their bits reach the allocation and close logic through slot_full, the AND of
+each slot's 64 bits, and from there the whole control cone of the tile: open_live, use_hit, the
+write and allocate enables of every slot (also the enables of the slots' clock gates, so gating
+check endpoints), close_full, the eviction and the open queue. At the widest pin of 2.0
+(``u_tile._25133_/Y``) the 1,248 rising late records span 56.2 ps, all of them from coverage
+registers. At the widest pin of 1.1 (``u_tile._28584_/C``) the 776 rising late records span 43.1 ps.
+
+The span follows the coverage registers' clock. In 2.0 their clock passes one of 256 inferred gates
+(8 flops each) at the end of the tree, and arrives at 364.8 to 378.4 ps late and 312.1 to 324.0 ps
+early at SS, where 1.1 had 311.2 to 320.0 and 265.7 to 275.2 ps. The late less early arrival, which
+is the width of the window in which the timer keeps a record, grows from about 45 to about 54 ps,
+and about a thousand of the 2,048 registers arrive within it at the control cone, against about 300
+in 1.1.
+
+Scratch layouts
+~~~~~~~~~~~~~~~
+
+Each scratch layout changes one thing in a copy of the 2.0 DEF by an odb script, and its SPEF copy
+drops the nets that changed, which are then timed without wires. Same sessions and method,
+14:09 to 15:00, at a load average of 5 to 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Nets without wires
+     - Records
+     - Full update (s)
+     - Search (s)
+   * - 2.0 as built
+     - 0
+     - 36.82 M
+     - 362
+     - 25.2 to 27.8
+   * - 6,875 hold buffers removed
+     - 11,108
+     - 36.40 M
+     - 371
+     - 22.6 to 24.9
+   * - 20 macro clock gates bypassed
+     - 51
+     - 36.79 M
+     - 344
+     - 19.7 to 22.8
+   * - 256 coverage gates bypassed
+     - 460
+     - 4.78 M
+     - 100
+     - 2.4 to 3.1
+   * - The same gates merged into one a slot
+     - 384
+     - 4.05 M
+     - 68
+     - 1.9 to 3.0
+   * - All 1,860 inferred gates bypassed
+     - 2,987
+     - 3.77 M
+     - 87
+     - 2.4 to 3.3
+   * - 2.0 as built, the 460 nets of the coverage gates without wires
+     - 460
+     - 9.62 M
+     - 98
+     - 5.2 to 5.9
+
+The hold buffers and the macro gates set nothing: with them gone the records and the search stay
+where they were. Nor do the enables that ports drive into many gates, since a search from
+exp_valid takes as long as one from exp_data[0] or bist_start. The coverage registers set the time. Note that the last row
+changes no cell, and only taking the wires off the coverage registers' clock nets already cuts the
+records by three quarters. The scratch layouts with gates bypassed or merged therefore don't tell
+the number of gates apart from the timing of those registers' clocks. What they show is that the
+records fall as soon as the coverage registers' launches no longer bunch within the window, and that
+the rest of the gated tree costs little.
+
+The sign-off command was not run in these sessions, which did not load its audit script or its
+wrappers of the SDC commands. The audit searches from each input port twice, so its time follows the
+search time above.
+
+Registered full flags
+~~~~~~~~~~~~~~~~~~~~~
+
+slot_full is now a register of each slot, loaded with the slot's coverage under the same enable
+(commit ad42114), so it equals the AND of an open slot's 64 coverage bits in every cycle. The
+coverage registers then reach only their own slot's flag and the port coverage register, and the
+allocation and close logic starts from 32 flags. On the layout of that RTL, timed the same way at
+15:22 at a load average of 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Reading the SDC (s)
+     - Full update (s)
+     - Search (s)
+     - Records
+   * - 1.1
+     - 253
+     - 155
+     - 6.0 to 7.0
+     - 14.49 M
+   * - 2.0, first layout
+     - 438
+     - 362
+     - 25.2 to 27.8
+     - 36.82 M
+   * - 2.0, registered full flags
+     - 123
+     - 71
+     - 2.4 to 2.6
+     - 4.93 M
+
+A search now takes a tenth of the first 2.0 layout's time and less than half of 1.1's.
 
 Stand-ins
 ---------
