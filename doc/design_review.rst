@@ -287,6 +287,18 @@ faults in operation, at resets, at power and test mode changes, and against the 
        release_1.1 build from them alone.
      - make base, make release_1.1 and make release_check on a clean clone, all checksums matched
        (release/1.1/README.rst)
+   * - P6
+     - The sign-off timing audit of the first 2.0 layout searched at about 23 s a port and would have
+       needed about 7 hours, past its 360-minute time-out. The 2,048 coverage registers, each behind
+       an inferred gate, reached the tile's allocation and close logic through slot_full (the AND of
+       a slot's coverage), and the timer kept about a thousand of their arrival records at every pin
+       of that logic.
+     - high
+     - slot_full is a register of each slot, loaded with the coverage under the same enable (RTL
+       commit ad42114), so the coverage reaches only its own flag and the port coverage register.
+     - slot_full_exact in make bench_checked and bench_checked_flag_full_flag in
+       bench_checked_fails; the search times of runs/signoff.rst (Audit search time on the gated
+       layout); the release run of 51718c3
 
 Open cases
 ----------
