@@ -10,7 +10,58 @@ figure that includes the SRAMs rests on their typical-only views, so it is an es
 .. image:: layout_2.0.png
    :width: 600
 
-The routed layout. Spare cell groups are magenta, clock gates green, the VDD_DCC region orange.
+The routed layout with registered full flags. Spare cell groups are magenta, clock gates green,
+the VDD_DCC region orange.
+
+Registered full flags
+---------------------
+
+The current 2.0 layout is the same flow on RTL commit ad42114, in which each slot's full flag is a
+register loaded with its coverage (doc/design_review.rst, P6), so that the sign-off timing audit's
+search time falls from about 26 s to 2.5 s (runs/signoff.rst). Its synthesis infers 1,874 gates
+(32 more, since each slot's 65 registers now take nine gates of at most eight instead of eight). The sections below this one describe
+the first 2.0 layout of commit 1143f86, and this table compares the two, with the flow's figures
+from ``build/layout/logs`` of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First 2.0 layout
+     - Registered full flags
+   * - Synthesized cells, registers (synthesis estimate)
+     - 66,691, 18,452
+     - 67,711, 18,484
+   * - Cell area estimate of synthesis
+     - 14,645.7 um2
+     - 14,745.1 um2
+   * - Die
+     - 220.32 x 146.88 um (32,361 um2)
+     - 221.13 x 147.42 um (32,599 um2)
+   * - Setup at SS, clock tree / global route / detailed route / final (ps)
+     - +23.2 / +12.7 / +17.5 / +17.5
+     - +16.5 / +13.4 / +12.2 / +11.6
+   * - Hold at FF, final (ps)
+     - +10.3
+     - +10.1
+   * - Design area, final
+     - 17,259 um2
+     - 17,289 um2
+   * - Clock gates, clock buffers, hold buffers in the final layout
+     - 1,893, 664, 6,875
+     - 1,924, 568, 6,332
+   * - Registers, final
+     - 18,480
+     - 18,512
+   * - ECO nets routed again
+     - 2,827
+     - 2,841
+
+The worst setup path of both is the block address multiply-add of u_config (runs/worst_paths.rst),
+which the change does not touch, so the 5.9 ps lower final setup is the flow's spread between two
+runs, not the tile's logic. Each slot's flag adds an OR of the quad's coverage into the AND of its
+coverage, which costs about 100 um2 of synthesized cell area (0.7%) and 30 um2 of placed design
+area, and the die grows by 0.7% with it, within the specification's ceiling of 34,200 um2.
 
 Outline
 -------
