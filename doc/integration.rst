@@ -263,7 +263,7 @@ Test
 Scan shift runs with test_mode and scan_en high on a 10 ns clock, and all clock gates are open in
 shift. The gates written in the RTL (the 20 macro gates and 13 unit gates, the DCC domain's gate
 among them) take ``scan_en | test_mode`` as their test enable, and the gates that synthesis inferred
-take scan_en. The floorplan check finds all 1,893 gates of the release layout open under scan_en.
+take scan_en. The floorplan check finds all 1,924 gates of the release layout open under scan_en.
 With test_mode high and scan_en low the inferred gates follow their load conditions.
 test_mode opens the clamps and runs the DCC clock whatever pwr_dcc_req is, so VDD_DCC must be on
 during scan and during BIST in test mode.
