@@ -4,9 +4,10 @@ Worst paths of the final layouts
 Release 2.0
 -----------
 
-These are the worst paths that the sign-off timing check reported on the 2.0 layout in the release
-run of commit aafb965 (``make signoff`` from a clean checkout, runs/signoff.rst), with the sign-off
-command's own extraction and 5% OCV. None of the paths below touches an SRAM macro.
+These are the worst paths that the sign-off timing check reported on the 2.0 layout with registered
+full flags, in the release run of commit 51718c3 (``make signoff`` from a clean checkout,
+runs/signoff.rst), with the sign-off command's own extraction and 5% OCV. None of the paths below
+touches an SRAM macro.
 
 .. list-table::
    :header-rows: 1
@@ -17,88 +18,69 @@ command's own extraction and 5% OCV. None of the paths below touches an SRAM mac
      - Setup FF (ps)
      - Hold FF (ps)
    * - func
-     - +26.1
-     - +21.9
-     - +167.1
-     - +10.0
+     - +16.5
+     - +21.4
+     - +166.5
+     - +9.8
    * - dcc_off
-     - +26.1
-     - +26.4
-     - +167.1
-     - +10.0
+     - +16.5
+     - +21.4
+     - +166.5
+     - +9.8
    * - shift
-     - +9,072.5
-     - +21.9
-     - +9,270.7
-     - +10.0
+     - +9,073.5
+     - +21.4
+     - +9,278.7
+     - +9.8
 
-func and dcc_off share their worst setup path, and all three modes share the worst hold path at FF.
-In shift the worst setup path is another one, timed against the 10 ns shift clock.
+The three modes share their worst setup path at SS and their worst hold path at FF, since neither
+crosses a pin that the modes' case analysis holds. In shift the setup path is timed against the
+10 ns shift clock.
 
-Setup at SS, func and dcc_off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. code-block:: text
-
-   Startpoint: u_config.stage_block_y[1]$_DFF_P_
-   Endpoint: u_config.q_addr[25]$_DFF_P_
-        0.2519 ^ u_config.u_stage_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
-        0.3672 ^ u_config.stage_block_y[1]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)   3 buffers below the gate
-        0.4319 ^ u_config.stage_block_y[1]$_DFF_P_/QN
-        0.6157 ^ u_config._4019_/SN (FAx1_ASAP7_75t_L)
-        ...      eight more FAx1 carries, then an AO/AOI carry chain
-        1.2033 ^ u_config.q_addr[25]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-        1.2584   capture clock at the register, behind u_config.u_output_gate.u_icg
-        1.2293   after -0.0280 uncertainty, +0.0288 CRPR, -0.0299 setup
-        0.0261   slack (MET)
-
-The path is the target configuration's block address, the product of the block row and the pitch
-plus the block column and the base, in one stage: 836 ps of logic through full-adder carries and an
-AO carry chain. The launch and capture registers sit below two different gates of the RTL
-(u_stage_gate and u_output_gate), whose branches part at ``clkbuf_leaf_1_clk``. The capture clock
-arrives 52 ps before the launch clock, of which the pessimism removal gives back 29 ps. The next step
-would be to balance the two gated branches of u_config, which would gain up to 23 ps, or a
-carry-save form of the multiply-add.
-
-Setup at SS, shift
-~~~~~~~~~~~~~~~~~~
+Setup at SS, every mode
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   Startpoint: l2w_ready (input port clocked by clk)
-   Endpoint: u_burst.clockgate$_183 (rising clock gating-check end-point clocked by clk)
-        0.3754 ^ u_intake.capture_data[39]$_DFFE_PP_/CLK   reference register
-        0.8454 ^ input external delay (0.4700)
-        0.8903 ^ l2w_ready_port10388/Y (BUFx4_ASAP7_75t_R)
-        1.1110 ^ u_burst.clockgate$_183/ENA (ICGx4_ASAP7_75t_R)   ten cells
-       10.1834   required at the gate's CLK, -0.0280 uncertainty, -0.0770 setup
-        9.0725   slack (MET)
+   Startpoint: u_tile.port_key[28]$_DFF_P_
+   Endpoint: u_tile.u_encoder_reader.side_addr[25]$_DFFE_PP_
+        0.3488 ^ u_tile.port_key[28]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)   7 buffers below clk
+        0.4049 ^ u_tile.port_key[28]$_DFF_P_/QN
+        0.5889 ^ u_tile._24312_/CON (FAx1_ASAP7_75t_SL)
+        ...      two more FAx1 and fourteen MAJx2 carry stages
+        1.1575 ^ u_tile.u_encoder_reader.side_addr[25]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+        1.2185   capture clock at the register, behind u_tile.u_encoder_reader.clockgate$_4
+        1.1741   after -0.0280 uncertainty, +0.0141 CRPR, -0.0305 setup
+        0.0165   slack (MET)
 
-In shift the clock has a 10 ns period, so the slack shows only how far the path is from binding. It
-is the L2 ready input through the burst writer's accept logic into the enable of one of its inferred
-clock gates. The gate's setup time of 77 ps is about two and a half times a flop's. Nothing needs to
-change for shift.
+The path is the encoder reader's side address: the port slot's target selects its record base, and
+the block index is added to it in a ripple of carries (809 ps of logic, about 600 ps of it in the
+carries). The launch register hangs on a deep leaf of the free tree and the capture register on an
+inferred gate, and their branches part at ``clkbuf_leaf_0_clk``, so the capture clock arrives 73 ps
+before the launch clock, of which the pessimism removal gives back 14 ps. The first 2.0 layout read
++26.1 ps on the block address of u_config here, a path that the full flags don't touch. The next
+step would be a parallel-prefix form of the side address's addition, or a later clock for the
+reader's gated registers.
 
 Hold at FF, every mode
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   Startpoint: u_dcc.u_encoder.line_data[2462]$_DFFE_PP_
-   Endpoint: u_dcc.u_encoder.line_data[2456]$_DFFE_PP_
-        0.1968 ^ u_dcc.u_encoder.line_data[2462]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
-        0.2216 v u_dcc.u_encoder.line_data[2462]$_DFFE_PP_/QN
-        0.2217 v u_dcc.u_encoder.line_data[2456]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_SL)
-        0.2117   capture clock at the register, +0.0080 uncertainty, -0.0335 CRPR, +0.0068 hold
-        0.0100   slack (MET)
+   Startpoint: u_tile.u_encoder_reader.flight_slot[0]$_DFF_P_
+   Endpoint: u_tile.u_raw_reader.block_slot[4]$_DFFE_PP_
+        0.1800 ^ u_tile.u_encoder_reader.flight_slot[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        0.2049 v u_tile.u_encoder_reader.flight_slot[0]$_DFF_P_/QN
+        0.2050 v u_tile.u_raw_reader.block_slot[4]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+        0.1952   capture clock at the register, +0.0080 uncertainty, -0.0245 CRPR, +0.0052 hold
+        0.0098   slack (MET)
 
-The path is a scan stitch between two flops behind the same inferred gate
-(``u_dcc.u_encoder.clockgate$_292``): the output goes straight into the next flop's scan input with
-0.1 ps of wire, and the common point of the two clocks is the gate's output. The 8 ps uncertainty and
-the 6.8 ps hold time stand against the 24.8 ps clock-to-output. The routed ECO repairs hold to 8 ps,
-which sets this figure. Sign-off checks the scan input in every mode, although scan_en holds it off
-in func and dcc_off. The next step would be the repair by class of runs/layout_2.0.rst, which puts
-the margin only on the paths where the two timers differ, instead of on every path.
+The path is a scan stitch from a flop on a free leaf to one behind a cloned inferred gate
+(``u_tile.u_raw_reader.clockgate$_128_tile_1_2``), with 0.1 ps of wire. The two clocks part at
+``clkbuf_leaf_68_clk``, after which the launch passes a leaf buffer and the capture the gate, so the
+8 ps uncertainty and the 5.2 ps hold time stand against the 24.9 ps clock-to-output. The routed ECO repairs hold to 8 ps, which sets this
+figure. The next step would be the repair by class of runs/layout_2.0.rst (Hold at scan inputs,
+flow and sign-off), which puts the margin only where the two timers differ.
 
 Release 1.x
 -----------
