@@ -57,9 +57,10 @@ from ``build/layout/logs`` of each run:
      - 2,827
      - 2,841
 
-The worst setup path of both is the block address multiply-add of u_config (runs/worst_paths.rst),
-which the change does not touch, so the 5.9 ps lower final setup is the flow's spread between two
-runs, not the tile's logic. Each slot's flag adds an OR of the quad's coverage into the AND of its
+The worst setup path moved. The flow's final timer read it in the encoder's packer on the first
+layout and in the encoder reader's side address on this one, and sign-off on the block address of
+u_config and then on the side address (runs/worst_paths.rst). None of them passes the full flags, so
+the 5.9 ps lower final setup is the spread between two placements, not the flags' logic. Each slot's flag adds an OR of the quad's coverage into the AND of its
 coverage, which costs about 100 um2 of synthesized cell area (0.7%) and 30 um2 of placed design
 area, and the die grows by 0.7% with it, within the specification's ceiling of 34,200 um2.
 
