@@ -159,3 +159,22 @@ rest on their typical-only view and are estimates.
      - 0 router
      - 31,523 core, 54.7% used
      - layout_2.0.rst, power_idle.rst
+   * - Release 2.0 release run of aafb965 on the first 2.0 layout; 22 sign-off checks passed, the
+       timing audit at 23 s a port and stopped after 57 minutes, 7 hours projected
+     - GDS, sign-off but the audit
+     - +17.5 flow, +26.1 sign-off (SS)
+     - 0
+     - +10.3 flow, +10.0 sign-off (FF)
+     - 24 edges at the bank pins after repair
+     - 0 router
+     - 31,523 core, 54.7% used
+     - signoff.rst
+   * - Release 2.0 with registered slot full flags (RTL commit ad42114), release run of 51718c3
+     - GDS, whole sign-off
+     - +11.6 flow, +16.5 sign-off (SS)
+     - 0
+     - +10.1 flow, +9.8 sign-off (FF)
+     - 23 edges after repair
+     - 0 router
+     - 31,725 core, 54.4% used
+     - signoff.rst, layout_2.0.rst
