@@ -12,8 +12,53 @@ Run of 51718c3, registered full flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This run is the release run of the layout with registered full flags (runs/layout_2.0.rst,
-section Registered full flags). The clone started at 15:32:34. ``make bumps`` in the run wrote the
-configuration's power sources for the new die, the same as those of commit 75e4ff3.
+section Registered full flags). The clone started at 15:32:34 and the sign-off command at 15:57:37.
+``make bumps`` in the run wrote the configuration's power sources for the new die, the same as
+those of commit 75e4ff3. Every project check passed, each with its bad input refused (idle
+15.502 mW, 17.8% of 1.1's 87.304 mW; 92.0% of 18,512 registers gated; SLVT 4.12% of 76,907
+cells). The run ended at 17:02:30, 1 h 30 min after the clone started, with::
+
+   PASS  exceptions   3 of 3 items passed, 3866 s
+   PASS  constrained  26 of 26 items passed, 3869 s
+   PASS  clocks       15 of 15 items passed, 3870 s
+   PASS  sdc          29 of 29 items passed, 3872 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS gbuffer_writer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``make signoff`` exited 0. Release 2.0 is signed off at commit 51718c3. The timing audit wrote
+its scripts at 16:08:02 in func and dcc_off and at 16:08:05 in shift, and closed its logs at
+17:02:02 in func (54.0 minutes), 16:56:47 in dcc_off (48.7 minutes) and 16:56:11 in shift
+(48.1 minutes), 15% of its 360-minute time-out. runs/signoff.csv holds the run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure
+     - pass; 67,699 synthesized cells
+   * - bench, coverage, mutants
+     - pass; compressed fill 50%, raw fill 100%; lines 99.52%, branches 99.43%; 27 of 30 mutants
+       caught and 18 of 20 in control logic, survivors #25, #26, #27, #95 and #102, which the
+       checked bench catches
+   * - gatesim, equiv, rtl, crossings
+     - pass; rtl leaves 40 of 57,357 compare points (u_config.q_addr) to 20,000 random cycles
+   * - placement, macros, grid, routing, lvs, drc
+     - pass
+   * - power, ir
+     - pass; 80.02 mW at the workload at TT; drop 0.88% on VDD, 0.74% on VDD_DCC, 0.58% on VSS
+       (estimates)
+   * - corners, parasitics, electrical
+     - pass; worst slew 235 ps (limit 320), worst capacitance 4.6 fF (limit 23.0)
+   * - slack
+     - pass in every mode and corner (54 items): setup +16.5 / +121.4 / +166.5 ps at SS / TT / FF,
+       hold +21.4 / +15.2 / +9.8 ps
+   * - clocks
+     - pass; 18,524 clock pins; port registers within 41.9 / 31.1 / 24.8 ps of the mean at SS / TT /
+       FF (limit 47.15 ps in func and dcc_off); clock slew 38.7 ps at TT (limit 60 ps)
+   * - sdc, constrained, exceptions, goals
+     - pass; die 32,599 um2 (at most 34,200), power 80.02 mW (at most 100)
 
 Run of aafb965
 ~~~~~~~~~~~~~~
@@ -594,7 +639,8 @@ allocation and close logic starts from 32 flags. On the layout of that RTL, time
      - 2.4 to 2.6
      - 4.93 M
 
-A search now takes a tenth of the first 2.0 layout's time and less than half of 1.1's.
+A search now takes a tenth of the first 2.0 layout's time and less than half of 1.1's. In the
+release run of 51718c3 the audit took 48 to 54 minutes in each mode, against 116 to 125 for 1.1.
 
 Stand-ins
 ---------
