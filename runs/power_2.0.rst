@@ -93,3 +93,44 @@ block delay line (``u_dcc.u_encoder.line_data``) and its packing stages keep the
 while idle, since a stage loads whenever it is empty, and they are the largest part left
 (runs/power_idle.rst). Loading them only with a valid word would take most of it away; we left
 them, since both targets are met.
+
+Layout with registered full flags
+---------------------------------
+
+The signed-off 2.0 layout registers each slot's full flag (runs/layout_2.0.rst, section Registered
+full flags). Its release run (clean checkout of 51718c3) measured:
+
+.. list-table:: Power at TT, 2.0 release runs
+   :header-rows: 1
+
+   * - Figure
+     - First 2.0 layout (d380954)
+     - Registered full flags (51718c3)
+   * - Workload, total
+     - 80.43 mW
+     - 80.02 mW
+   * - Workload, macros (Liberty power and fixed estimates)
+     - 53.12 mW
+     - 53.13 mW
+   * - Workload, registers
+     - 12.52 mW
+     - 12.54 mW
+   * - Workload, clock tree with its gates
+     - 9.38 mW
+     - 8.98 mW
+   * - Workload, combinational logic
+     - 5.40 mW
+     - 5.37 mW
+   * - Idle (make idle)
+     - 15.92 mW, 18.2% of 1.1
+     - 15.50 mW, 17.8% of 1.1
+
+::
+
+   PASS  power        3 of 3 items passed, 1224 s
+   total: 80.02 mW on the run test=workload, mode func, corner TT
+   check_idle_power PASS: idle 15.502 mW is 17.8% of 87.304 mW (at most 25%)
+
+The flags cost nothing measurable. The clock tree draws 0.40 mW less, with 568 clock buffers
+against 664 on the first layout, and the rest moves by less than 0.05 mW a part.
+
