@@ -14,8 +14,9 @@ bump array, VDD_DCC region, clock tree, scan chains and the hand-off's reference
 so a chip floorplan built around 1.x must take the new abstract and bump map.
 
 Figures that depend on the layout come from the 2.0 release run, ``make signoff`` on a clean clone of
-commit d380954, unless a section names another source. Its die is 220.32 x 146.88 um and its core
-218.16 x 144.72 um inside a 1.08 um margin, at 54.7% utilisation by the floorplan check.
+commit 51718c3, which ended SIGNOFF PASS, unless a section names another source. Its die is
+221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um margin, at 54.4% utilisation
+by the floorplan check.
 
 Release 1.1 (commit 4fc2484) was the 1.0 layout with a functional ECO, on a die of
 225.99 x 150.66 um.
@@ -27,7 +28,7 @@ The LEF view has every signal pin on the die edge and the three supplies as M9 p
 M9 over the whole die, so the chip routes nothing across the block. The pin sides and layers are set by
 flow/pins.tcl and held by scripts/check_floorplan.tcl in CI and on the final layout. On each edge the
 release layout has the same pins in the same order and on the same layers as the 1.1 release layout.
-Pins are spread evenly along their edge segment, so their coordinates moved with the smaller outline.
+Pins are spread evenly along their edge segment, so their coordinates move with the outline.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ Pins are spread evenly along their edge segment, so their coordinates moved with
    * - North
      - M5
      - 550 (exp_*) in 560 slots across the core width
-     - x 3.23 to 217.12 um
+     - x 3.23 to 217.88 um
      - exp_data pixels 0 and 1 on the west half, the 38 control pins (exp_valid, exp_ready, exp_kind,
        exp_target, exp_quad_x, exp_quad_y, exp_pixel_mask) in the middle, pixels 2 and 3 on the east
        half, and 5 free slots at each end
@@ -53,7 +54,7 @@ Pins are spread evenly along their edge segment, so their coordinates moved with
    * - West
      - M4 and M6 in turn
      - 40
-     - y 85.69 to 143.95 um
+     - y 85.69 to 144.53 um
      - Above the tile bank row, from the bottom: bist_*, scan_*, test_mode, clk, rst_n, por_n, pwr_*,
        err_*
    * - Top
@@ -91,8 +92,9 @@ Both supplies are at the same voltage (0.63 V at SS), so the block has no level 
 must be switched outside the block, since the block holds no power switch.
 
 Bump sites stand on a 40 um array of whole 16 um pads, centred on the die in each direction. On the
-2.0 die that gives 6 columns and 4 rows, with the first site 10.16 um from the west edge and 13.44 um
-from the south edge, so the sites lie at x = 10.16 to 210.16 um and y = 13.44 to 133.44 um and all
+2.0 die that gives 6 columns and 4 rows, with the first site 10.565 um from the west edge and
+13.71 um from the south edge, so the sites lie at x = 10.565 to 210.565 um and y = 13.71 to
+133.71 um and all
 pads lie wholly on the die. VSS and supply sites alternate in a checkerboard with VSS at the
 lower-left site. A supply site whose centre lies in the VDD_DCC region carries VDD_DCC, every other
 supply site VDD. The release run's floorplan stage reports 24 whole pads (12 VSS, 9 VDD, 3 VDD_DCC).
@@ -102,9 +104,9 @@ drop figures below no longer hold. The M8 and M9 meshes follow the array, so eve
 straps of its net in each direction.
 
 The VDD_DCC region is a fence in the south-east corner of the core. It runs from one halo and one
-keep-out east of the tile bank row to the east core edge, at x 112.752 to 219.24 um and y 1.08 to
-83.16 um (106.5 x 82.1 um). Its supply sites are (130.16, 13.44), (170.16, 53.44) and
-(210.16, 13.44) um. The region has its own VDD_DCC grid, and VSS is shared. A keep-out of 1.08 um
+keep-out east of the tile bank row to the east core edge, at x 112.752 to 220.05 um and y 1.08 to
+82.62 um (107.3 x 81.5 um). Its supply sites are (130.565, 13.71), (170.565, 53.71) and
+(210.565, 13.71) um. The region has its own VDD_DCC grid, and VSS is shared. A keep-out of 1.08 um
 along its west edge keeps the n-wells of the two domains apart, and its east edge is the core edge.
 
 Power intent and sequence
@@ -185,22 +187,23 @@ holds the clamps closed at their enable flop. Shift holds both at 1.
 
 The mean is taken over the rising-edge register clock pins of the tree, macros and clock gates
 aside, each at the midpoint of its early and late arrival. In the release run
-(``make check_clock_ports``, hand-off SPEF) it is taken over 18,492 pins and is 347.7 ps at SS,
-261.1 ps at TT and 211.1 ps at FF after the clk pin. The 605 port registers lie within 18.3, 15.1
-and 13.1 ps of it at those corners, inside the check's window of 47.2 ps (5% of the period). A chip
+(``make check_clock_ports``, hand-off SPEF) it is taken over 18,524 pins and is 304.7 ps at SS,
+227.8 ps at TT and 183.7 ps at FF after the clk pin. The 605 port registers lie within 41.2, 30.5
+and 24.2 ps of it at those corners, inside the check's window of 47.2 ps (5% of the period). The
+farthest is ``u_bist.bist_fail[2]``, whose scan input comes from scan_in[2]; the sign-off's clocks
+check reads 41.9 ps at SS on ``u_bist.bist_fail[8]``. A chip
 register that talks to the block should therefore see its clock about that much later than the
 block's clk pin does, so that the budgets above hold as planned.
 
 A clock gate's enable is timed against the clock at the gate, which the tree reaches earlier than
 the registers behind it, so an enable path has less time than a register path. This matters most for
 the gates whose enables come from exp_valid and l2w_ready. In the release run the router's timer gives
-the worst enable slack as +38.6 ps for the intake's gates (from exp_valid), +47.4 ps for the
-burst writer's (from l2w_ready) and +28.6 ps overall (``u_dcc.u_metadata``). At TT and FF the
-sign-off's worst setup path runs from exp_valid to the enable of ``u_intake.clockgate$_43``.
+the worst enable slack as +34.8 ps for the intake's gates (from exp_valid), +50.8 ps for the
+burst writer's (from l2w_ready) and +30.2 ps overall (``u_dcc.u_metadata``). At TT and FF the
+sign-off's worst setup path runs from exp_valid to the enable of ``u_intake.clockgate$_1``.
 
-We take the sign-off slack from the sign-off's slack and electrical checks on the release layout
-(``signoff run --only slack,electrical``, whose input DEF is byte-identical to the release run's
-final DEF). Slew and capacitance met their limits there in every mode and corner.
+The sign-off slack comes from the release run's slack and electrical checks. Slew and capacitance
+met their limits there in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -210,21 +213,17 @@ final DEF). Slew and capacitance met their limits there in every mode and corner
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +26.1 ps
-     - +127.5 ps
-     - +167.1 ps
-   * - Hold, func and shift
-     - +21.9 ps
-     - +15.4 ps
-     - +10.0 ps
-   * - Hold, dcc_off
-     - +26.4 ps
-     - +15.4 ps
-     - +10.0 ps
+     - +16.5 ps
+     - +121.4 ps
+     - +166.5 ps
+   * - Hold, every mode
+     - +21.4 ps
+     - +15.2 ps
+     - +9.8 ps
    * - Setup, shift
-     - +9,072.5 ps
-     - +9,201.7 ps
-     - +9,270.7 ps
+     - +9,073.5 ps
+     - +9,205.3 ps
+     - +9,278.7 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
@@ -239,22 +238,23 @@ the port registers, so each corner has its own file. In the release run the refe
    * - Corner
      - Reference clock pin
    * - SS
-     - ``u_tile.a_block[21]$_DFFE_PP_/CLK``
+     - ``u_dcc.u_encoder.line_data[213]$_DFFE_PP_/CLK``
    * - TT
-     - ``u_format.g_lane[1].u_lane.u_green.stage_window[6]$_DFFE_PP_/CLK``
+     - ``u_tile.u_raw_reader.hold_data[121]$_DFFE_PP_/CLK``
    * - FF
-     - ``u_burst.fifo_data[0][121]$_DFFE_PP_/CLK``
+     - ``u_config.stage_data[483]$_DFF_P_/CLK``
 
-All three lie in PD_TOP behind register clock gates, none behind the DCC clock gate, and each
-corner's register is the same in func, dcc_off and shift. The references are picked anew on each
+The SS register lies in PD_DCC behind the DCC clock gate, the other two in PD_TOP. Each corner's
+register is the same in func, dcc_off and shift, and the dcc_off files time with it as the others
+do (check_handoff_sdc below). The references are picked anew on each
 layout, and all three changed from 1.1.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
 and once with the hand-off file, and fails on a difference over 1 ps in worst setup or hold slack or
 in the slack through any port. In the release run every one of the 9 pairs agrees within 1 ps. The
-router's timer reads worst setup +17.5 / +124.8 / +165.5 ps and hold +22.9 / +15.8 / +10.3 ps at
-SS / TT / FF in func (dcc_off hold +26.5 ps at SS), and shift setup +9,065.5 ps at SS. Note that it
-reads the worst setup at SS about 9 ps worse than sign-off does. A copy with the write port's output
+router's timer reads worst setup +11.6 / +122.0 / +164.6 ps and hold +22.0 / +15.8 / +10.1 ps at
+SS / TT / FF in func and dcc_off, and shift setup +9,068.6 ps at SS. Note that it reads the worst
+setup at SS about 5 ps worse than sign-off does. A copy with the write port's output
 budget 10 ps over is refused.
 
 Test
@@ -330,37 +330,35 @@ full export rate. Static drop is linear in current, so sign-off holds each rail 
 workload's own power. Its solve counts from the bump pads on M9 down to the cells, and everything
 above the pads (bumps, package and, for VDD_DCC, the chip's power switch) is the chip's.
 
-The sign-off's drop solve of the release layout is recorded in runs/signoff.rst. Here we give the
-flow's estimate (``make ir`` on the placed 2.0 layout, 0.2 toggles a cycle, the macros at the
-specification's power, on the 24 bump sites above), which runs/layout_2.0.rst records. It is not the
-sign-off's figure.
+The sign-off's drop solve of the release run, on the workload's activity with the macros at the
+specification's power and the 24 bump sites above as sources:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (flow's estimate)
+     - Worst drop (sign-off)
      - Share of 0.7 V
      - Held to
    * - VDD
-     - 6.23 mV
-     - 0.89%
+     - 6.17 mV
+     - 0.88%
      - 2.4%
    * - VDD_DCC
-     - 8.48 mV
-     - 1.21%
+     - 5.19 mV
+     - 0.74%
      - 2.4%
    * - VSS
-     - 9.19 mV
-     - 1.31%
+     - 4.05 mV
+     - 0.58%
      - 2.4%
 
 A sparser bump array, or a bump map that does not follow the rule above, raises the block's drop and
 leaves less of the 3% to the chip.
 
 The design plan holds release 2.0 to 100.0 mW on the compressed-fill workload at the typical corner,
-against 131.8 mW for release 1.1 in its release run. The workload power of 2.0 is a sign-off figure
-and is recorded in runs/signoff.rst.
+against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 80.02 mW for
+2.0 in its release run (runs/power_2.0.rst).
 
 Spare cells
 -----------
@@ -394,16 +392,13 @@ Caveats
   derate, and their power is the specification's estimate. Every timing and IR figure here is
   therefore an estimate, and so are the macro arcs of the block's Liberty views.
 * The GDS holds the SRAM macros as empty cells, since the kit's macros have no layout.
-* Release 1.1 is signed off at commit 4fc2484. Release 2.0's sign-off is recorded in
-  runs/signoff.rst.
-* The sign-off checks other than slack and electrical (IR drop, power, clocks, DRC, LVS and the rest)
-  had not reported on the release layout when these figures were taken.
+* Release 1.1 is signed off at commit 4fc2484 and release 2.0 at commit 51718c3 (runs/signoff.rst).
 * The block's Liberty views are written from the func constraints without the driving cell, one
   corner a session.
 * In shift the case analysis holds scan_en at 1, and with it the test enable of every clock gate.
   A timer that passes no clock edge through a gate held open that way (OpenSTA, for one) leaves the
   registers behind the gates, the shift files' reference registers among them, without a clock.
   The sign-off's shift figures above time them.
-* In the release run the clock-port check passed, but its failing case stopped on a register name of
-  1.1 (``u_intake.capture_data[5]``), whose cell changed with its new load enable. The check was
-  therefore not seen to refuse a bad input on this layout.
+* The port registers lie within 41.2 ps of the mean clock arrival at SS, against a window of
+  47.2 ps, so a chip clock that reaches the block's clk pin later than planned leaves little room
+  on the scan inputs' BIST registers.
