@@ -400,5 +400,4 @@ Caveats
   registers behind the gates, the shift files' reference registers among them, without a clock.
   The sign-off's shift figures above time them.
 * The port registers lie within 41.2 ps of the mean clock arrival at SS, against a window of
-  47.2 ps, so a chip clock that reaches the block's clk pin later than planned leaves little room
-  on the scan inputs' BIST registers.
+  47.2 ps. The farthest are the BIST result flops behind the bist_fail outputs.
