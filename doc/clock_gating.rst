@@ -53,7 +53,11 @@ tiles of the die (flow/clock_gates.tcl).
 Two RTL changes give synthesis larger sets than 1.1 had:
 
 * Each slot's coverage word in tile_assembly loads only when its slot is allocated or written. The
-  value is the same as 1.1's in every cycle (2,048 bits).
+  value is the same as 1.1's in every cycle (2,048 bits). Each slot's full flag, which 1.1 took as
+  the AND of the word, is a register loaded with it under the same enable (32 bits), so that the
+  words reach only their own flag and the port coverage register. Gated coverage words feeding the
+  allocation logic directly made the sign-off timing audit too slow (design review, P6), and the
+  checked bench asserts that every open slot's flag equals the AND of its word (slot_full_exact).
 * The read data flop of each macro wrapper loads only in the cycle after a read, and throughout
   BIST. This changes what the flop holds in no cycle, because the macro's output changes only at a
   read, but it is not provably equal to a free-running flop without the macro, so it is listed with
