@@ -95,6 +95,20 @@ release_check_fails:
 	  echo "release_check_fails FAIL: the checksum passed the 1.1 netlist"; exit 1; fi
 	@echo "release_check_fails PASS: refused with '$$(grep -m1 FAILED $(RELEASE_CASE_DIR)/sums.log)'"
 
+# Release 2.0 is built from its own sources in release/2.0 and tools/release_2.0, copied into a
+# tree of their own in the same way, and its synthesized netlist, final netlist and final DEF must
+# match the checksums of its release run (commit 51718c3).
+RELEASE_2_0_DIR := build/release_2.0
+
+stage_release_2_0 = rm -rf $(1)/tree && mkdir -p $(1)/tree $(1)/build && cp -a release/2.0/. $(1)/tree && \
+  rm -f $(1)/tree/README.rst $(1)/tree/netlist.sha256 $(1)/tree/layout.sha256 && \
+  cp -a tools/release_2.0/. $(1)/tree/tools && ln -s ../build $(1)/tree/build
+
+release_2.0:
+	@$(call stage_release_2_0,$(RELEASE_2_0_DIR))
+	$(call release_make,$(RELEASE_2_0_DIR)) final
+	cd $(RELEASE_2_0_DIR)/tree && sha256sum -c $(CURDIR)/release/2.0/netlist.sha256 $(CURDIR)/release/2.0/layout.sha256
+
 # POWER SOURCES
 # Writes the [power] sources of the sign-off configuration from the bumps over the layout. The
 # grid is complete from the power grid stage on, so a placed layout serves until one is routed.
@@ -146,6 +160,7 @@ help:
 	@echo "make floorplan | place | cts | route | final    stages of the flow in $(FLOW_BUILD_DIR), to GDS and hand-off views"
 	@echo "make base         release 1.0: its layout from release/1.1 in $(RELEASE_DIR), checksums matched"
 	@echo "make release_1.1  release 1.1: the ECO of the 1.0 layout to GDS and hand-off views, checksums matched"
+	@echo "make release_2.0  release 2.0: its layout from release/2.0 in $(RELEASE_2_0_DIR), checksums matched"
 	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
@@ -156,4 +171,4 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth base release_1.1 release_check release_check_fails bumps validate lock bench early ci idle signoff help
+.PHONY: synth base release_1.1 release_2.0 release_check release_check_fails bumps validate lock bench early ci idle signoff help

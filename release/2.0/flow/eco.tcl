@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] closure.tcl]
+
+open_stage detail_route {SS FF}
+set ::clock_tree_built 1
+read_flow_constraints
+set_wire_model
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
+extract_for_timing eco_before
+
+# CHECK
+# The stage changes nothing while setup and hold meet their margins (ps) at
+# both corners. A margin above 0 covers what sign-off reads worse than this
+# extraction. On the first 2.0 layout sign-off read hold at FF 7.7 ps worse
+# than this timer on a scan_in port's path (+1.0 against +8.8 ps), so hold
+# is repaired to 8 ps.
+set setup_margin 0
+set hold_margin 8
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "ECO routed setup %.1f hold %.1f ps, margins %.1f and %.1f" $setup $hold $setup_margin $hold_margin]
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  puts "ECO nothing to repair"
+  file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+  file copy -force $build_dir/detail_route.def $build_dir/eco.def
+  exit
+}
+
+# REPAIR
+# Cells that stand keep their places, so that only new and resized cells
+# move. Nets whose pins change or move lose their wires and are routed again
+# from incremental global routes.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+set pins_before [net_pins]
+set before [instance_names]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+assign_load_domains $before
+assign_domains $before
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [new_instances $before] {
+  $inst setPlacementStatus PLACED
+}
+clear_region
+detailed_placement
+check_placement -verbose
+
+set pins_after [net_pins]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "ECO $touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -verbose 1
+connect_supplies
+save_stage eco
+
+# REPORTS
+extract_for_timing eco
+report_stage eco
