@@ -5,6 +5,9 @@ LAYPNR := laypnr -threads 8 -no_splash -exit
 $(FLOW_BUILD_DIR)/%.odb: $(FLOW_BUILD_DIR)/%.inputs
 	SYNTH_NETLIST=$(FLOW_NETLIST) $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/$*.log flow/$(or $($*_SCRIPT),$*.tcl)
 
+$(FLOW_BUILD_DIR)/reports/%_rc.rpt: $(FLOW_BUILD_DIR)/%_rc.spef flow/report_rc.tcl flow/closure.tcl $(SDC_FLOW)
+	REPORT_STAGE=$* $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/report_$*_rc.log flow/report_rc.tcl
+
 $(FLOW_BUILD_DIR)/reports/detail_place_func.rpt: $(FLOW_BUILD_DIR)/timing_func.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	FLOW_STAGE=detail_place FLOW_MODE=func SDC_FILE=$(SDC_FUNC) \
 	  $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/timing_func.log flow/report_timing.tcl
