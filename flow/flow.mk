@@ -32,7 +32,7 @@ detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/spare
 cts_INPUTS := flow/cts.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
 global_route_INPUTS := flow/global_route.tcl $(FLOW_BUILD_DIR)/cts.inputs
 detail_route_INPUTS := flow/detail_route.tcl $(FLOW_BUILD_DIR)/global_route.inputs
-eco_INPUTS := flow/eco.tcl $(FLOW_BUILD_DIR)/detail_route.inputs
+eco_INPUTS := flow/eco.tcl flow/extract.tcl $(FLOW_BUILD_DIR)/detail_route.inputs
 final_INPUTS := flow/final.tcl $(FLOW_BUILD_DIR)/fill.inputs
 timing_func_INPUTS := flow/report_timing.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/detail_place.inputs
 timing_dcc_off_INPUTS := flow/report_timing.tcl $(SDC_DCC_OFF) $(FLOW_BUILD_DIR)/detail_place.inputs
@@ -72,6 +72,17 @@ final_FROM := fill
 $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(if $($(stage)_FROM),\
   $(eval $(FLOW_BUILD_DIR)/$(stage).odb: | $(FLOW_BUILD_DIR)/$($(stage)_FROM).odb)))
 
+# SIGN-OFF EXTRACTION
+# The ECO times the routed layout on sign-off's extraction of it. The router's
+# own extraction read 96.7 pF on the 2.0 final layout, against sign-off's
+# 83.7 pF, so this one runs in OpenROAD, as sign-off's does.
+$(FLOW_BUILD_DIR)/%_rc.spef: $(FLOW_BUILD_DIR)/%.odb flow/extract.tcl
+	EXTRACT_STAGE=$* openroad -threads 1 -no_splash -exit -log $(FLOW_BUILD_DIR)/logs/$*_rc.log flow/extract.tcl
+
+$(FLOW_BUILD_DIR)/eco.odb: | $(FLOW_BUILD_DIR)/detail_route_rc.spef
+
+final_rc: $(FLOW_BUILD_DIR)/reports/final_rc.rpt
+
 # Layouts and netlists come with the database of their stage.
 $(FLOW_BUILD_DIR)/%.def: $(FLOW_BUILD_DIR)/%.odb ;
 $(FLOW_BUILD_DIR)/detail_place.v: $(FLOW_BUILD_DIR)/detail_place.odb ;
@@ -82,7 +93,7 @@ FLOW_FINAL_DEF := $(FLOW_BUILD_DIR)/final.def
 FLOW_FINAL_GDS := $(FLOW_BUILD_DIR)/final.gds
 
 # TARGETS
-.PHONY: floorplan place timing ir layout_png final_png check_floorplan check_final check_floorplan_fails route gds handoff \
+.PHONY: final_rc floorplan place timing ir layout_png final_png check_floorplan check_final check_floorplan_fails route gds handoff \
   $(filter-out floorplan,$(FLOW_STAGES))
 floorplan: $(FLOW_BUILD_DIR)/pdn.odb
 place: timing
@@ -91,7 +102,7 @@ ir: $(FLOW_BUILD_DIR)/ir/summary.rpt
 layout_png: $(FLOW_BUILD_DIR)/layout.png
 $(foreach stage,$(filter-out floorplan final,$(FLOW_STAGES)),$(eval $(stage): $(FLOW_BUILD_DIR)/$(stage).odb))
 route: $(FLOW_BUILD_DIR)/detail_route.odb
-final: $(FLOW_BUILD_DIR)/final.odb gds handoff
+final: $(FLOW_BUILD_DIR)/final.odb gds handoff final_rc
 gds: $(FLOW_FINAL_GDS)
 final_png: $(FLOW_BUILD_DIR)/final.png
 
