@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 open_stage detail_place {SS FF}
 set block [ord::get_db_block]
@@ -141,6 +142,9 @@ assign_domains $before
 clear_region
 detailed_placement
 connect_supplies
+
+# SCAN CHAINS BY CLOCK
+restitch_scan_chains $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
 
 # PORT BUDGETS
 # Port delays count from the mean arrival at the flops once the tree stands.

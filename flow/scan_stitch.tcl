@@ -121,7 +121,7 @@ set clamp_closed $test_mode_low
 
 # STITCH
 set scan_enable [port_net scan_en]
-set file [open $build_dir/scan_chains.txt w]
+set file [open $build_dir/scan_chains_placed.txt w]
 foreach {chain domain members} $chains {
   set previous [port_net scan_in\[$chain\]]
   foreach member $members {
