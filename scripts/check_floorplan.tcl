@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow scan_restitch.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $cell_lefs {
@@ -331,6 +332,7 @@ set chained [dict create]
 array set lengths {default {} dcc {}}
 for {set chain 0} {$chain < 8} {incr chain} {
   set domain [expr {$chain < 6 ? "default" : "dcc"}]
+  set traced($chain) {}
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "chain $chain has no scan_in port"
@@ -368,6 +370,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       fail "chain $chain of the $domain domain crosses into [$object getName]"
     }
     incr length
+    lappend traced($chain) [$object getName]
     set last [$object getName]
     set net [[$object findITerm QN] getNet]
   }
@@ -384,6 +387,50 @@ if {[dict size $chained] != $flop_count} {
   fail "[dict size $chained] of $flop_count scan flops are on a chain"
 } elseif {[llength $lengths(default)] == 6 && [llength $lengths(dcc)] == 2} {
   pass "8 chains over $flop_count flops, lengths $lengths(default) and $lengths(dcc)"
+}
+
+# CHAIN ORDER
+# The order traced from each scan input must be that of the chain order file,
+# which goes to the chip with the layout.
+if {![info exists ::env(CHECK_CHAINS)]} {
+  fail "no chain order file given in CHECK_CHAINS"
+} elseif {[catch {read_chain_order $::env(CHECK_CHAINS)} listed]} {
+  fail "chain order file: $listed"
+} else {
+  set differences 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    if {![dict exists $listed $chain]} {
+      fail "chain $chain is missing from the chain order file"
+      incr differences
+      continue
+    }
+    set domain [expr {$chain < 6 ? "default" : "dcc"}]
+    if {[dict get $listed $chain domain] ne $domain} {
+      fail "chain $chain is of the [dict get $listed $chain domain] domain in the chain order file"
+      incr differences
+    }
+    set members [dict get $listed $chain members]
+    set count [expr {max([llength $members], [llength $traced($chain)])}]
+    for {set index 0} {$index < $count} {incr index} {
+      set in_layout [lindex $traced($chain) $index]
+      set in_file [lindex $members $index]
+      if {$in_layout ne $in_file} {
+        fail "chain $chain: flop [expr {$index + 1}] is [expr {$in_layout eq "" ? "missing" : $in_layout}] in the layout\
+          and [expr {$in_file eq "" ? "missing" : $in_file}] in the chain order file"
+        incr differences
+        break
+      }
+    }
+  }
+  foreach chain [dict keys $listed] {
+    if {$chain >= 8} {
+      fail "chain order file lists a chain $chain"
+      incr differences
+    }
+  }
+  if {!$differences} {
+    pass "chains in the order of [file tail $::env(CHECK_CHAINS)]"
+  }
 }
 
 # CLOCK GATE TEST ENABLES
