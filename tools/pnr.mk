@@ -59,30 +59,40 @@ check_clock_ports_fails: $(call CLOCK_PORT_SPEF,SS)
 	echo "check_clock_ports_fails PASS: refused with '$$(grep -m1 '^FAIL' $$log)'"
 
 # FLOORPLAN CHECKS
-# Placed and final layouts against the floorplan and scan targets.
+# Placed and final layouts against the floorplan and scan targets. The placed
+# layout carries the chains of the placement-stage stitch, and the final one
+# those of the clock tree stage.
 check_floorplan: $(FLOW_BUILD_DIR)/detail_place.odb
-	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def $(LAYPNR) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CHECK_CHAINS=$(FLOW_BUILD_DIR)/scan_chains_placed.txt \
+	  $(LAYPNR) scripts/check_floorplan.tcl
 
 # The same targets hold for the routed layout, with the tree's and repair's
 # cells in their domains.
 check_final: $(FLOW_BUILD_DIR)/final.odb
-	CHECK_DEF=$(FLOW_FINAL_DEF) $(LAYPNR) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_FINAL_DEF) CHECK_CHAINS=$(FLOW_BUILD_DIR)/scan_chains.txt $(LAYPNR) scripts/check_floorplan.tcl
 
-# The check must refuse a layout with one tile bank flipped.
+# The check must refuse a layout with one tile bank flipped, a clock gate with
+# its test enable tied low and a chain order file with two flops swapped.
 check_floorplan_fails: $(FLOW_BUILD_DIR)/detail_place.odb
 	mkdir -p $(FLOW_BUILD_DIR)/cases
 	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CASE_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def \
 	  $(LAYPNR) tests/cases/check_floorplan_flipped_macro.tcl
-	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def $(LAYPNR) scripts/check_floorplan.tcl \
-	  > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
+	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/flipped_macro.def CHECK_CHAINS=$(FLOW_BUILD_DIR)/scan_chains_placed.txt \
+	  $(LAYPNR) scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/cases/flipped_macro.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	grep "FAIL macro .* is placed MX" $(FLOW_BUILD_DIR)/cases/flipped_macro.log
 	CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CASE_DEF=$(FLOW_BUILD_DIR)/cases/tied_gate.def \
 	  $(LAYPNR) tests/cases/check_floorplan_tied_gate.tcl
-	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/tied_gate.def $(LAYPNR) scripts/check_floorplan.tcl \
-	  > $(FLOW_BUILD_DIR)/cases/tied_gate.log 2>&1; then \
+	if CHECK_DEF=$(FLOW_BUILD_DIR)/cases/tied_gate.def CHECK_CHAINS=$(FLOW_BUILD_DIR)/scan_chains_placed.txt \
+	  $(LAYPNR) scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/cases/tied_gate.log 2>&1; then \
 	  echo "check_floorplan passed a clock gate with its test enable tied low"; exit 1; fi
 	grep "FAIL clock gate .* takes its test enable from a tie" $(FLOW_BUILD_DIR)/cases/tied_gate.log
+	python3 tests/cases/check_floorplan_swapped_flops.py --chain 3 --position 1000 \
+	  $(FLOW_BUILD_DIR)/scan_chains_placed.txt $(FLOW_BUILD_DIR)/cases/swapped_flops.txt
+	if CHECK_DEF=$(FLOW_BUILD_DIR)/detail_place.def CHECK_CHAINS=$(FLOW_BUILD_DIR)/cases/swapped_flops.txt \
+	  $(LAYPNR) scripts/check_floorplan.tcl > $(FLOW_BUILD_DIR)/cases/swapped_flops.log 2>&1; then \
+	  echo "check_floorplan passed a chain order file with two flops swapped"; exit 1; fi
+	grep "FAIL chain 3: flop 1000 is .* in the layout and .* in the chain order file" $(FLOW_BUILD_DIR)/cases/swapped_flops.log
 
 # PLACEMENT FIGURES
 # Wire length, the export capture flops' distance from their pins and the
