@@ -29,7 +29,7 @@ scan_stitch_INPUTS := flow/scan_stitch.tcl $(FLOW_BUILD_DIR)/global_place.inputs
 clock_gates_INPUTS := flow/clock_gates.tcl $(FLOW_BUILD_DIR)/scan_stitch.inputs
 spares_INPUTS := flow/spares.tcl $(FLOW_BUILD_DIR)/clock_gates.inputs
 detail_place_INPUTS := flow/detail_place.tcl $(SDC_FUNC) $(FLOW_BUILD_DIR)/spares.inputs
-cts_INPUTS := flow/cts.tcl flow/closure.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
+cts_INPUTS := flow/cts.tcl flow/closure.tcl flow/scan_restitch.tcl $(SDC_FLOW) constraints/clock.sdc constraints/ports.sdc $(FLOW_BUILD_DIR)/detail_place.inputs
 global_route_INPUTS := flow/global_route.tcl $(FLOW_BUILD_DIR)/cts.inputs
 detail_route_INPUTS := flow/detail_route.tcl $(FLOW_BUILD_DIR)/global_route.inputs
 eco_INPUTS := flow/eco.tcl flow/extract.tcl $(FLOW_BUILD_DIR)/detail_route.inputs
@@ -125,6 +125,7 @@ HANDOFF_MODES := func dcc_off shift
 HANDOFF_SDC_DIR := $(FLOW_BUILD_DIR)/handoff_sdc
 HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/gbuffer_writer.lef $(HANDOFF_DIR)/gbuffer_writer.v $(HANDOFF_DIR)/gbuffer_writer.gds \
+  $(HANDOFF_DIR)/gbuffer_writer_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).lib $(HANDOFF_DIR)/gbuffer_writer_$(corner).spef) \
   $(HANDOFF_SDC_VIEWS)
 export HANDOFF_DIR
@@ -140,6 +141,13 @@ $(HANDOFF_DIR)/gbuffer_writer.v: $(FLOW_BUILD_DIR)/final.v
 	cp $< $@
 
 $(HANDOFF_DIR)/gbuffer_writer.gds: $(FLOW_FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The clock tree stage writes the last chain order, which no later stage changes.
+$(FLOW_BUILD_DIR)/scan_chains.txt: $(FLOW_BUILD_DIR)/cts.odb ;
+
+$(HANDOFF_DIR)/gbuffer_writer_scan_chains.txt: $(FLOW_BUILD_DIR)/scan_chains.txt $(FLOW_BUILD_DIR)/final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
