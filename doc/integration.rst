@@ -268,9 +268,8 @@ With test_mode high and scan_en low the inferred gates follow their load conditi
 test_mode opens the clamps and runs the DCC clock whatever pwr_dcc_req is, so VDD_DCC must be on
 during scan and during BIST in test mode.
 
-Each chain passes SI to QN of its scan flops, so the data inverts at every flop. The flow writes the
-chain order to ``scan_chains.txt`` beside the final layout. In the release run the scan shift
-simulation passed on all 8 chains in 3,536 shift cycles.
+Each chain passes SI to QN of its scan flops, so the data inverts at every flop. In the release run
+the scan shift simulation passed on all 8 chains in 3,536 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +286,13 @@ simulation passed on all 8 chains in 3,536 shift cycles.
    * - 6 and 7
      - PD_DCC
      - 3,015 and 3,016
+
+The chain order file, ``gbuffer_writer_scan_chains.txt``, goes with the hand-off views. For each
+chain it holds a line ``chain N DOMAIN LENGTH FIRST LAST`` (domain ``default`` or ``dcc``) and then
+the chain's flops from scan_in to scan_out, one instance name a line, with brackets escaped as in the
+DEF. From release 2.1 the clock tree stage stitches the chains again, so that each chain visits the
+flops of one clock gate one after another, and writes this file. The floorplan check refuses a final
+layout whose traced chains differ from it.
 
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
