@@ -136,6 +136,48 @@ ci: bench
 	$(MAKE) place check_floorplan check_floorplan_fails check_gating check_gating_fails
 	$(MAKE) early
 
+# HOLD BUFFERS
+# The limit is half of the 6,332 hold buffers in the final layout of release 2.0. Both targets read
+# the final and stage layouts as they stand and build nothing, so FLOW_BUILD_DIR can point them at
+# another run's folder.
+HOLD_BUFFER_LIMIT := 3166
+HOLD_BUFFER_STAGES := cts global_route eco
+HOLD_BUFFER_DIR ?= build/checks
+HOLD_BUFFERS := python3 scripts/hold_buffers.py --limit $(HOLD_BUFFER_LIMIT)
+
+check_hold_buffers:
+	@mkdir -p $(HOLD_BUFFER_DIR)
+	@$(HOLD_BUFFERS) $(FLOW_FINAL_DEF) $(foreach stage,$(HOLD_BUFFER_STAGES),--stage $(stage)=$(FLOW_BUILD_DIR)/$(stage).def) \
+	  --list $(HOLD_BUFFER_DIR)/hold_buffer_list.txt > $(HOLD_BUFFER_DIR)/hold_buffers.txt 2>&1; \
+	  status=$$?; cat $(HOLD_BUFFER_DIR)/hold_buffers.txt; \
+	  if [ $$status -ne 0 ]; then echo "check_hold_buffers FAIL ($(HOLD_BUFFER_DIR)/hold_buffers.txt)"; exit 1; fi
+	@echo "check_hold_buffers PASS ($(HOLD_BUFFER_DIR)/hold_buffers.txt)"
+
+# The check must refuse the final layout with one buffer more than the limit chained in front of an
+# SI pin, counted exactly, and the final layout without its NETS section.
+check_hold_buffers_fails:
+	@mkdir -p $(HOLD_BUFFER_DIR)/cases
+	@cases=$(HOLD_BUFFER_DIR)/cases; added=$$(( $(HOLD_BUFFER_LIMIT) + 1 )); \
+	$(HOLD_BUFFERS) $(FLOW_FINAL_DEF) > $$cases/final.log 2>&1; \
+	counted=$$(sed -n 's/^\([0-9]*\) hold buffers in .*/\1/p' $$cases/final.log); \
+	[ -n "$$counted" ] || { echo "check_hold_buffers_fails FAIL: the final layout was not counted, see $$cases/final.log"; exit 1; }; \
+	python3 tests/cases/hold_buffers_faults.py $(FLOW_FINAL_DEF) $$cases/over.def --add $$added || exit 1; \
+	if $(HOLD_BUFFERS) $$cases/over.def > $$cases/over.log 2>&1; then \
+	  echo "check_hold_buffers_fails FAIL: $$added more hold buffers passed"; exit 1; fi; \
+	expected="FAIL $$(( counted + added )) hold buffers, over the limit of $(HOLD_BUFFER_LIMIT)"; \
+	grep -qx "$$expected" $$cases/over.log \
+	  || { echo "check_hold_buffers_fails FAIL: the longer chain failed for another reason, see $$cases/over.log"; exit 1; }; \
+	echo "check_hold_buffers_fails PASS: refused with '$$expected'"; \
+	python3 tests/cases/hold_buffers_faults.py $(FLOW_FINAL_DEF) $$cases/no_nets.def --drop NETS || exit 1; \
+	if $(HOLD_BUFFERS) $$cases/no_nets.def > $$cases/no_nets.log 2>&1; then \
+	  echo "check_hold_buffers_fails FAIL: a layout without NETS passed"; exit 1; fi; \
+	grep -q "^FAIL .* has no NETS section$$" $$cases/no_nets.log \
+	  || { echo "check_hold_buffers_fails FAIL: the layout without NETS failed for another reason, see $$cases/no_nets.log"; exit 1; }; \
+	echo "check_hold_buffers_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/no_nets.log)'"; \
+	rm -f $$cases/over.def $$cases/no_nets.def
+
+.PHONY: check_hold_buffers check_hold_buffers_fails
+
 # IDLE POWER
 # Release 2.0 idles at a quarter of 1.1's power or less, measured the same way on both layouts, so
 # the 1.1 layout is built too.
@@ -150,7 +192,8 @@ signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k bench_checked bench_checked_fails bench_checked_reach_fails netlist_checks netlist_checks_fails \
 	  check_final check_clock_ports check_clock_ports_fails check_handoff_sdc check_handoff_sdc_fails check_domains \
-	  check_domains_fails check_gating check_gating_fails idle check_idle_power check_idle_power_fails \
+	  check_domains_fails check_gating check_gating_fails check_hold_buffers check_hold_buffers_fails idle check_idle_power \
+	  check_idle_power_fails \
 	  || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
@@ -164,6 +207,7 @@ help:
 	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
+	@echo "make check_hold_buffers    hold buffers of the final layout by class, at most $(HOLD_BUFFER_LIMIT)"
 	@echo "make idle         idle power of the 2.0 and 1.1 layouts; make check_idle_power compares them"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
