@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] closure.tcl]
 
 open_stage global_route {SS FF}
 set ::clock_tree_built 1
-read_flow_constraints
 set_wire_model
 file mkdir $build_dir/reports
 read_guides $build_dir/global_route.guide
@@ -19,6 +18,8 @@ save_stage detail_route
 
 # REPORTS
 # Extraction drops the router's patches from the database, so it follows the
-# save.
+# save. The constraints follow the extraction, so that port delays count from
+# the register nearest the extracted mean clock arrival.
 extract_for_timing detail_route
+read_flow_constraints
 report_stage detail_route

@@ -3,20 +3,25 @@ source [file join [file dirname [info script]] closure.tcl]
 
 open_stage detail_route {SS FF}
 set ::clock_tree_built 1
-read_flow_constraints
 set_wire_model
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
-extract_for_timing eco_before
+
+# SIGN-OFF PARASITICS
+# The constraints follow the extraction, so that port delays count from the
+# register nearest the extracted mean clock arrival, as in sign-off.
+read_spef $build_dir/detail_route_rc.spef
+read_flow_constraints
 
 # CHECK
 # The stage changes nothing while setup and hold meet their margins (ps) at
-# both corners. A margin above 0 covers what sign-off reads worse than this
-# extraction. On the first 2.0 layout sign-off read hold at FF 7.7 ps worse
-# than this timer on a scan_in port's path (+1.0 against +8.8 ps), so hold
-# is repaired to 8 ps.
-set setup_margin 0
-set hold_margin 8
+# both corners. On sign-off's extraction this timer read hold on register
+# paths of the 2.0 layout within 0.12 ps of sign-off. Input ports carry more,
+# since one reference register serves both corners here.
+set setup_margin 10
+set hold_margin 1
+set input_hold_margin 2
+set_input_delay {*}$::outside -min [expr {$hold_margin - $input_hold_margin}] [all_inputs -no_clocks]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "ECO routed setup %.1f hold %.1f ps, margins %.1f and %.1f" $setup $hold $setup_margin $hold_margin]
@@ -60,7 +65,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 assign_load_domains $before
 assign_domains $before
 foreach name $locked {

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] closure.tcl]
 
 open_stage fill {SS FF}
 set ::clock_tree_built 1
-read_flow_constraints
 set_wire_model
 
 # DATABASE
@@ -19,4 +18,5 @@ write_verilog -remove_cells $physical $build_dir/final.v
 
 # REPORTS
 extract_for_timing final
+read_flow_constraints
 report_stage final

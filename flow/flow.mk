@@ -40,7 +40,7 @@ ir_INPUTS := flow/ir.tcl $(SDC_FUNC) $(LIMITS_FILE) $(FLOW_BUILD_DIR)/detail_pla
 picture_INPUTS := scripts/layout_image.py $(FLOW_BUILD_DIR)/detail_place.inputs
 
 .PHONY: flow_force
-.PRECIOUS: $(FLOW_BUILD_DIR)/%.inputs $(FLOW_BUILD_DIR)/%.odb
+.PRECIOUS: $(FLOW_BUILD_DIR)/%.inputs $(FLOW_BUILD_DIR)/%.odb $(FLOW_BUILD_DIR)/%_rc.spef
 $(FLOW_BUILD_DIR)/%.inputs: flow_force
 	@mkdir -p $(FLOW_BUILD_DIR)/logs
 	@sha256sum $($*_INPUTS) > $@.new
