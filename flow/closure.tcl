@@ -217,3 +217,13 @@ proc extract_for_timing {name} {
   write_spef $build_dir/$name.spef
   read_spef $build_dir/$name.spef
 }
+
+# HOLD REPAIR
+# The kit's hold buffers stay barred from every other repair, since their
+# weak drive and long delay would slow setup paths.
+proc repair_hold {hold_margin {setup_margin 0}} {
+  set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $hold_cells
+}

@@ -254,7 +254,7 @@ foreach port [all_inputs -no_clocks] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_gate_cloning
-repair_timing -hold -hold_margin 5
+repair_hold 5
 assign_load_domains $before
 assign_domains $before
 

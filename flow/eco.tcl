@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
 assign_load_domains $before
 assign_domains $before
 foreach name $locked {

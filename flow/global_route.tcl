@@ -25,7 +25,7 @@ set before [instance_names]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning
-repair_timing -hold -hold_margin 5
+repair_hold 5
 assign_load_domains $before
 assign_domains $before
 clear_region
