@@ -109,16 +109,28 @@ proc read_flow_constraints {} {
   }
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   set_max_transition 320 [all_outputs]
+  set_hold_margins 0
+}
+
+# HOLD MARGINS
+# A stage's hold margin is added to the hold uncertainty (8 ps, as in
+# constraints/clock.sdc, and 10 ps at the SRAM clock pins), and input ports
+# may take more through their -min delay. Repair itself then aims just under
+# 0, because with a positive margin the router also pads every endpoint that
+# meets hold narrowly.
+proc set_hold_margins {margin {input_margin 0}} {
+  set_clock_uncertainty -hold [expr {8 + $margin}] [get_clocks clk]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       if {[string match *clk [[$iterm getMTerm] getName]]} {
-        set_clock_uncertainty -hold 10 [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set_clock_uncertainty -hold [expr {10 + $margin}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
   }
+  set_input_delay {*}$::outside -min [expr {$margin - max($margin, $input_margin)}] [all_inputs -no_clocks]
 }
 
 # REPORTS
@@ -221,9 +233,9 @@ proc extract_for_timing {name} {
 # HOLD REPAIR
 # The kit's hold buffers stay barred from every other repair, since their
 # weak drive and long delay would slow setup paths.
-proc repair_hold {hold_margin {setup_margin 0}} {
+proc repair_hold {{setup_margin 0}} {
   set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin -0.01 -setup_margin $setup_margin
   set_dont_use $hold_cells
 }

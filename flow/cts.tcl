@@ -225,7 +225,9 @@ puts "SCAN scan_en drives [llength $enable_loads] pins ($inverted_count inverted
 
 # REPAIR
 # Setup is repaired at the slow corner and hold at the fast one in one
-# session. The hold margin covers the extraction that follows routing.
+# session. Hold is repaired again on global routes and on the routed layout,
+# so its margin here covers only the mean loss to global routing, about
+# 0.5 ps on register paths of the 2.0 layout, and the tail is left to them.
 set_opt_config -keep_logic 1
 set before [instance_names]
 
@@ -254,7 +256,9 @@ foreach port [all_inputs -no_clocks] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_gate_cloning
-repair_hold 5
+set_hold_margins 1
+repair_hold
+set_hold_margins 0
 assign_load_domains $before
 assign_domains $before
 

@@ -15,18 +15,22 @@ read_flow_constraints
 
 # CHECK
 # The stage changes nothing while setup and hold meet their margins (ps) at
-# both corners. On sign-off's extraction this timer read hold on register
-# paths of the 2.0 layout within 0.12 ps of sign-off. Input ports carry more,
-# since one reference register serves both corners here.
+# both corners. On sign-off's extraction this timer read hold within 0.13 ps
+# of sign-off on register paths of the 2.0 layout near the limit. Input ports
+# carry more, since the register that port delays count from is one of many
+# within 0.05 ps of the mean arrival, whose early arrivals spread over
+# 2.55 ps at FF.
 set setup_margin 10
 set hold_margin 1
-set input_hold_margin 2
-set_input_delay {*}$::outside -min [expr {$hold_margin - $input_hold_margin}] [all_inputs -no_clocks]
+set input_hold_margin 3
+set_hold_margins $hold_margin $input_hold_margin
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "ECO routed setup %.1f hold %.1f ps, margins %.1f and %.1f" $setup $hold $setup_margin $hold_margin]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+puts [format "ECO routed setup %.1f hold %.1f ps beyond margins of %.1f and %.1f" $setup $hold $setup_margin $hold_margin]
+if {$setup >= $setup_margin && $hold >= 0} {
   puts "ECO nothing to repair"
+  set_hold_margins 0
+  report_stage eco
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
   file copy -force $build_dir/detail_route.def $build_dir/eco.def
   exit
@@ -65,7 +69,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
-repair_hold $hold_margin $setup_margin
+repair_hold $setup_margin
 assign_load_domains $before
 assign_domains $before
 foreach name $locked {
@@ -104,4 +108,5 @@ save_stage eco
 
 # REPORTS
 extract_for_timing eco
+set_hold_margins 0
 report_stage eco

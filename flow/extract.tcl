@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Parasitics as sign-off extracts them, for the stages that repair on routed
 # wires. Sign-off reads the layout from its DEF, sets the vias' resistance
-# and takes the first model of the rules. Extracted from the database, the
-# 2.0 final layout carried 96.7 pF against sign-off's 83.7 pF.
+# and takes the first model of the rules. The router's own extractor reads
+# 96.7 pF on the 2.0 final layout, against sign-off's 86.9 pF, whatever it
+# is given.
 set stage $::env(EXTRACT_STAGE)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $cell_lefs {

@@ -75,7 +75,7 @@ $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),$(if $($(stage)_FROM),\
 # SIGN-OFF EXTRACTION
 # The ECO times the routed layout on sign-off's extraction of it. The router's
 # own extraction read 96.7 pF on the 2.0 final layout, against sign-off's
-# 83.7 pF, so this one runs in OpenROAD, as sign-off's does.
+# 86.9 pF, so this one runs in OpenROAD, as sign-off's does.
 $(FLOW_BUILD_DIR)/%_rc.spef: $(FLOW_BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* openroad -threads 1 -no_splash -exit -log $(FLOW_BUILD_DIR)/logs/$*_rc.log flow/extract.tcl
 

@@ -20,12 +20,21 @@ report_stage global_route_first
 
 # REPAIR
 # Wires now come from the routes, so setup and hold are repaired once more,
-# and the routes of the nets that change are updated in place.
+# and the routes of the nets that change are updated in place. From global
+# routes to sign-off's extraction of the routed 2.0 layout, register paths
+# within 20 ps of the limit lost 3.2 to 3.8 ps of hold at the 99th
+# percentile, and the worst 2,000 setup paths at most 2.7 ps. The routed ECO
+# repairs the endpoints that lose more than the hold margin, on sign-off's
+# extraction. Hold repair keeps enough setup for +10 ps in sign-off.
+set hold_margin 3
+set setup_margin 13
 set before [instance_names]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning
-repair_hold 5
+set_hold_margins $hold_margin
+repair_hold $setup_margin
+set_hold_margins 0
 assign_load_domains $before
 assign_domains $before
 clear_region
