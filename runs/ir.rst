@@ -30,9 +30,19 @@ the other rail's domain and the macros, whose nodes the solver does not report.
      - 1.42%, 9.9 mV at the tag macro
      - 1.05%
      - ``make signoff`` from a clean checkout
+   * - Release 2.0, gated clocks on the new 54% outline (release run, commit 51718c3)
+     - 0.88%, 6.17 mV at clock buffer ``clkbuf_4_6__f_clk`` (42.5, 64.5 um)
+     - 0.74%, 5.19 mV at leaf clock buffer ``clkbuf_leaf_8__0003_`` (127.5, 44.6 um)
+     - 0.58%, 4.05 mV at the tag macro
+     - ``make signoff`` from a clean checkout
 
-The maps below are drawn from the release run on the 54% outline. The grid is the same on both
-outlines, and the smaller die moves no bump off its strap crossings, so the drop hardly changed.
+The grid is the same on both 1.x outlines, and the smaller die moves no bump off its strap
+crossings, so the drop hardly changed between them. In release 2.0 the drop fell with the
+workload's power (80.0 mW in its release run against 131.8 mW in 1.x), and the worst VDD and
+VDD_DCC nodes are now clock tree buffers (BUFx12) rather than macro supply pins.
+
+The maps below are still those of the 1.x release run on the 54% outline (commit 3616a13), and
+they stay so until they are drawn again.
 
 VDD:
 
