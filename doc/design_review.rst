@@ -300,6 +300,72 @@ faults in operation, at resets, at power and test mode changes, and against the 
        bench_checked_fails; the search times of runs/signoff.rst (Audit search time on the gated
        layout); the release run of 51718c3
 
+Release 2.1 review
+------------------
+
+The hold repair plan of release 2.1 was read against the requirements and the 2.0 layout records,
+hunting faults in operation, at mode and corner changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The ECO repaired register to SI endpoints at FF to +1.0 ps on the router's own extraction
+       (no process corner, no via resistances), which on the first 2.0 layout carried 11% more
+       capacitance than sign-off's. Register to SI paths read up to 4.1 ps better there, so
+       sign-off could land near -3 ps. A session that holds SS and FF also shares one port
+       reference register, which is worth 1.4 ps on a port path.
+     - high
+     - The ECO times the routed layout on sign-off's extraction, written in OpenROAD from the DEF
+       with the via resistances set and the first model of the rules, and reads the constraints
+       after it. On the 2.0 release layout that extraction equals sign-off's 86.9 pF. Each class
+       takes as its margin the largest error of the ECO's own session against sign-off's hold rows
+       on that layout, so the ECO holds 1 ps on register paths (0.13 ps seen) and 3 ps at input
+       ports, which carry the 2.55 ps spread of the reference register at FF.
+     - The 2.1 layout record, section Timer correlation by class (on the 2.0 layout). Sign-off
+       hold at FF in the 2.1 release run.
+   * - H2
+     - Stitching the chains by clock before placement repair would give a new placement and tree.
+       The small full flag change of 2.0 moved sign-off setup at SS from +26.1 to +16.5 ps, so a
+       similar spread lands near +7 ps, under the +10 ps target, and no repair aimed above 0 (the
+       ECO kept no setup margin and hold repair none at all).
+     - medium
+     - 2.0's stitch stays up to the tree. The clock tree stage stitches the chains again once the
+       tree and the gate clones stand, before any repair, so placement and tree are those of 2.0.
+       Hold repair keeps 13 ps of setup on global routes and 10 ps in the ECO.
+     - The 2.1 layout record, section Flow changes (placement and tree unchanged against 2.0).
+       Sign-off setup at SS in the 2.1 release run.
+   * - H3
+     - A power target below 2.0 has no lever. Hold buffers do not switch at idle (a BUFx2 leaks
+       about 136 pW), all combinational logic is about 5.4 mW of the workload's 80 mW, and the
+       tree's own swing between two 2.0 layouts (0.4 mW) exceeds the gain.
+     - medium
+     - Power is reported against 2.0 by the same methods and not targeted. It is held to the
+       specification's 100 mW on the workload and to a quarter of 1.1's idle power. The area target
+       stays.
+     - The power and idle power records of the 2.1 release run
+   * - H4
+     - After a stitch in the clock tree stage, the chain order file written by the placement-stage
+       stitch goes stale. The shift check reads only lengths and domains, and its failing case cuts
+       a flop by its old position, so both still pass and the hand-off ships an order that is not
+       the netlist's.
+     - medium
+     - The clock tree stage's stitch writes the chain order file. The floorplan check traces each
+       chain from its scan input and compares the order with that file, and fails at the first flop
+       that differs and on a missing or unreadable file.
+     - make check_floorplan and check_final, and check_floorplan_fails, which refuses a chain order
+       file with flops 1000 and 1001 of chain 3 swapped
+
+H4 is covered now, and its failing case has been seen to fail. H1 and H2 are covered on the 2.0
+layout by the 2.1 layout record, while their sign-off figures wait for the 2.1 release run, which
+has not been made yet. H3 waits for that run alone.
+
 Open cases
 ----------
 
