@@ -277,12 +277,12 @@ the scan shift simulation passed on all 8 chains in 3,536 shift cycles.
    * - Chains
      - Domain
      - Flops each (release layout)
-   * - 0 to 4
+   * - 0, 2 and 4
      - PD_TOP
-     - 2,070
-   * - 5
+     - 2,075
+   * - 1, 3 and 5
      - PD_TOP
-     - 2,071
+     - 2,076
    * - 6 and 7
      - PD_DCC
      - 3,015 and 3,016
@@ -290,9 +290,13 @@ the scan shift simulation passed on all 8 chains in 3,536 shift cycles.
 The chain order file, ``gbuffer_writer_scan_chains.txt``, goes with the hand-off views. For each
 chain it holds a line ``chain N DOMAIN LENGTH FIRST LAST`` (domain ``default`` or ``dcc``) and then
 the chain's flops from scan_in to scan_out, one instance name a line, with brackets escaped as in the
-DEF. From release 2.1 the clock tree stage stitches the chains again, so that each chain visits the
-flops of one clock gate one after another, and writes this file. The floorplan check refuses a final
-layout whose traced chains differ from it.
+DEF. The floorplan check refuses a final layout whose traced chains differ from it.
+
+In release 2.1 each chain keeps the flops it has in 2.0, and a build of the 2.1 flow gives the
+lengths above. The clock tree stage stitches the chains again once the tree stands and orders each
+chain by clock gate and leaf buffer, so that it visits the flops of one gate, or the ungated flops
+of one leaf buffer, one after another. That stage writes the chain order file, so the order within
+a chain differs from 2.0 and a chip test flow must take the file of its own release.
 
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
