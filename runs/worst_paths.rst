@@ -1,6 +1,146 @@
 Worst paths of the final layouts
 ================================
 
+Release 2.1
+-----------
+
+These are the worst paths that the sign-off timing check reported on the 2.1 layout, in the release
+run of commit c30c6da (``make signoff`` from a clean checkout), with the sign-off command's own
+extraction and 5% OCV. That run was still going when we wrote this section, so the figures are those
+of its timing check, and the run's final verdict is not given here. None of the paths below touches
+an SRAM macro.
+
+Release 2.1 keeps the RTL, placement and clock tree of 2.0. The scan chains are stitched again by
+clock gate in the clock tree stage, which gave six of the eight chains a new first flop, and hold
+repair uses the kit's hold cells HB1xp67 to HB4xp67 with margins by class. The routed ECO times the
+layout on sign-off's extraction and repaired nothing in this build. The release run's hold buffer
+check counts 1,517 hold buffers (1,396 from the clock tree stage, 121 from global routing), against
+6,332 in the 2.0 release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - func
+     - +20.1
+     - +19.8
+     - +152.3
+     - +5.4
+   * - dcc_off
+     - +20.1
+     - +19.8
+     - +152.3
+     - +5.4
+   * - shift
+     - +9,032.1
+     - +19.8
+     - +9,250.3
+     - +5.4
+
+The three modes share their worst setup path at SS and their worst hold path at FF, since neither
+crosses a pin that the modes' case analysis holds. In shift the setup path is timed against the
+10 ns shift clock, and the shift constraints give l2w_ready 470 ps of input delay in place of
+425 ps.
+
+Setup at SS, every mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Startpoint: l2w_ready (input port clocked by clk)
+   Endpoint: u_burst.fifo_count[1]$_SDFF_PP0_
+        0.3330 ^ u_burst.fifo_data[0][34]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)   reference
+        0.7580 ^ input external delay
+        0.7603 ^ l2w_ready (in)
+        0.8423 ^ rebuffer10084/Y (HB1xp67_ASAP7_75t_R)
+        ...      AND2x2, NOR2x1, NAND2x1, AND2x2, AO21x2
+        1.0163 ^ load_slew9816/Y (BUFx5_ASAP7_75t_SL)                      fanout 24
+        ...      AO21x1, one FAx1 carry, INVx1, AO33x2
+        1.1489 ^ u_burst.fifo_count[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+        1.2302   capture clock at the register, behind clkbuf_leaf_170_clk
+        1.1689   after -0.0280 uncertainty, 0.0000 CRPR, -0.0333 setup
+        0.0201   slack (MET)
+
+The path is the L2 write port's ready into the burst writer's prefetch count. l2w_ready accepts the
+output beat, which frees the output slot and the next slot and pops the prefetch FIFO
+(``port_accept``, ``out_take``, ``next_take`` and ``fifo_pop``), and the pop is subtracted from the
+two-bit ``fifo_count``. Three things limit it:
+
+* The port budget. The input delay of 425 ps counts from the reference register at 333.0 ps, and the
+  capturing register sits on a free leaf whose clock arrives 45.8 ps before that, which leaves
+  409 ps for the 389 ps from the pin to D.
+* A hold cell at the pin. ``rebuffer10084``, the port's own buffer, was a BUFx2 in 2.0 and is an
+  HB1xp67 since the clock tree stage's hold repair. It takes 82.0 ps in place of 47.0 ps, and its
+  138 ps output slew slows the next gate too.
+* Logic depth and fanout. The ready chain's last gate drives 24 loads through a BUFx5 (46.7 ps)
+  before the count's carry.
+
+In the 2.0 release run this endpoint read +84.5 ps. Both runs report the same cells from l2w_ready
+up to ``u_burst._5193_``, on the path to ``u_burst.clockgate$_181`` in their shift reports, and they
+take 169.0 ps there in 2.0 and 209.3 ps in 2.1, which accounts for about 40 ps of the 64 ps. After
+``_5193_`` the 2.0 final netlist has no ``load_slew9816``, and ``_5193_`` drives the next AO21
+directly. 2.0's worst path, the encoder reader's side address, reads +34.6 ps in 2.1. It is not
+among the five paths that the report prints, and we did not take it apart. The flow's final report
+on sign-off's extraction, in the same run, read this endpoint at +19.5 ps.
+
+Sign-off reads the tightest hold path from l2w_ready (to ``u_burst.l2w_valid``) at +28.4 ps at FF.
+The next step would be to keep hold repair from resizing a buffer on an input's setup path, or to
+give ``rebuffer10084`` its BUFx2 back in the ECO. We have not timed either.
+
+Hold at FF, every mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Startpoint: scan_in[3] (input port clocked by clk)
+   Endpoint: u_tile.u_open_queue.entry[80]$_DFFE_PP_
+        0.1710 ^ u_dcc.u_encoder.emit_addr[17]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)   reference
+        0.1710 v input external delay
+        0.1778 v scan_in[3] (in)
+        0.2212 v hold12142/Y (HB4xp67_ASAP7_75t_R)
+        0.2212 v u_tile.u_open_queue.entry[80]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+        0.2001   capture clock at the register, behind clkbuf_leaf_218_clk
+        0.2158   after +0.0080 uncertainty, 0.0000 CRPR, +0.0077 hold
+        0.0054   slack (MET)
+
+The path is the scan input of chain 3 into its first flop, which the stitch in the clock tree stage
+made ``u_tile.u_open_queue.entry[80]`` (in 2.0 the chain began at ``u_config.stage_data[52]``,
++22.9 ps). The input's hold delay of 0 counts from the reference register, which sign-off picks at
+FF behind the DCC domain's gate and ``u_dcc.u_encoder.clockgate$_160`` (171.0 ps). The capturing
+flop hangs on a free leaf at 200.1 ps, so the data must take 44.8 ps to meet the 8 ps uncertainty
+and the 7.7 ps hold time. The HB4xp67 that the clock tree stage put in (``hold12142``) gives 43.4 ps
+and the port 6.8 ps.
+
+The flow's final report on sign-off's extraction, in the same run, read this path at +6.7 ps. The
+data path takes 50.2 ps in both, and the difference is the reference register, which the flow's
+session picks once for SS and FF and which arrives 1.2 ps later there. That lies inside the ECO's
+3 ps margin at input ports (Release 2.1 layout record, section Margins), so the ECO left the path as
+it was, and we leave it too.
+
+2.0's worst hold path, +9.8 ps on a stitch that the ECO had repaired to 8 ps on the router's own
+extraction, is gone with the stitch itself (``u_tile.u_raw_reader.block_slot[4]`` now takes its scan
+input from ``u_config.md_base[25]``, at +21.7 ps). The worst register path of 2.1 is +6.0 ps, a
+stitch without a hold buffer between two flops of one leaf behind ``u_config``'s output gate:
+
+.. code-block:: text
+
+   Startpoint: u_config.q_format[1]$_DFF_P_
+   Endpoint: u_config.q_data[248]$_DFF_P_
+        0.1678 ^ u_config.q_format[1]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+        0.1917 v u_config.q_format[1]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+        0.1920 v u_config.q_data[248]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+        0.1860   capture clock at the register, +0.0080 uncertainty, -0.0264 CRPR, +0.0086 hold
+        0.0060   slack (MET)
+
+Here the 23.9 ps clock-to-output stands against the 8 ps uncertainty, an 8.6 ps hold time and 1.6 ps
+of skew after the pessimism removal. The hold margins now cover only what the flow and sign-off were
+measured to differ by, where 2.0's ECO repaired every endpoint to 8 ps. The worst hold at FF
+therefore falls from +9.8 to +5.4 ps, while the hold buffers fall from 6,332 to 1,517.
+
 Release 2.0
 -----------
 
