@@ -35,14 +35,21 @@ the other rail's domain and the macros, whose nodes the solver does not report.
      - 0.74%, 5.19 mV at leaf clock buffer ``clkbuf_leaf_8__0003_`` (127.5, 44.6 um)
      - 0.58%, 4.05 mV at the tag macro
      - ``make signoff`` from a clean checkout
+   * - Release 2.1, hold repair by class on the 2.0 placement (release run, commit c30c6da)
+     - 0.89%, 6.20 mV at clock buffer ``clkbuf_4_6__f_clk`` (42.5, 64.5 um)
+     - 0.74%, 5.15 mV at leaf clock buffer ``clkbuf_leaf_8__0003_`` (127.5, 44.6 um)
+     - 0.58%, 4.05 mV at the tag macro
+     - ``make signoff`` from a clean checkout
 
 The grid is the same on both 1.x outlines, and the smaller die moves no bump off its strap
 crossings, so the drop hardly changed between them. In release 2.0 the drop fell with the
 workload's power (80.0 mW in its release run against 131.8 mW in 1.x), and the worst VDD and
-VDD_DCC nodes are now clock tree buffers (BUFx12) rather than macro supply pins.
+VDD_DCC nodes are now clock tree buffers (BUFx12) rather than macro supply pins. Release 2.1 keeps
+the grid, placement and clock tree of 2.0 and draws 79.7 mW on the workload, so each rail's drop
+moved by 0.04 mV or less, at the same worst nodes.
 
-The maps below are still those of the 1.x release run on the 54% outline (commit 3616a13), and
-they stay so until they are drawn again.
+The maps below are drawn from the voltage files of the 2.1 release run (commit c30c6da) at a
+supply of 0.7 V.
 
 VDD:
 
