@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 RTL, placement and clock tree with hold repaired by class
+(runs/layout_2.1.rst). Its release run is ``make signoff`` from a clean clone of commit c30c6da,
+with an empty ``build/`` and an empty HOME, in a folder whose link ``shared`` beside the clone
+names the folder that holds the lock, so that the sign-off command compared the locked files.
+
+The clone started at 19:30:00 and the sign-off command at 19:54:41. Every project check passed,
+each with its bad input refused: 1,517 hold buffers against the limit of 3,166, the chains in the
+order of the chain order file, idle 15.509 mW (17.8% of 1.1's 87.304 mW), 92.0% of 18,512 registers
+gated and SLVT 5.01% of 72,114 cells. The run ended at 20:32:21, 1 h 2 min after the clone
+started, with::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   ...
+   PASS  exceptions   3 of 3 items passed, 2244 s
+   PASS  constrained  26 of 26 items passed, 2245 s
+   PASS  clocks       15 of 15 items passed, 2252 s
+   PASS  sdc          29 of 29 items passed, 2254 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS gbuffer_writer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``make signoff`` exited 0. Release 2.1 is signed off at commit c30c6da. The lock check found
+none of the 6 locked files missing or changed. The timing audit wrote its scripts at 20:03:14 and
+closed its logs at 20:32:03 in func (28.8 minutes), 20:30:26 in dcc_off (27.2 minutes) and 20:29:51
+in shift (26.6 minutes), 8% of its 360-minute time-out and about half of 2.0's time.
+runs/signoff.csv holds the run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure
+     - pass; 67,699 synthesized cells, the netlist of 2.0
+   * - bench, coverage, mutants
+     - pass; compressed fill 50%, raw fill 100%; lines 99.52%, branches 99.43%; 27 of 30 mutants
+       caught and 18 of 20 in control logic, as in 2.0
+   * - gatesim, equiv, rtl, crossings
+     - pass; rtl proves 18,465 of 18,505 registers' next states and leaves the rest to 64 random
+       runs of 20,000 cycles
+   * - placement, macros, grid, routing, lvs, drc
+     - pass; 552.8 mm of routed wire (2.0: 540.9 mm), no router violation
+   * - power, ir
+     - pass; 79.71 mW at the workload at TT; drop 0.89% on VDD, 0.74% on VDD_DCC, 0.58% on VSS
+       (estimates)
+   * - corners, parasitics, electrical
+     - pass; worst slew 269 ps (limit 320), worst capacitance 8.7 fF (limit 23.0)
+   * - slack
+     - pass in every mode and corner (54 items): setup +20.1 / +117.0 / +152.3 ps at SS / TT / FF,
+       hold +19.8 / +12.4 / +5.4 ps
+   * - clocks
+     - pass; port registers within 42.4 / 31.2 / 24.7 ps of the mean at SS / TT / FF (limit
+       47.15 ps in func and dcc_off); clock slew 38.4 ps at TT (limit 60 ps)
+   * - sdc, constrained, exceptions, goals
+     - pass
+
 Release 2.0
 -----------
 
