@@ -298,8 +298,49 @@ stage's own estimates, final on sign-off's extraction with the ECO's constraints
      - 1,517
      - +9.1, +6.4
      - +15.0, +6.4
-     - +20.1, +6.0
-     - 16,934 um2
+     - +19.5, +6.0
+     - 16,930 um2
+
+The final layouts' hold buffers by the endpoint they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint served
+     - 2.0
+     - B
+     - C
+     - E
+   * - SI of a stitch
+     - 3,591
+     - 3,034
+     - 259
+     - 119
+   * - SI from a scan input
+     - 20
+     - 14
+     - 14
+     - 8
+   * - D from a register
+     - 288
+     - 239
+     - 625
+     - 79
+   * - D from a port
+     - 2,203
+     - 1,133
+     - 1,338
+     - 1,108
+   * - SRAM pins
+     - 1
+     - 101
+     - 183
+     - 136
+   * - D from logic and other logic inputs
+     - 229
+     - 61
+     - 620
+     - 67
 
 Notes on the runs:
 
@@ -316,7 +357,7 @@ Notes on the runs:
   ``u_tile.phase``, ahead of its setup path. Global routing's setup repair took it back.
 * D. Margins of 1 and 3 ps in place of 5 changed almost nothing, which showed the padding.
 * E. With the margins in the hold uncertainty, global routing adds 121 buffers. Global routing
-  with a margin of 1 ps gave 201, with the same final setup and hold. The clock tree stage's
+  with a margin of 1 ps gave 201, with final setup +20.1 and hold +6.0 ps. The clock tree stage's
   1,396 buffers serve mostly the 552 port inputs (1,108 buffers), whose capturing registers are
   clocked well after the mean arrival that port delays count from.
 
@@ -329,3 +370,63 @@ tree stage, the 1,924 clock gates and 568 clock buffers have the same names and 
 the 2,493 clock nets the same 23,517 pins, and the tree report gives the same latency (320.5 to
 345.0 ps), skew (24.5 ps) and wire (38,749 um). Legalisation after repair moved 51 clock cells by
 up to 1.89 um.
+
+Release run
+-----------
+
+The release run of commit c30c6da (``make signoff`` from a clean checkout, runs/signoff.rst) built
+this flow from an empty build folder and ended SIGNOFF PASS. Its flow gave the figures of run E
+exactly, and ``make check_hold_buffers`` wrote::
+
+   1517 hold buffers in build/layout/final.def, limit 3166
+   HB1xp67_ASAP7_75t_R      384
+   HB2xp67_ASAP7_75t_R      456
+   HB3xp67_ASAP7_75t_R      556
+   HB4xp67_ASAP7_75t_R       14
+   BUFx2 and BUFx4          107
+   PASS 1517 hold buffers, within the limit of 3166
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0 (51718c3)
+     - 2.1 (c30c6da)
+   * - Hold buffers, clock tree / global routing / ECO
+     - 3,653 / 1,257 / 1,422
+     - 1,396 / 121 / 0
+   * - Stitches behind different gates
+     - 12,213
+     - 2,351
+   * - Cells in the final netlist
+     - 76,907
+     - 72,114
+   * - Design area of the final layout, utilisation
+     - 17,289 um2, 54.4%
+     - 16,930 um2, 53.2%
+   * - Routed wire
+     - 540.9 mm
+     - 552.8 mm
+   * - Sign-off setup at SS / TT / FF (ps)
+     - +16.5 / +121.4 / +166.5
+     - +20.1 / +117.0 / +152.3
+   * - Sign-off hold at SS / TT / FF (ps)
+     - +21.4 / +15.2 / +9.8
+     - +19.8 / +12.4 / +5.4
+   * - Flow's final, sign-off's extraction, setup at SS and hold at FF (ps)
+     - not made
+     - +19.5, +6.0
+   * - Port registers against the mean arrival at SS
+     - 41.9 ps
+     - 42.4 ps
+
+The die and the placement are those of 2.0, so the fewer buffers lower the utilisation from 54.4%
+to 53.2%. Sign-off's worst hold at FF, +5.4 ps, is a scan input path (scan_in[3] to the new first
+flop of chain 3), which the flow's final report read at +6.7 ps. The whole difference is the port
+reference register, 1.24 ps on this path and on the worst ``exp_data`` path alike, within the
+ECO's 3 ps margin at input ports. The two worst register paths, both stitches, read within
+0.03 ps of sign-off (+6.02 and +6.26 ps in the flow, +6.02 and +6.24 ps in sign-off).
+
+Not run on this layout: timing at TT in the flow, and the hold timer's correlation by class, which
+rests on the 2.0 layout. The hand-off SPEF and timing views are still written from the router's
+own extraction.
