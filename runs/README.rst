@@ -178,3 +178,22 @@ rest on their typical-only view and are estimates.
      - 0 router
      - 31,725 core, 54.4% used
      - signoff.rst, layout_2.0.rst
+   * - Release 2.1 flow runs A to E on the 2.0 placement and tree: the ECO on sign-off's extraction,
+       the hold cells, the chains stitched by clock, margins by class (6,332 to 1,517 hold buffers)
+     - GDS
+     - +19.5 flow on sign-off's extraction (run E)
+     - 0
+     - +6.0 flow on sign-off's extraction (FF)
+     - 26 edges after repair (run E)
+     - 0 router
+     - 16,930 design area, 53.2% used
+     - layout_2.1.rst
+   * - Release 2.1, release run of c30c6da with the lock compared
+     - GDS, whole sign-off
+     - +20.1 sign-off (SS)
+     - 0
+     - +5.4 sign-off (FF)
+     - 26 edges after repair
+     - 0 router
+     - 31,808 core, 53.2% used
+     - signoff.rst, layout_2.1.rst
