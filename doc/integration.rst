@@ -7,19 +7,28 @@ signal pins on the north, south and west edges and feeds its supplies through bu
 on M9. Behaviour at the ports is specified in the interface specification, and the units, floorplan and
 grid in the design plan.
 
+The layout handed off is release 2.1. It keeps the RTL, placement and clock tree of release 2.0 and
+repairs hold by class, so its final layout holds 1,517 hold buffers where 2.0 held 6,332, and its
+final netlist 72,114 cells where 2.0 had 76,907. The pins, outline, bump array and VDD_DCC region are
+those of 2.0, and the LEF view is the same file, so a chip floorplan built around 2.0 needs no change.
+The chip must take the new netlist, GDS, timing views, SPEF, hand-off constraints and chain order
+file. The chains keep their flops, but the order within each chain is new (Test, below), and so are
+the reference registers of the hand-off constraints.
+
 Release 2.0 gates the clock of all 20 macro ports and of most registers to cut power, and it is a new
-layout of that RTL at 54% utilisation. The clock gates are described in doc/clock_gating.rst. The
+layout of that RTL at 54% utilisation. The clock gates are described in the clock gating notes. The
 behaviour at the ports, the pins, their order and their layers are those of release 1.1. The outline,
-bump array, VDD_DCC region, clock tree, scan chains and the hand-off's reference registers are new,
-so a chip floorplan built around 1.x must take the new abstract and bump map.
+bump array, VDD_DCC region, clock tree and scan chains of 2.0 are new against 1.x, so a chip
+floorplan built around 1.x must take the new abstract and bump map.
 
-Figures that depend on the layout come from the 2.0 release run, ``make signoff`` on a clean clone of
-commit 51718c3, which ended SIGNOFF PASS, unless a section names another source. Its die is
-221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um margin, at 54.4% utilisation
-by the floorplan check.
+Figures that depend on the layout come from the 2.1 release run, ``make signoff`` on a clean clone of
+commit c30c6da with an empty build folder, which ended SIGNOFF PASS, unless a section names another
+source. Its die is 221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um margin, as
+in 2.0, at 53.2% utilisation by the floorplan check (2.0: 54.4%), since the placement is that of 2.0
+and the hold buffers are fewer.
 
-Release 1.1 (commit 4fc2484) was the 1.0 layout with a functional ECO, on a die of
-225.99 x 150.66 um.
+Release 2.0 (commit 51718c3) stays signed off. Release 1.1 (commit 4fc2484) was the 1.0 layout with
+a functional ECO, on a die of 225.99 x 150.66 um.
 
 Abstract
 --------
@@ -27,7 +36,8 @@ Abstract
 The LEF view has every signal pin on the die edge and the three supplies as M9 pins. It blocks M1 to
 M9 over the whole die, so the chip routes nothing across the block. The pin sides and layers are set by
 flow/pins.tcl and held by scripts/check_floorplan.tcl in CI and on the final layout. On each edge the
-release layout has the same pins in the same order and on the same layers as the 1.1 release layout.
+release layout has the same pins in the same order and on the same layers as the 1.1 release layout,
+and the pins of 2.1 stand exactly where those of 2.0 do.
 Pins are spread evenly along their edge segment, so their coordinates move with the outline.
 
 .. list-table::
@@ -92,12 +102,11 @@ Both supplies are at the same voltage (0.63 V at SS), so the block has no level 
 must be switched outside the block, since the block holds no power switch.
 
 Bump sites stand on a 40 um array of whole 16 um pads, centred on the die in each direction. On the
-2.0 die that gives 6 columns and 4 rows, with the first site 10.565 um from the west edge and
-13.71 um from the south edge, so the sites lie at x = 10.565 to 210.565 um and y = 13.71 to
-133.71 um and all
-pads lie wholly on the die. VSS and supply sites alternate in a checkerboard with VSS at the
-lower-left site. A supply site whose centre lies in the VDD_DCC region carries VDD_DCC, every other
-supply site VDD. The release run's floorplan stage reports 24 whole pads (12 VSS, 9 VDD, 3 VDD_DCC).
+die of 2.0 and 2.1 that gives 6 columns and 4 rows, with the first site 10.565 um from the west edge
+and 13.71 um from the south edge, so the sites lie at x = 10.565 to 210.565 um and y = 13.71 to
+133.71 um and all pads lie wholly on the die. VSS and supply sites alternate in a checkerboard with
+VSS at the lower-left site. A supply site whose centre lies in the VDD_DCC region carries VDD_DCC,
+every other supply site VDD. The release run's floorplan stage reports 24 whole pads (12 VSS, 9 VDD, 3 VDD_DCC).
 The sites are listed by ``bump_sites`` in flow/setup.tcl, and scripts/bump_sources.py turns the same
 rule into the source points of the drop analysis, so the chip's bump map must follow this rule or the
 drop figures below no longer hold. The M8 and M9 meshes follow the array, so every pad covers two
@@ -119,7 +128,7 @@ flags, all enabled by ``u_sequencer/clamp_open``. Inputs into PD_DCC need no cla
 two NOR gates in PD_TOP (``scan_clamp_6``, ``scan_clamp_7``) that hold scan_out[6] and scan_out[7]
 low outside test mode. They are written after the UPF and are not named in it.
 
-Clock gates follow their domain. The 699 gates of ``u_dcc``, the two metadata macro gates among them,
+Clock gates follow their domain. The 697 gates of ``u_dcc``, the two metadata macro gates among them,
 are VDD_DCC cells in the region with enables from the same domain. The gate of the whole domain
 (``u_dcc_clock_gate``), which stops the DCC clock at power-down, is a VDD cell in PD_TOP.
 
@@ -127,8 +136,8 @@ are VDD_DCC cells in the region with enables from the same domain. The gate of t
 in the region with its supply pins on VDD_DCC, every clamp and every other cell outside it on VDD,
 and no signal of PD_DCC reaching PD_TOP except through a clamp. Buffers that the flow adds to the
 domain's nets and clock branch carry no hierarchy in their names, so they take the domain of the
-region's group. In the release run the check passes with 54,914 cells in PD_DCC, 2 macros among
-them, and 122,764 in PD_TOP, 375 clamp gates among them (the counts include fill and tap cells). It
+region's group. In the release run the check passes with 54,310 cells in PD_DCC, 2 macros among
+them, and 121,116 in PD_TOP, 376 clamp gates among them (the counts include fill and tap cells). It
 refuses a region cell moved onto VDD, an intake cell moved onto VDD_DCC and a bypassed clamp.
 
 The chip's power controller drives a four-phase handshake on pwr_dcc_req and pwr_dcc_ack,
@@ -185,22 +194,50 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps, with derates of 5% early a
 the macros. In func and dcc_off the case analysis holds test_mode and scan_en at 0, and dcc_off also
 holds the clamps closed at their enable flop. Shift holds both at 1.
 
-The mean is taken over the rising-edge register clock pins of the tree, macros and clock gates
-aside, each at the midpoint of its early and late arrival. In the release run
-(``make check_clock_ports``, hand-off SPEF) it is taken over 18,524 pins and is 304.7 ps at SS,
-227.8 ps at TT and 183.7 ps at FF after the clk pin. The 605 port registers lie within 41.2, 30.5
-and 24.2 ps of it at those corners, inside the check's window of 47.2 ps (5% of the period). The
-farthest is ``u_bist.bist_fail[2]``, whose scan input comes from scan_in[2]; the sign-off's clocks
-check reads 41.9 ps at SS on ``u_bist.bist_fail[8]``. A chip
-register that talks to the block should therefore see its clock about that much later than the
-block's clk pin does, so that the budgets above hold as planned.
+The mean is taken over the 18,524 rising-edge register clock pins of the tree, macros and clock
+gates aside, each at the midpoint of its early and late arrival. Our own check (``make
+check_clock_ports``) times it on the hand-off SPEF, and the sign-off's clocks check on its own
+extraction. In the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at the registers (release run)
+     - SS
+     - TT
+     - FF
+   * - Mean arrival after the clk pin, hand-off SPEF
+     - 305.9 ps
+     - 228.8 ps
+     - 184.5 ps
+   * - Mean arrival after the clk pin, sign-off
+     - 307.4 ps
+     - 230.4 ps
+     - 186.2 ps
+   * - Farthest of the 605 port registers from the mean, hand-off SPEF
+     - 41.7 ps
+     - 30.6 ps
+     - 24.1 ps
+   * - Farthest port register from the mean, sign-off
+     - 42.4 ps
+     - 31.2 ps
+     - 24.7 ps
+
+Both stay inside the window of 47.2 ps (5% of the period), and sign-off finds none of its 908 port
+registers outside it. The farthest register is a BIST result flop in both, ``u_bist.bist_fail[2]``
+(whose scan input comes from scan_in[2]) in our check and ``u_bist.bist_fail[0]`` in sign-off's.
+The clock slew at the registers is at most 38.4 ps at TT in sign-off, against the specification's
+60 ps. A chip register that talks to the block should see its clock about one mean arrival later
+than the block's clk pin does, so that the budgets above hold as planned.
 
 A clock gate's enable is timed against the clock at the gate, which the tree reaches earlier than
 the registers behind it, so an enable path has less time than a register path. This matters most for
-the gates whose enables come from exp_valid and l2w_ready. In the release run the router's timer gives
-the worst enable slack as +34.8 ps for the intake's gates (from exp_valid), +50.8 ps for the
-burst writer's (from l2w_ready) and +30.2 ps overall (``u_dcc.u_metadata``). At TT and FF the
-sign-off's worst setup path runs from exp_valid to the enable of ``u_intake.clockgate$_1``.
+the gates whose enables come from exp_valid and l2w_ready. In the release run the flow's final
+report on sign-off's extraction gives the worst enable slack as +43.2 ps for the intake's gates
+(from exp_valid), +37.0 ps for the burst writer's (from l2w_ready) and +31.7 ps overall
+(``u_dcc.u_metadata.clockgate$_3``). On the router's own extraction, which the hand-off views are
+written from, the same gates read +43.9, +28.1 and +22.5 ps. At TT and FF the sign-off's worst setup
+path runs from exp_valid to the enable of ``u_intake.clockgate$_5``.
 
 The sign-off slack comes from the release run's slack and electrical checks. Slew and capacitance
 met their limits there in every mode and corner.
@@ -213,17 +250,17 @@ met their limits there in every mode and corner.
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +16.5 ps
-     - +121.4 ps
-     - +166.5 ps
+     - +20.1 ps
+     - +117.0 ps
+     - +152.3 ps
    * - Hold, every mode
-     - +21.4 ps
-     - +15.2 ps
-     - +9.8 ps
+     - +19.8 ps
+     - +12.4 ps
+     - +5.4 ps
    * - Setup, shift
-     - +9,073.5 ps
-     - +9,205.3 ps
-     - +9,278.7 ps
+     - +9,032.1 ps
+     - +9,176.1 ps
+     - +9,250.3 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
@@ -238,24 +275,26 @@ the port registers, so each corner has its own file. In the release run the refe
    * - Corner
      - Reference clock pin
    * - SS
-     - ``u_dcc.u_encoder.line_data[213]$_DFFE_PP_/CLK``
+     - ``u_dcc.u_encoder.line_data[900]$_DFFE_PP_/CLK``
    * - TT
-     - ``u_tile.u_raw_reader.hold_data[121]$_DFFE_PP_/CLK``
+     - ``u_burst.l2w_data[29]$_DFFE_PP_/CLK``
    * - FF
-     - ``u_config.stage_data[483]$_DFF_P_/CLK``
+     - ``u_dcc.u_encoder.queue[241]$_DFFE_PP_/CLK``
 
-The SS register lies in PD_DCC behind the DCC clock gate, the other two in PD_TOP. Each corner's
-register is the same in func, dcc_off and shift, and the dcc_off files time with it as the others
-do (check_handoff_sdc below). The references are picked anew on each
-layout, and all three changed from 1.1.
+The SS and FF registers lie in PD_DCC behind the DCC clock gate, the TT register in PD_TOP. Each
+corner's register is the same in func, dcc_off and shift, and the dcc_off files time with it as the
+others do (check_handoff_sdc below). The references are picked anew on each layout, and all three
+changed from 2.0.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
 and once with the hand-off file, and fails on a difference over 1 ps in worst setup or hold slack or
-in the slack through any port. In the release run every one of the 9 pairs agrees within 1 ps. The
-router's timer reads worst setup +11.6 / +122.0 / +164.6 ps and hold +22.0 / +15.8 / +10.1 ps at
-SS / TT / FF in func and dcc_off, and shift setup +9,068.6 ps at SS. Note that it reads the worst
-setup at SS about 5 ps worse than sign-off does. A copy with the write port's output
-budget 10 ps over is refused.
+in the slack through any port. Both sides of each pair time the hand-off SPEF. In the release run
+every one of the 9 pairs agrees within 1 ps, over 905 timed ports in func and dcc_off and 907 in
+shift, and the worst slacks agree to 0.01 ps. The router's timer reads worst setup
++6.4 / +115.5 / +151.6 ps and hold +19.9 / +12.5 / +6.1 ps at SS / TT / FF in func and dcc_off, and
+shift setup +9,018.4 ps at SS. It reads setup at SS 13.7 ps worse than sign-off does, because of the
+extraction (Caveats). A copy with the write port's output budget 10 ps over is refused, and so is
+a file that sources the sign-off command's helper.
 
 Test
 ----
@@ -287,16 +326,25 @@ the scan shift simulation passed on all 8 chains in 3,536 shift cycles.
      - PD_DCC
      - 3,015 and 3,016
 
-The chain order file, ``gbuffer_writer_scan_chains.txt``, goes with the hand-off views. For each
-chain it holds a line ``chain N DOMAIN LENGTH FIRST LAST`` (domain ``default`` or ``dcc``) and then
-the chain's flops from scan_in to scan_out, one instance name a line, with brackets escaped as in the
-DEF. The floorplan check refuses a final layout whose traced chains differ from it.
+The chain order file, ``gbuffer_writer_scan_chains.txt``, goes with the hand-off views. The clock
+tree stage writes it when it stitches the chains again, and the flow copies it to the hand-off
+unchanged. For each chain it holds a line ``chain N DOMAIN LENGTH FIRST LAST`` (domain ``default``
+or ``dcc``), followed by the chain's flops from scan_in to scan_out, one instance name a line,
+indented by two spaces and with brackets escaped as in the DEF. The release run's file begins::
 
-In release 2.1 each chain keeps the flops it has in 2.0, and a build of the 2.1 flow gives the
-lengths above. The clock tree stage stitches the chains again once the tree stands and orders each
-chain by clock gate and leaf buffer, so that it visits the flops of one gate, or the ungated flops
-of one leaf buffer, one after another. That stage writes the chain order file, so the order within
-a chain differs from 2.0 and a chip test flow must take the file of its own release.
+   chain 0 default 2075 u_burst.u_data_queue.rdata\[14\]$_DFFE_PP_ u_tile.u_raw_reader.hold_data\[144\]$_DFFE_PP_
+     u_burst.u_data_queue.rdata\[14\]$_DFFE_PP_
+     u_burst.u_data_queue.rdata\[10\]$_DFFE_PP_
+
+The floorplan check traces each chain from its scan input on the final layout and refuses a layout
+whose chains differ from the file. In the release run it found all 8 chains, 18,484 flops, in the
+file's order.
+
+Release 2.1 keeps the flops and the length of every chain from 2.0. The clock tree stage orders
+each chain by clock gate and leaf buffer, so that it visits the flops of one gate, or the ungated
+flops of one leaf buffer, one after another. The order within each chain therefore differs from
+2.0, and six of the eight chains start at a new flop, so a chip test flow must take the file of
+2.1.
 
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
@@ -341,21 +389,23 @@ workload's own power. Its solve counts from the bump pads on M9 down to the cell
 above the pads (bumps, package and, for VDD_DCC, the chip's power switch) is the chip's.
 
 The sign-off's drop solve of the release run, on the workload's activity with the macros at the
-specification's power and the 24 bump sites above as sources:
+specification's power and the 24 bump sites above as sources, gives these figures. They are
+estimates, since the macros' power rests on their typical-only views and the specification's
+figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (sign-off)
+     - Worst drop (sign-off, estimate)
      - Share of 0.7 V
      - Held to
    * - VDD
-     - 6.17 mV
-     - 0.88%
+     - 6.20 mV
+     - 0.89%
      - 2.4%
    * - VDD_DCC
-     - 5.19 mV
+     - 5.15 mV
      - 0.74%
      - 2.4%
    * - VSS
@@ -366,9 +416,11 @@ specification's power and the 24 bump sites above as sources:
 A sparser bump array, or a bump map that does not follow the rule above, raises the block's drop and
 leaves less of the 3% to the chip.
 
-The design plan holds release 2.0 to 100.0 mW on the compressed-fill workload at the typical corner,
-against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 80.02 mW for
-2.0 in its release run (runs/power_2.0.rst).
+The design plan holds the block to 100.0 mW on the compressed-fill workload at the typical corner,
+against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 79.71 mW for
+2.1 in its release run, against 80.02 mW for 2.0, and idle power is 15.509 mW, 17.8% of 1.1's
+87.304 mW (Power of release 2.1). Both are estimates, because the macros' power rests on their
+typical-only views and on fixed estimates.
 
 Spare cells
 -----------
@@ -388,7 +440,11 @@ AO22x1 with one of the group's inverters on the select stands in for one.
 * Groups in the region are VDD_DCC cells of PD_DCC, the rest VDD cells of PD_TOP.
 
 doc/spare_cells.csv lists the spare cells with their name, cell, place, orientation and supply. It is
-written by ``make spare_list`` from the final DEF and matches the release layout cell for cell.
+written by ``make spare_list`` from the final DEF, and the list in the repository was written from
+the 2.0 release layout. On the 2.1 layout every spare keeps its name, cell and supply, but the
+legalisation after hold repair moved 72 of them, in 20 groups, by up to 1.51 um, and 34 of those
+sit in another row with the other orientation. Take the places from the 2.1 final DEF, or write the
+list again from it, before a metal-only change.
 
 A metal-only change cuts a spare's inputs from its group's tie net and wires them and its output to
 the logic it joins, on the metal and via layers only. A spare must serve logic of the same domain. A
@@ -402,12 +458,18 @@ Caveats
   derate, and their power is the specification's estimate. Every timing and IR figure here is
   therefore an estimate, and so are the macro arcs of the block's Liberty views.
 * The GDS holds the SRAM macros as empty cells, since the kit's macros have no layout.
-* Release 1.1 is signed off at commit 4fc2484 and release 2.0 at commit 51718c3 (runs/signoff.rst).
+* Release 1.1 is signed off at commit 4fc2484, release 2.0 at commit 51718c3 and release 2.1 at
+  commit c30c6da (Release runs).
+* The hand-off SPEF and timing views are written from the router's own extraction
+  (flow/handoff.tcl), which reads about 11% more capacitance than sign-off's (101.0 against
+  91.3 pF on the 2.1 layout). They therefore read setup worse than sign-off does. On those SPEFs
+  ``make check_handoff_sdc`` reads func setup at SS +6.4 ps where sign-off reads +20.1 ps. Hold
+  reads within 0.1 ps of sign-off at SS and TT, and 0.7 ps better at FF (+6.1 against +5.4 ps).
 * The block's Liberty views are written from the func constraints without the driving cell, one
   corner a session.
 * In shift the case analysis holds scan_en at 1, and with it the test enable of every clock gate.
   A timer that passes no clock edge through a gate held open that way (OpenSTA, for one) leaves the
   registers behind the gates, the shift files' reference registers among them, without a clock.
   The sign-off's shift figures above time them.
-* The port registers lie within 41.2 ps of the mean clock arrival at SS, against a window of
-  47.2 ps. The farthest are the BIST result flops behind the bist_fail outputs.
+* The port registers lie within 42.4 ps of the mean clock arrival at SS in sign-off, against a
+  window of 47.2 ps. The farthest are the BIST result flops behind the bist_fail outputs.
