@@ -362,9 +362,19 @@ hunting faults in operation, at mode and corner changes, and against the budgets
      - make check_floorplan and check_final, and check_floorplan_fails, which refuses a chain order
        file with flops 1000 and 1001 of chain 3 swapped
 
-H4 is covered now, and its failing case has been seen to fail. H1 and H2 are covered on the 2.0
-layout by the 2.1 layout record, while their sign-off figures wait for the 2.1 release run, which
-has not been made yet. H3 waits for that run alone.
+The 2.1 release run (``make signoff`` from a clean checkout of c30c6da) ended SIGNOFF PASS and gave
+the sign-off figures of H1 to H3 (the 2.1 layout record, section Release run):
+
+* H1. Sign-off hold at FF is +5.4 ps, on a scan input path (scan_in[3] to the first flop of chain 3)
+  that the flow's final report read at +6.7 ps on sign-off's extraction. The 1.24 ps between them
+  is the port reference register, within the ECO's 3 ps margin at input ports. The two worst
+  register paths read within 0.03 ps of sign-off.
+* H2. Sign-off setup at SS is +20.1 ps, above the +10 ps that the plan asks for.
+* H3. The workload draws 79.71 mW against 2.0's 80.02 mW, and idle power is 15.509 mW against
+  15.502 mW, 17.8% of 1.1's. Both are estimates, because the macros rest on their typical-only
+  views.
+
+H4 is covered, and its failing case has been seen to fail.
 
 Open cases
 ----------
