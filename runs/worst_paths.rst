@@ -6,9 +6,8 @@ Release 2.1
 
 These are the worst paths that the sign-off timing check reported on the 2.1 layout, in the release
 run of commit c30c6da (``make signoff`` from a clean checkout), with the sign-off command's own
-extraction and 5% OCV. That run was still going when we wrote this section, so the figures are those
-of its timing check, and the run's final verdict is not given here. None of the paths below touches
-an SRAM macro.
+extraction and 5% OCV. That run ended SIGNOFF PASS (Release runs, section Release 2.1). None of the
+paths below touches an SRAM macro.
 
 Release 2.1 keeps the RTL, placement and clock tree of 2.0. The scan chains are stitched again by
 clock gate in the clock tree stage, which gave six of the eight chains a new first flop, and hold
