@@ -11,11 +11,12 @@ review, row H3).
 We measured 2.1 the same way as 2.0 (Power of release 2.0): the sign-off's power check on the
 workload (``test=workload`` on the final netlist, the routed layout with its extracted parasitics,
 at TT) and the project's idle run (``make idle``). The 2.1 figures come from the 2.1 release run
-(``make signoff`` from a clean checkout of c30c6da), and the 2.0 figures from the 2.0 release run
-(clean checkout of 51718c3). ``scripts/power_breakdown.py`` split both runs by part, with the
-options given in Power of release 1.1, and its tables were compared but are not kept here. Every
-figure that includes the SRAM macros rests on their typical-only Liberty views and on the fixed
-estimates of the specification's limits, and is an estimate.
+(``make signoff`` from a clean checkout of c30c6da), which ended SIGNOFF PASS (Release runs, section
+Release 2.1), and the 2.0 figures from the 2.0 release run (clean checkout of 51718c3).
+``scripts/power_breakdown.py`` split both runs by part, with the options given in Power of release
+1.1, and its tables were compared but are not kept here. Every figure that includes the SRAM
+macros rests on their typical-only Liberty views and on the fixed estimates of the specification's
+limits, and is an estimate.
 
 Workload
 --------
