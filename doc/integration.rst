@@ -441,10 +441,9 @@ AO22x1 with one of the group's inverters on the select stands in for one.
 
 doc/spare_cells.csv lists the spare cells with their name, cell, place, orientation and supply. It is
 written by ``make spare_list`` from the final DEF, and the list in the repository was written from
-the 2.0 release layout. On the 2.1 layout every spare keeps its name, cell and supply, but the
+the 2.1 release layout. Against 2.0 every spare keeps its name, cell and supply, but the
 legalisation after hold repair moved 72 of them, in 20 groups, by up to 1.51 um, and 34 of those
-sit in another row with the other orientation. Take the places from the 2.1 final DEF, or write the
-list again from it, before a metal-only change.
+sit in another row with the other orientation.
 
 A metal-only change cuts a spare's inputs from its group's tie net and wires them and its output to
 the logic it joins, on the metal and via layers only. A spare must serve logic of the same domain. A
