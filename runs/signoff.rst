@@ -29,7 +29,8 @@ and ``make signoff`` exited 0. Release 2.1 is signed off at commit c30c6da. The 
 none of the 6 locked files missing or changed. The timing audit wrote its scripts at 20:03:14 and
 closed its logs at 20:32:03 in func (28.8 minutes), 20:30:26 in dcc_off (27.2 minutes) and 20:29:51
 in shift (26.6 minutes), 8% of its 360-minute time-out and about half of 2.0's time.
-runs/signoff.csv holds the run's figures.
+runs/signoff.csv holds the run's figures. CI (``.ci/run``) passed on a clean clone of commit 03d3783,
+which differs from c30c6da in records only, in 816 s.
 
 .. list-table::
    :header-rows: 1
