@@ -109,6 +109,19 @@ release_2.0:
 	$(call release_make,$(RELEASE_2_0_DIR)) final
 	cd $(RELEASE_2_0_DIR)/tree && sha256sum -c $(CURDIR)/release/2.0/netlist.sha256 $(CURDIR)/release/2.0/layout.sha256
 
+# Release 2.1 is built in the same way from release/2.1 and tools/release_2.1, and must match the
+# checksums of its release run (commit c30c6da).
+RELEASE_2_1_DIR := build/release_2.1
+
+stage_release_2_1 = rm -rf $(1)/tree && mkdir -p $(1)/tree $(1)/build && cp -a release/2.1/. $(1)/tree && \
+  rm -f $(1)/tree/README.rst $(1)/tree/netlist.sha256 $(1)/tree/layout.sha256 && \
+  cp -a tools/release_2.1/. $(1)/tree/tools && ln -s ../build $(1)/tree/build
+
+release_2.1:
+	@$(call stage_release_2_1,$(RELEASE_2_1_DIR))
+	$(call release_make,$(RELEASE_2_1_DIR)) final
+	cd $(RELEASE_2_1_DIR)/tree && sha256sum -c $(CURDIR)/release/2.1/netlist.sha256 $(CURDIR)/release/2.1/layout.sha256
+
 # POWER SOURCES
 # Writes the [power] sources of the sign-off configuration from the bumps over the layout. The
 # grid is complete from the power grid stage on, so a placed layout serves until one is routed.
@@ -204,6 +217,7 @@ help:
 	@echo "make base         release 1.0: its layout from release/1.1 in $(RELEASE_DIR), checksums matched"
 	@echo "make release_1.1  release 1.1: the ECO of the 1.0 layout to GDS and hand-off views, checksums matched"
 	@echo "make release_2.0  release 2.0: its layout from release/2.0 in $(RELEASE_2_0_DIR), checksums matched"
+	@echo "make release_2.1  release 2.1: its layout from release/2.1 in $(RELEASE_2_1_DIR), checksums matched"
 	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
@@ -215,4 +229,4 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth base release_1.1 release_2.0 release_check release_check_fails bumps validate lock bench early ci idle signoff help
+.PHONY: synth base release_1.1 release_2.0 release_2.1 release_check release_check_fails bumps validate lock bench early ci idle signoff help

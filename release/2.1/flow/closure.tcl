@@ -1,0 +1,241 @@
+proc new_instances {old_names} {
+  set known [dict create]
+  foreach name $old_names {
+    dict set known $name 1
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# A new cell that feeds only cells of the region joins it too, leaves first,
+# so that the tree behind the domain's clock gate and the hold buffers in
+# front of its flops are powered with them.
+proc assign_load_domains {old_names} {
+  global region_name
+  set group [[ord::get_db_block] findGroup $region_name]
+  set pending {}
+  foreach inst [new_instances $old_names] {
+    if {[$inst getGroup] ne $group} {
+      lappend pending $inst
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set waiting {}
+    foreach inst $pending {
+      set inside 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach pin [$net getITerms] {
+          if {$pin eq $iterm || ![$pin isInputSignal]} {
+            continue
+          }
+          incr loads
+          if {[[$pin getInst] getGroup] ne $group} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside && $loads} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+      } else {
+        lappend waiting $inst
+      }
+    }
+    set pending $waiting
+  }
+  puts "DOMAINS $joined new cells join region $region_name by their loads"
+}
+
+# Cells of the default domain that repair or the tree left over the region
+# would stop legalisation, so each goes to the nearer open edge of the
+# region, its west edge or its top.
+proc clear_region {} {
+  global region_name region_keepout
+  set block [ord::get_db_block]
+  set group [$block findGroup $region_name]
+  set box [[lindex [[$block findRegion $region_name] getBoundaries] 0] getBox]
+  set gap [dbu [expr {$region_keepout + 0.5}]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq $group || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {![$box overlaps [$cell getBox]]} {
+      continue
+    }
+    set west [expr {[$cell xMax] - [$box xMin] + $gap}]
+    set north [expr {[$box yMax] - [$cell yMin] + $gap}]
+    if {$west < $north} {
+      $inst setLocation [expr {[$box xMin] - $gap - ([$cell xMax] - [$cell xMin])}] [$cell yMin]
+    } else {
+      $inst setLocation [$cell xMin] [expr {[$box yMax] + $gap}]
+    }
+    incr moved
+  }
+  puts "DOMAINS $moved default-domain cells moved off region $region_name"
+}
+
+# CONSTRAINTS
+# From the tree on, every stage reads the flow's constraints, in which scan_en
+# and test_mode are free, so that hold is repaired on the functional and the
+# shift paths at once. Both inputs are constant in every mode that sign-off
+# times and settle over many shift cycles, so their setup at the functional
+# period is left out. At the SRAMs' input pins this timer read hold up to
+# 8.7 ps more optimistic than sign-off's at FF on the first routed layout,
+# so a clock uncertainty of 10 ps on their clock pins adds that to their
+# checks alone.
+proc read_flow_constraints {} {
+  read_sdc $::env(SDC_FLOW)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_max_transition 320 [all_outputs]
+  set_hold_margins 0
+}
+
+# HOLD MARGINS
+# A stage's hold margin is added to the hold uncertainty (8 ps, as in
+# constraints/clock.sdc, and 10 ps at the SRAM clock pins), and input ports
+# may take more through their -min delay. Repair itself then aims just under
+# 0, because with a positive margin the router also pads every endpoint that
+# meets hold narrowly.
+proc set_hold_margins {margin {input_margin 0}} {
+  set_clock_uncertainty -hold [expr {8 + $margin}] [get_clocks clk]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]]} {
+        set_clock_uncertainty -hold [expr {10 + $margin}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_input_delay {*}$::outside -min [expr {$margin - max($margin, $input_margin)}] [all_inputs -no_clocks]
+}
+
+# REPORTS
+# Slack by corner, the tree's skew and latency, and the electrical checks, in
+# the log and in reports/STAGE.rpt.
+proc report_stage {stage} {
+  global build_dir corners
+  set report $build_dir/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  set file [open $report w]
+  puts $file [format "stage %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f ps" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  close $file
+  puts [format "TIMING %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f ps" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  foreach corner $corners {
+    foreach delay {max min} {
+      with_output_to_variable slack [list report_checks -path_delay $delay -scenes $corner -format slack_only]
+      set worst none
+      regexp {clk\s+(-?[0-9.]+)} $slack -> worst
+      puts "TIMING $stage $corner $delay worst $worst ps"
+      set file [open $report a]
+      puts $file "corner $corner $delay worst $worst ps"
+      close $file
+    }
+  }
+  with_output_to_variable text {report_design_area}
+  puts "AREA $stage $text"
+  report_design_area >> $report
+  if {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagated]} {
+    report_clock_skew -digits 1 >> $report
+    report_clock_skew -hold -digits 1 >> $report
+    report_clock_latency -digits 1 >> $report
+    with_output_to_variable text {report_clock_skew -digits 1}
+    puts $text
+    with_output_to_variable text {report_clock_latency -digits 1}
+    puts $text
+  }
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_enables $stage
+}
+
+# CLOCK GATE ENABLES
+# A gate's enable is timed against the gate's own clock, which comes earlier
+# than its flops' clock, so enables are the paths that clock gating shortens.
+# The worst enable of each unit is reported, and the gates whose enable has
+# under 30 ps, so that the RTL can take such an enable from a register.
+proc report_enables {stage} {
+  global build_dir
+  set units [dict create]
+  set short {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]/ENA]
+    set slack [get_property $pin slack_max]
+    set parts [split $name .]
+    set unit [lindex $parts 0]
+    if {[string match u_* [lindex $parts 1]] && [llength $parts] > 2} {
+      append unit .[lindex $parts 1]
+    }
+    if {![dict exists $units $unit] || $slack < [lindex [dict get $units $unit] 1]} {
+      set count [expr {[dict exists $units $unit] ? [lindex [dict get $units $unit] 0] : 0}]
+      dict set units $unit [list $count $slack $name]
+    }
+    dict set units $unit [lreplace [dict get $units $unit] 0 0 [expr {[lindex [dict get $units $unit] 0] + 1}]]
+    if {$slack < 30} {
+      lappend short [list $slack $name]
+    }
+  }
+  set file [open $build_dir/reports/${stage}_enables.txt w]
+  puts $file [format "%-28s %6s %10s  %s" unit gates worst_ps "worst gate"]
+  foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] count slack name
+    puts $file [format "%-28s %6d %10.1f  %s" $unit $count $slack $name]
+  }
+  puts $file "\ngates with under 30 ps of enable slack: [llength $short]"
+  foreach entry [lsort -real -index 0 $short] {
+    puts $file [format "%10.1f  %s" {*}$entry]
+  }
+  close $file
+  puts "ENABLES $stage [dict size $units] units, [llength $short] gates under 30 ps, see reports/${stage}_enables.txt"
+}
+
+# PARASITICS
+# Extraction feeds the timer only through a SPEF file.
+proc extract_for_timing {name} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# HOLD REPAIR
+# The kit's hold buffers stay barred from every other repair, since their
+# weak drive and long delay would slow setup paths.
+proc repair_hold {{setup_margin 0}} {
+  set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin -0.01 -setup_margin $setup_margin
+  set_dont_use $hold_cells
+}
