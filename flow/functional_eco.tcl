@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
+source [file join [file dirname [info script]] .. tools eco_repair.tcl]
 
 # START
 # The released layout, with the patch that takes its netlist to the new RTL.
@@ -270,7 +271,8 @@ check_placement -verbose
 # the release layout's worst path (in the encoder) 7 ps worse than sign-off does, and a margin of
 # 10 ps took 330 more buffers on released paths. Only ends that miss hold are repaired, and those
 # are aimed 10 ps past zero, for what sign-off reads worse than this extraction at the fast
-# corner. New cells join the domain of their loads.
+# corner. New cells join the domain of their loads. The two repair commands stand in
+# tools/eco_repair.tcl, because they take options that only the router has.
 proc route_changes {} {
   global block pins_before build_dir
   set pins_after [net_pins]
@@ -318,8 +320,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   global_route -start_incremental
   set before_repair [instance_names]
   repair_design
-  repair_timing -setup -skip_gate_cloning -skip_cell_moves -skip_placing_again -setup_margin $setup_margin
-  repair_timing -hold -hold_margin 0 -hold_missed_only -hold_beyond 10 -skip_cell_moves
+  repair_eco_timing $setup_margin
   assign_load_domains $before_repair
   assign_domains $before_repair
   set new_cells [llength [new_instances $before_repair]]
