@@ -150,30 +150,35 @@ ci: bench
 	$(MAKE) early
 
 # HOLD BUFFERS
-# The limit is half of the 6,332 hold buffers in the final layout of release 2.0. Both targets read
-# the final and stage layouts as they stand and build nothing, so FLOW_BUILD_DIR can point them at
-# another run's folder.
-HOLD_BUFFER_LIMIT := 3166
+# Release 2.2 allows 1,100 hold buffers in the final layout, room for one on each of the 552 port
+# inputs that capture directly and for 2.1's 409 in other classes, and at most one on any port
+# input. Both targets read the final and stage layouts as they stand and build nothing, so
+# FLOW_BUILD_DIR can point them at another run's folder.
+HOLD_BUFFER_LIMIT := 1100
+HOLD_BUFFER_PORT_LIMIT := 1
 HOLD_BUFFER_STAGES := cts global_route eco
 HOLD_BUFFER_DIR ?= build/checks
-HOLD_BUFFERS := python3 scripts/hold_buffers.py --limit $(HOLD_BUFFER_LIMIT)
+HOLD_BUFFERS := python3 scripts/hold_buffers.py --limit $(HOLD_BUFFER_LIMIT) --port-limit $(HOLD_BUFFER_PORT_LIMIT)
 
 check_hold_buffers:
 	@mkdir -p $(HOLD_BUFFER_DIR)
 	@$(HOLD_BUFFERS) $(FLOW_FINAL_DEF) $(foreach stage,$(HOLD_BUFFER_STAGES),--stage $(stage)=$(FLOW_BUILD_DIR)/$(stage).def) \
-	  --list $(HOLD_BUFFER_DIR)/hold_buffer_list.txt > $(HOLD_BUFFER_DIR)/hold_buffers.txt 2>&1; \
+	  --list $(HOLD_BUFFER_DIR)/hold_buffer_list.txt --ports $(HOLD_BUFFER_DIR)/hold_buffer_ports.txt \
+	  > $(HOLD_BUFFER_DIR)/hold_buffers.txt 2>&1; \
 	  status=$$?; cat $(HOLD_BUFFER_DIR)/hold_buffers.txt; \
 	  if [ $$status -ne 0 ]; then echo "check_hold_buffers FAIL ($(HOLD_BUFFER_DIR)/hold_buffers.txt)"; exit 1; fi
 	@echo "check_hold_buffers PASS ($(HOLD_BUFFER_DIR)/hold_buffers.txt)"
 
 # The check must refuse the final layout with one buffer more than the limit chained in front of an
-# SI pin, counted exactly, and the final layout without its NETS section.
+# SI pin, and with two chained behind the export port input that holds the fewest, each counted
+# exactly, and the final layout without its NETS section.
 check_hold_buffers_fails:
 	@mkdir -p $(HOLD_BUFFER_DIR)/cases
 	@cases=$(HOLD_BUFFER_DIR)/cases; added=$$(( $(HOLD_BUFFER_LIMIT) + 1 )); \
-	$(HOLD_BUFFERS) $(FLOW_FINAL_DEF) > $$cases/final.log 2>&1; \
+	$(HOLD_BUFFERS) $(FLOW_FINAL_DEF) --ports $$cases/final_ports.txt > $$cases/final.log 2>&1; \
 	counted=$$(sed -n 's/^\([0-9]*\) hold buffers in .*/\1/p' $$cases/final.log); \
-	[ -n "$$counted" ] || { echo "check_hold_buffers_fails FAIL: the final layout was not counted, see $$cases/final.log"; exit 1; }; \
+	[ -n "$$counted" ] && [ -s $$cases/final_ports.txt ] \
+	  || { echo "check_hold_buffers_fails FAIL: the final layout was not counted, see $$cases/final.log"; exit 1; }; \
 	python3 tests/cases/hold_buffers_faults.py $(FLOW_FINAL_DEF) $$cases/over.def --add $$added || exit 1; \
 	if $(HOLD_BUFFERS) $$cases/over.def > $$cases/over.log 2>&1; then \
 	  echo "check_hold_buffers_fails FAIL: $$added more hold buffers passed"; exit 1; fi; \
@@ -181,13 +186,23 @@ check_hold_buffers_fails:
 	grep -qx "$$expected" $$cases/over.log \
 	  || { echo "check_hold_buffers_fails FAIL: the longer chain failed for another reason, see $$cases/over.log"; exit 1; }; \
 	echo "check_hold_buffers_fails PASS: refused with '$$expected'"; \
+	read port held <<< "$$(awk 'NR > 1 && /^exp_/' $$cases/final_ports.txt | sort -s -k2,2n | head -n 1)"; \
+	[ -n "$$port" ] || { echo "check_hold_buffers_fails FAIL: no export port input in $$cases/final_ports.txt"; exit 1; }; \
+	over=$$(awk -v limit=$(HOLD_BUFFER_PORT_LIMIT) 'NR > 1 && $$2 > limit' $$cases/final_ports.txt | wc -l); \
+	python3 tests/cases/hold_buffers_faults.py $(FLOW_FINAL_DEF) $$cases/port.def --add 2 --port "$$port" || exit 1; \
+	if $(HOLD_BUFFERS) $$cases/port.def --ports $$cases/port_ports.txt > $$cases/port.log 2>&1; then \
+	  echo "check_hold_buffers_fails FAIL: two hold buffers on port input $$port passed"; exit 1; fi; \
+	expected="FAIL $$(( over + (held <= $(HOLD_BUFFER_PORT_LIMIT)) )) port inputs with more hold buffers than the limit of $(HOLD_BUFFER_PORT_LIMIT)"; \
+	grep -qx "$$expected" $$cases/port.log && grep -qxF "$$port $$(( held + 2 ))" $$cases/port_ports.txt \
+	  || { echo "check_hold_buffers_fails FAIL: the port input case failed for another reason, see $$cases/port.log"; exit 1; }; \
+	echo "check_hold_buffers_fails PASS: $$port with $$(( held + 2 )) refused with '$$expected'"; \
 	python3 tests/cases/hold_buffers_faults.py $(FLOW_FINAL_DEF) $$cases/no_nets.def --drop NETS || exit 1; \
 	if $(HOLD_BUFFERS) $$cases/no_nets.def > $$cases/no_nets.log 2>&1; then \
 	  echo "check_hold_buffers_fails FAIL: a layout without NETS passed"; exit 1; fi; \
 	grep -q "^FAIL .* has no NETS section$$" $$cases/no_nets.log \
 	  || { echo "check_hold_buffers_fails FAIL: the layout without NETS failed for another reason, see $$cases/no_nets.log"; exit 1; }; \
 	echo "check_hold_buffers_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/no_nets.log)'"; \
-	rm -f $$cases/over.def $$cases/no_nets.def
+	rm -f $$cases/over.def $$cases/port.def $$cases/no_nets.def
 
 .PHONY: check_hold_buffers check_hold_buffers_fails
 
@@ -221,7 +236,7 @@ help:
 	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
-	@echo "make check_hold_buffers    hold buffers of the final layout by class, at most $(HOLD_BUFFER_LIMIT)"
+	@echo "make check_hold_buffers    hold buffers of the final layout by class, at most $(HOLD_BUFFER_LIMIT) and $(HOLD_BUFFER_PORT_LIMIT) on a port input"
 	@echo "make idle         idle power of the 2.0 and 1.1 layouts; make check_idle_power compares them"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"

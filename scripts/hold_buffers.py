@@ -460,10 +460,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--limit", type=int, required=True, help="most hold buffers allowed")
+    parser.add_argument("--port-limit", type=int, required=True, help="most hold buffers allowed on one port input")
     parser.add_argument("--stage", type=stage_argument, action="append", default=[],
                         help="STAGE=PATH of an earlier DEF, in flow order")
     parser.add_argument("--region", default="DCC")
     parser.add_argument("--list", help="file for one line per hold buffer")
+    parser.add_argument("--ports", help="file for one line per port input with its hold buffers")
     arguments = parser.parse_args()
 
     try:
@@ -488,9 +490,15 @@ def main():
     beside_logic = 0
     details = {}
     loads_of = Loads(netlist, holds)
+    on_port = collections.Counter()
     for buffer in buffers:
         kind, driver, first = netlist.origin(netlist.net_of(buffer, "A"), holds)
         source = (kind, driver)
+        # A hold buffer sits on a port input when the walk back from its input through buffers and
+        # inverters ends at that port. Every hold buffer between the port and the first other cell
+        # counts, whatever its loads, and none behind logic.
+        if kind == "port":
+            on_port[driver] += 1
         first = first or buffer
         loads = loads_of.of(buffer)
         load_classes = {load: endpoint_class(netlist, load, source) for load in loads}
@@ -535,7 +543,8 @@ def main():
 
     # TABLES
     total = len(buffers)
-    print(f"{total} hold buffers in {arguments.def_file}, limit {arguments.limit}\n")
+    print(f"{total} hold buffers in {arguments.def_file}, limit {arguments.limit}, "
+          f"{arguments.port_limit} on a port input\n")
 
     masters = collections.Counter(layout.masters[buffer] for buffer in buffers)
     table("BY MASTER", ("master", "buffers"), [(master, count) for master, count in sorted(masters.items())])
@@ -575,15 +584,42 @@ def main():
                 print(plain(buffer), layout.masters[buffer], stages.get(buffer, "-"), kind.replace(" ", "_"),
                       relations.get(buffer, "-").replace(" ", "_"), plain(source[1] or "-"), names, file=handle)
 
+    # PORT INPUTS
+    inputs = sorted(port for port, direction in layout.ports.items() if direction == "INPUT")
+    rows = []
+    for low, high, label in ((0, 0, "0"), (1, 1, "1"), (2, 2, "2"), (3, None, "3 or more")):
+        counts = [on_port[port] for port in inputs if on_port[port] >= low and (high is None or on_port[port] <= high)]
+        rows.append((label, len(counts), sum(counts)))
+    rows.append(("total", len(inputs), sum(on_port[port] for port in inputs)))
+    table("BY PORT INPUT", ("hold buffers", "inputs", "buffers"), rows)
+    if arguments.ports:
+        with open(arguments.ports, "w") as handle:
+            print("port hold_buffers", file=handle)
+            for port in inputs:
+                print(port, on_port[port], file=handle)
+
     undecided = [buffer for buffer in buffers if classes[buffer] == "undecided"]
     for buffer in undecided[:10]:
         print(f"undecided: {plain(buffer)}")
 
+    over_ports = sorted((port for port in inputs if on_port[port] > arguments.port_limit),
+                        key=lambda port: (-on_port[port], port))
+    for port in over_ports[:10]:
+        print(f"port input {port}: {on_port[port]} hold buffers")
+    print()
+
+    failed = False
     if total > arguments.limit:
         print(f"FAIL {total} hold buffers, over the limit of {arguments.limit}")
-        return 1
-    print(f"PASS {total} hold buffers, within the limit of {arguments.limit}")
-    return 0
+        failed = True
+    else:
+        print(f"PASS {total} hold buffers, within the limit of {arguments.limit}")
+    if over_ports:
+        print(f"FAIL {len(over_ports)} port inputs with more hold buffers than the limit of {arguments.port_limit}")
+        failed = True
+    else:
+        print(f"PASS no port input with more hold buffers than the limit of {arguments.port_limit}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

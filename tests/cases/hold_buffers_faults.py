@@ -71,6 +71,54 @@ def add_buffers(source, target, count):
     print(f"added {count} hold buffers in front of {name}/SI")
 
 
+# The port's net keeps its name and the pin, and drives the new chain. Its loads move to a new net
+# behind the last buffer, so that everything the port reached before now follows the chain.
+def add_port_buffers(source, target, count, port):
+    largest = 0
+    section = None
+    with open(source) as handle:
+        for line in handle:
+            match = HEADER.match(line)
+            if match:
+                section = match.group(2)
+                continue
+            if line.strip().startswith("END "):
+                section = None
+            elif section == "COMPONENTS":
+                match = COMPONENT.match(line)
+                number = HOLD_NAME.match(match.group(1)) if match else None
+                if number:
+                    largest = max(largest, int(number.group(1)))
+    names = [f"hold{largest + 1 + i}" for i in range(count)]
+    pin = f"( PIN {port} )"
+    port_net = None
+    section = None
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            match = HEADER.match(line)
+            if match:
+                section = match.group(2)
+                writer.write(f"{match.group(1)}{section} {int(match.group(3)) + count} ;\n")
+                continue
+            text = line.strip()
+            if text == "END COMPONENTS":
+                for name in names:
+                    writer.write(f"    - {name} BUFx2_ASAP7_75t_R + SOURCE TIMING + UNPLACED ;\n")
+            elif text == "END NETS":
+                if port_net is None:
+                    sys.exit(f"no net opens with {pin} in NETS")
+                writer.write(f"    - {port_net} {pin} ( {names[0]} A ) + USE SIGNAL ;\n")
+                for index in range(count - 1):
+                    writer.write(f"    - hold_case_port_net_{index} ( {names[index]} Y ) ( {names[index + 1]} A )"
+                                 f" + USE SIGNAL ;\n")
+            elif section == "NETS" and port_net is None and text.startswith("-") and pin in text:
+                port_net = text.split()[1]
+                line = line.replace(f"- {port_net} ", f"- hold_case_port_net_{count - 1} ", 1)
+                line = line.replace(pin, f"( {names[-1]} Y )", 1)
+            writer.write(line)
+    print(f"added {count} hold buffers behind port input {port}")
+
+
 def drop_section(source, target, section):
     inside = found = False
     with open(source) as reader, open(target, "w") as writer:
@@ -93,8 +141,13 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--add", type=int, help="hold buffers to chain in front of one SI pin")
     action.add_argument("--drop", help="section to leave out")
+    parser.add_argument("--port", help="port input to chain the added buffers behind, in place of an SI pin")
     arguments = parser.parse_args()
-    if arguments.add is not None:
+    if arguments.port is not None and arguments.add is None:
+        parser.error("--port needs --add")
+    if arguments.port is not None:
+        add_port_buffers(arguments.source, arguments.target, arguments.add, arguments.port)
+    elif arguments.add is not None:
         add_buffers(arguments.source, arguments.target, arguments.add)
     else:
         drop_section(arguments.source, arguments.target, arguments.drop)
