@@ -15,12 +15,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 ENCODER_BYTES ?= 16
 
 # LAYOUT
-# The flow, check and hand-off targets work on the release 2.0 layout of the current RTL. Releases
-# 1.0 and 1.1 are built by their own targets below.
+# The flow, check and hand-off targets work on the layout of the current release, whose number
+# RELEASE gives to the files measured from it (idle power). Earlier releases are built by their own
+# targets below.
 LAYOUT ?= new
 ifneq ($(LAYOUT),new)
 $(error LAYOUT=$(LAYOUT) is gone: make base builds release 1.0 and make release_1.1 builds release 1.1)
 endif
+RELEASE := 2.2
 FLOW_BUILD_DIR := build/layout
 
 # SHARED WITH THE FLOW
@@ -207,8 +209,8 @@ check_hold_buffers_fails:
 .PHONY: check_hold_buffers check_hold_buffers_fails
 
 # IDLE POWER
-# Release 2.0 idles at a quarter of 1.1's power or less, measured the same way on both layouts, so
-# the 1.1 layout is built too.
+# The current layout idles at a quarter of 1.1's power or less, measured the same way on both
+# layouts, so the 1.1 layout is built too. Each run is named after its layout.
 idle: final
 	$(MAKE) release_1.1
 	$(MAKE) idle_power IDLE_NAME=1.1
@@ -237,7 +239,7 @@ help:
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
 	@echo "make check_hold_buffers    hold buffers of the final layout by class, at most $(HOLD_BUFFER_LIMIT) and $(HOLD_BUFFER_PORT_LIMIT) on a port input"
-	@echo "make idle         idle power of the 2.0 and 1.1 layouts; make check_idle_power compares them"
+	@echo "make idle         idle power of the $(RELEASE) and 1.1 layouts; make check_idle_power compares them"
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
 	@echo "make check_handoff_sdc | check_domains    hand-off SDC against constraints/, final layout against the UPF"
