@@ -1,16 +1,17 @@
 # IDLE POWER
 # The final netlist idles in poppy after a reset and a FLUSH, and laypnr reports the power of the
 # final layout at TT on that run's activity. Macros count with their Liberty power alone.
-# IDLE_NAME=1.1 takes the layout that make release_1.1 builds, and IDLE_NETLIST, IDLE_ODB and
-# IDLE_SPEF can name another copy.
+# The run is named after the layout measured, by default the current release (RELEASE in the
+# Makefile). IDLE_NAME=1.1 takes the layout that make release_1.1 builds, and IDLE_NETLIST, IDLE_ODB
+# and IDLE_SPEF can name another copy.
 POWER_DIR := build/power
-IDLE_NAME ?= 2.0
+IDLE_NAME ?= $(or $(RELEASE),$(error RELEASE names no current layout, so the idle run has no name))
 IDLE_NETLIST ?= $(if $(filter 1.1,$(IDLE_NAME)),$(or $(RELEASE_DIR),build/release_1.1)/build/eco,$(FLOW_BUILD_DIR))/final.v
 IDLE_ODB ?= $(IDLE_NETLIST:.v=.odb)
 IDLE_SPEF ?= $(IDLE_NETLIST:.v=.spef)
 IDLE_RUN = $(POWER_DIR)/idle_$(IDLE_NAME)
 
-# 2.0 must idle at a quarter of 1.1 or less.
+# The current layout must idle at a quarter of 1.1 or less.
 IDLE_REFERENCE ?= $(POWER_DIR)/idle_1.1.txt
 IDLE_SHARE_MAX := 0.25
 
