@@ -44,8 +44,14 @@ proc read_libraries {{corners SS}} {
     }
     return
   }
+  # The timer times only the arcs of the first library read for a cell, and
+  # maps the later corners onto them. The FF libraries of the RVT XOR2,
+  # XNOR2 and HAxp5 cells hold a non-unate arc that the SS ones lack, so FF
+  # is read first, as sign-off reads it alone. At SS that arc keeps its FF
+  # tables, which only shortens early delays there.
   define_corners {*}$corners
-  foreach corner $corners {
+  set fast [lsearch -all -inline -exact $corners FF]
+  foreach corner [concat $fast [lsearch -all -inline -not -exact $corners FF]] {
     foreach lib [liberty_files $corner] {
       read_liberty -corner $corner $lib
     }
