@@ -186,3 +186,28 @@ check_domains_fails: $(FLOW_BUILD_DIR)/final.odb
 	    echo "check_domains_fails FAIL: no line matches '$$pattern', see $$log"; exit 1; fi; done; \
 	grep "^FAIL" $$log; \
 	echo "check_domains_fails PASS"
+
+# HOLD AT FF
+# The final layout at FF alone, on sign-off's extraction, with the register
+# that port delays count from picked at FF. Hold and setup by endpoint class
+# go to reports/final_fast.rpt, and negative hold fails.
+.PHONY: check_hold_fast check_hold_fast_fails
+check_hold_fast: $(FLOW_BUILD_DIR)/final_rc.spef
+	@mkdir -p $(FLOW_BUILD_DIR)/logs
+	@log=$(FLOW_BUILD_DIR)/logs/hold_fast.log; \
+	if ! $(LAYPNR) flow/report_hold_fast.tcl > $$log 2>&1; then \
+	  grep -E "^(HOLD|FAIL|Error)" $$log; echo "check_hold_fast FAIL, see $$log"; exit 1; fi; \
+	grep -E "^(HOLD|PASS)" $$log; \
+	echo "check_hold_fast PASS ($(FLOW_BUILD_DIR)/reports/final_fast.rpt)"
+
+# The check must refuse the final layout with the hold cells in front of one
+# export capture register bypassed.
+check_hold_fast_fails: $(FLOW_BUILD_DIR)/final_rc.spef
+	@mkdir -p $(FLOW_BUILD_DIR)/cases
+	@log=$(FLOW_BUILD_DIR)/cases/hold_fast_bypassed_buffers.log; \
+	if HOLD_CASE=tests/cases/hold_fast_bypassed_buffers.tcl HOLD_REPORT=$(FLOW_BUILD_DIR)/cases/hold_fast_bypassed_buffers \
+	  $(LAYPNR) flow/report_hold_fast.tcl > $$log 2>&1; then \
+	  echo "check_hold_fast_fails FAIL: bypassed hold cells passed"; exit 1; fi; \
+	if ! grep -q '^FAIL hold at FF: worst -[0-9.]* ps at u_intake.capture_data\[5\]' $$log; then \
+	  echo "check_hold_fast_fails FAIL: the check failed for another reason, see $$log"; exit 1; fi; \
+	echo "check_hold_fast_fails PASS: refused with '$$(grep -m1 '^FAIL' $$log)'"
