@@ -98,10 +98,7 @@ proc clear_region {} {
 # and test_mode are free, so that hold is repaired on the functional and the
 # shift paths at once. Both inputs are constant in every mode that sign-off
 # times and settle over many shift cycles, so their setup at the functional
-# period is left out. At the SRAMs' input pins this timer read hold up to
-# 8.7 ps more optimistic than sign-off's at FF on the first routed layout,
-# so a clock uncertainty of 10 ps on their clock pins adds that to their
-# checks alone.
+# period is left out.
 proc read_flow_constraints {} {
   read_sdc $::env(SDC_FLOW)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -114,22 +111,14 @@ proc read_flow_constraints {} {
 
 # HOLD MARGINS
 # A stage's hold margin is added to the hold uncertainty (8 ps, as in
-# constraints/clock.sdc, and 10 ps at the SRAM clock pins), and input ports
-# may take more through their -min delay. Repair itself then aims just under
-# 0, because with a positive margin the router also pads every endpoint that
-# meets hold narrowly.
+# constraints/clock.sdc), and input ports may take more through their -min
+# delay. Repair itself then aims just under 0, because with a positive margin
+# the router also pads every endpoint that meets hold narrowly. The SRAM clock
+# pins take no extra uncertainty, since on sign-off's extraction this timer
+# reads hold at the SRAM input pins at most 0.75 ps better than sign-off at
+# FF on the 2.1 final layout.
 proc set_hold_margins {margin {input_margin 0}} {
   set_clock_uncertainty -hold [expr {8 + $margin}] [get_clocks clk]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[string match *clk [[$iterm getMTerm] getName]]} {
-        set_clock_uncertainty -hold [expr {10 + $margin}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
   set_input_delay {*}$::outside -min [expr {$margin - max($margin, $input_margin)}] [all_inputs -no_clocks]
 }
 
