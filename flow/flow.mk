@@ -156,7 +156,12 @@ $(HANDOFF_SDC_DIR)/func.sdc: constraints/func.sdc constraints/clock.sdc constrai
 	cp constraints/func.sdc constraints/clock.sdc $(dir $@)
 	grep -v set_driving_cell constraints/ports.sdc > $(dir $@)ports.sdc
 
-$(HANDOFF_DIR)/gbuffer_writer_%.spef: $(HANDOFF_DIR)/gbuffer_writer_%.lib ;
+# Every corner's SPEF is the flow's sign-off-style extraction of the final
+# layout. The kit has one set of extraction rules, so the files are the same,
+# under the corner names that the chip expects.
+$(HANDOFF_DIR)/gbuffer_writer_%.spef: $(FLOW_BUILD_DIR)/final_rc.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # PICTURE AND CHECKS
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
