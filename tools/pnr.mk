@@ -20,7 +20,8 @@ $(FLOW_BUILD_DIR)/ir/summary.rpt: $(FLOW_BUILD_DIR)/ir.inputs | $(FLOW_BUILD_DIR
 	FLOW_STAGE=detail_place $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/ir.log flow/ir.tcl
 
 # Each corner's timing view and SPEF come from a session of their own.
-$(HANDOFF_DIR)/gbuffer_writer_%.lib: $(FLOW_BUILD_DIR)/final.odb $(HANDOFF_SDC_DIR)/func.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/gbuffer_writer_%.lib: $(FLOW_BUILD_DIR)/final.odb $(HANDOFF_DIR)/gbuffer_writer_%.spef $(HANDOFF_SDC_DIR)/func.sdc \
+  flow/handoff.tcl
 	@mkdir -p $(dir $@)
 	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
 	  $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/handoff_$*.log flow/handoff.tcl
