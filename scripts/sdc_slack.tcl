@@ -28,6 +28,49 @@ read_spef $::env(CHECK_SPEF)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# REFERENCE PINS
+# A hand-off file must count port delays from a register that the chip cannot
+# stop, so every cell between the clock port and the reference pin must be a
+# buffer or an inverter. The registers of PD_DCC all sit behind the domain's
+# clock gate, so they fail here too.
+if {[info exists ::env(CHECK_STANDALONE)] && $::env(CHECK_STANDALONE)} {
+  set failed 0
+  foreach option [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
+    regexp {\{([^\}]*)\}} $option -> name
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      puts "FAIL $sdc: reference pin $name has no clock arrival"
+      set failed 1
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    while {[set source [get_pins -quiet -of_objects $net -filter "direction == output"]] ne ""} {
+      set inst [$source instance]
+      set cell [get_property $inst ref_name]
+      if {[string match ICG* $cell]} {
+        puts "FAIL $sdc: reference pin $name is clocked through clock gate [get_full_name $inst]"
+        set failed 1
+        break
+      }
+      if {![regexp {^(BUF|INV|HB|CKINV)} $cell]} {
+        puts "FAIL $sdc: reference pin $name is clocked through [get_full_name $inst] ($cell)"
+        set failed 1
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+    set port [get_ports -quiet -of_objects $net]
+    if {$source eq "" && ($port eq "" || [get_full_name $port] ne "clk")} {
+      puts "FAIL $sdc: reference pin $name is not clocked from the clock port"
+      set failed 1
+    }
+  }
+  if {$failed} {
+    exit 1
+  }
+}
+
 # SLACKS
 # A port without a path (the clock, or one held by case analysis) is
 # written as none, so that it must be none in both files.
