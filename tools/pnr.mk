@@ -19,7 +19,8 @@ $(FLOW_BUILD_DIR)/reports/detail_place_dcc_off.rpt: $(FLOW_BUILD_DIR)/timing_dcc
 $(FLOW_BUILD_DIR)/ir/summary.rpt: $(FLOW_BUILD_DIR)/ir.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	FLOW_STAGE=detail_place $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/ir.log flow/ir.tcl
 
-# Each corner's timing view and SPEF come from a session of their own.
+# Each corner's timing view comes from a session of its own, on that corner's
+# hand-off SPEF.
 $(HANDOFF_DIR)/gbuffer_writer_%.lib: $(FLOW_BUILD_DIR)/final.odb $(HANDOFF_DIR)/gbuffer_writer_%.spef $(HANDOFF_SDC_DIR)/func.sdc \
   flow/handoff.tcl
 	@mkdir -p $(dir $@)
@@ -142,7 +143,9 @@ check_handoff_sdc: $(HANDOFF_SDC_VIEWS)
 	@echo "check_handoff_sdc PASS"
 
 # The check must refuse a hand-off file whose write-port output budget is
-# 10 ps over, and one that sources the helper.
+# 10 ps over, one that sources the helper, and one whose port delays count
+# from a register behind a clock gate (a BIST address flop).
+HANDOFF_GATED_REFERENCE := u_bist.bist_addr[0]$$_SDFFE_PP0P_/CLK
 check_handoff_sdc_fails: $(HANDOFF_DIR)/sdc/func_SS.sdc
 	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)/cases
 	@cases=$(HANDOFF_SDC_CHECK_DIR)/cases; \
@@ -160,8 +163,17 @@ check_handoff_sdc_fails: $(HANDOFF_DIR)/sdc/func_SS.sdc
 	  echo "check_handoff_sdc_fails FAIL: a file that sources the helper passed"; exit 1; fi; \
 	if ! grep -q "^FAIL constraints/ports.sdc sources another file" $$cases/sourced.log; then \
 	  echo "check_handoff_sdc_fails FAIL: the file that sources the helper failed for another reason, see $$cases/sourced.log"; exit 1; fi; \
+	python3 tests/cases/handoff_sdc_gated_reference.py $< $$cases/func_SS_gated_reference.sdc '$(HANDOFF_GATED_REFERENCE)' \
+	  || exit 1; \
+	if CHECK_STANDALONE=1 $(call SDC_SLACK,SS,$$cases/func_SS_gated_reference.sdc,$$cases/gated_reference.txt) \
+	  > $$cases/gated_reference.log 2>&1; then \
+	  echo "check_handoff_sdc_fails FAIL: a reference pin behind a clock gate passed"; exit 1; fi; \
+	if ! grep -q "^FAIL .*: reference pin .* is clocked through clock gate " $$cases/gated_reference.log; then \
+	  echo "check_handoff_sdc_fails FAIL: the gated reference pin failed for another reason, see $$cases/gated_reference.log"; \
+	  exit 1; fi; \
 	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL func SS: port' $$cases/compare.log)'"; \
-	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/sourced.log)'"
+	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/sourced.log)'"; \
+	echo "check_handoff_sdc_fails PASS: refused with '$$(grep -m1 '^FAIL' $$cases/gated_reference.log)'"
 
 # The final layout against the UPF: domains, region, supply pins and clamps.
 DOMAIN_CHECK_DIR = $(FLOW_BUILD_DIR)/checks
