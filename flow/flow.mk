@@ -163,6 +163,56 @@ $(HANDOFF_DIR)/gbuffer_writer_%.spef: $(FLOW_BUILD_DIR)/final_rc.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# HAND-OFF TIMING
+# The hand-off netlist and constraints, read in OpenROAD as the chip will,
+# must give every register a clock in every mode and corner. The report
+# also times each file on its corner's SPEF beside the rows of the last
+# sign-off run.
+HANDOFF_TIMING_DIR = $(FLOW_BUILD_DIR)/checks/handoff_timing
+SIGNOFF_TIMING ?= build/signoff/gbuffer_writer/timing
+HANDOFF_TIMING = CHECK_LABEL="$(1) $(2)" CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(HANDOFF_DIR)/gbuffer_writer.v \
+  openroad -threads 2 -no_splash -exit scripts/handoff_timing.tcl
+
+.PHONY: check_handoff_clocks check_handoff_clocks_fails handoff_timing
+check_handoff_clocks: $(HANDOFF_SDC_VIEWS) $(HANDOFF_DIR)/gbuffer_writer.v
+	@mkdir -p $(HANDOFF_TIMING_DIR)
+	@rm -f $(HANDOFF_TIMING_DIR)/clocks_failed
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_TIMING_DIR)/clocks_$${mode}_$$corner.log; \
+	  $(call HANDOFF_TIMING,$$mode,$$corner,$(HANDOFF_DIR)/sdc/$${mode}_$$corner.sdc) > $$log 2>&1; \
+	  if ! grep -q "^$$mode $$corner: 0 of [0-9]* registers without a clock$$" $$log; then \
+	    grep -E "^(FAIL|Error)" $$log || echo "FAIL $$mode $$corner: no count, see $$log"; \
+	    touch $(HANDOFF_TIMING_DIR)/clocks_failed; continue; fi; \
+	  grep "registers without a clock$$" $$log; done; done
+	@if [ -e $(HANDOFF_TIMING_DIR)/clocks_failed ]; then echo "check_handoff_clocks FAIL"; exit 1; fi
+	@echo "check_handoff_clocks PASS"
+
+# The check must refuse the shift file with scan_en and test_mode held at 1
+# on the ports, as release 2.1 wrote it.
+check_handoff_clocks_fails: $(HANDOFF_DIR)/sdc/shift_SS.sdc $(HANDOFF_DIR)/gbuffer_writer.v
+	@mkdir -p $(HANDOFF_TIMING_DIR)/cases
+	@case=$(HANDOFF_TIMING_DIR)/cases/shift_SS_port_constants; \
+	python3 tests/cases/handoff_clocks_port_constants.py $< $$case.sdc || exit 1; \
+	if $(call HANDOFF_TIMING,shift,SS,$$case.sdc) > $$case.log 2>&1; then \
+	  echo "check_handoff_clocks_fails FAIL: constants on the test ports passed"; exit 1; fi; \
+	if ! grep -q "^FAIL shift SS: [0-9]* registers without a clock" $$case.log; then \
+	  echo "check_handoff_clocks_fails FAIL: the check failed for another reason, see $$case.log"; exit 1; fi; \
+	echo "check_handoff_clocks_fails PASS: refused with '$$(grep -m1 '^FAIL' $$case.log)'"
+
+handoff_timing: $(HANDOFF_SDC_VIEWS) $(HANDOFF_DIR)/gbuffer_writer.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).spef)
+	@mkdir -p $(HANDOFF_TIMING_DIR)
+	@rm -f $(HANDOFF_TIMING_DIR)/timing_failed
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_TIMING_DIR)/timing_$${mode}_$$corner.log; \
+	  CHECK_SPEF=$(HANDOFF_DIR)/gbuffer_writer_$$corner.spef CHECK_SIGNOFF=$(SIGNOFF_TIMING)/$$mode/$$corner/sta.tsv \
+	    $(call HANDOFF_TIMING,$$mode,$$corner,$(HANDOFF_DIR)/sdc/$${mode}_$$corner.sdc) > $$log 2>&1; \
+	  if [ $$(grep -c "^$$mode $$corner \(setup\|hold\): " $$log) -ne 2 ]; then \
+	    grep -E "^(FAIL|Error)" $$log || echo "FAIL $$mode $$corner: no slacks, see $$log"; \
+	    touch $(HANDOFF_TIMING_DIR)/timing_failed; continue; fi; \
+	  grep "^$$mode $$corner \(setup\|hold\): " $$log; done; done
+	@if [ -e $(HANDOFF_TIMING_DIR)/timing_failed ]; then echo "handoff_timing FAIL"; exit 1; fi
+
 # PICTURE AND CHECKS
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
 	LAYOUT_DEF=$(FLOW_BUILD_DIR)/detail_place.def LAYOUT_PNG=$@ $(PYTHON_EXE) scripts/layout_image.py
