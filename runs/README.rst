@@ -197,3 +197,13 @@ rest on their typical-only view and are estimates.
      - 0 router
      - 31,808 core, 53.2% used
      - signoff.rst, layout_2.1.rst
+   * - Release 2.2 hand-off views on the 2.1 release layout (c30c6da): SPEF and views from sign-off's
+       extraction, PD_TOP reference registers, shift constants off the clock gates
+     - hand-off views
+     - +20.40 hand-off files in OpenROAD, +20.06 sign-off (SS)
+     - 0
+     - +5.20 hand-off files, +5.44 sign-off (FF)
+     - not rerouted
+     - not rerun
+     - 31,808 core, 53.2% used
+     - handoff.rst
