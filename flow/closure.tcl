@@ -221,10 +221,95 @@ proc extract_for_timing {name} {
 
 # HOLD REPAIR
 # The kit's hold buffers stay barred from every other repair, since their
-# weak drive and long delay would slow setup paths.
+# weak drive and long delay would slow setup paths. Repair estimates a
+# change's setup cost from the new cell's own delay, but a slow cell also
+# slows the next gate through its slew: a port buffer made HB1xp67 cost
+# l2w_ready 35 ps in the cell and more in the AND gate after it. So every
+# cell that repair resized or added is timed again, and one whose setup
+# slack is now under the margin is undone and kept from the next round.
 proc repair_hold {{setup_margin 0}} {
   set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin -0.01 -setup_margin $setup_margin
-  set_dont_use $hold_cells
+  set kept {}
+  for {set round 1} {$round <= 2} {incr round} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin -0.01 -setup_margin $setup_margin
+    set_dont_use $hold_cells
+    set undone [undo_setup_losses $masters $setup_margin]
+    if {![llength $undone]} {
+      break
+    }
+    foreach name $undone {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
+    }
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+}
+
+# The wires that a stage times with: placement, global routes, or the
+# extraction read from a SPEF, which the timer keeps for unchanged nets.
+set ::wire_source placement
+proc estimate_parasitics_again {} {
+  switch $::wire_source {
+    placement {estimate_parasitics -placement}
+    global_routing {estimate_parasitics -global_routing}
+  }
+}
+
+proc undo_setup_losses {masters setup_margin} {
+  set block [ord::get_db_block]
+  set resized {}
+  set added {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name]} {
+      if {[dict get $masters $name] ne $master} {
+        lappend resized $name
+      }
+    } elseif {[regexp {^(HB|BUF)} $master]} {
+      lappend added $name
+    }
+  }
+  set undone {}
+  set removed {}
+  foreach name [concat $resized $added] {
+    set inst [$block findInst $name]
+    set slack ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+      }
+    }
+    if {$slack eq "" || $slack >= $setup_margin} {
+      continue
+    }
+    if {$name in $resized} {
+      set old [dict get $masters $name]
+      puts [format "HOLD %s back to %s: setup %.1f ps after %s, under %.1f" $name $old $slack \
+        [[$inst getMaster] getName] $setup_margin]
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      lappend undone $name
+    } else {
+      puts [format "HOLD %s (%s) removed: setup %.1f ps, under %.1f" $name [[$inst getMaster] getName] $slack $setup_margin]
+      lappend removed $name
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  if {[llength $undone] || [llength $removed]} {
+    estimate_parasitics_again
+  }
+  puts "HOLD [llength $resized] cells resized and [llength $added] added by hold repair, [llength $undone] resizes undone, [llength $removed] buffers removed for setup"
+  return $undone
 }

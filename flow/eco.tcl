@@ -15,13 +15,14 @@ read_flow_constraints
 
 # CHECK
 # The stage changes nothing while setup and hold meet their margins (ps) at
-# both corners. On sign-off's extraction this timer read hold within 0.13 ps
-# of sign-off on register paths of the 2.0 layout near the limit. Input ports
-# carry more, since the register that port delays count from is one of many
-# within 0.05 ps of the mean arrival, whose early arrivals spread over
-# 2.55 ps at FF.
-set setup_margin 10
+# both corners, setup the release target of +25 ps at SS. On sign-off's
+# extraction this timer read hold within 0.13 ps of sign-off on register
+# paths of the 2.0 layout near the limit. Input ports carry more, since the
+# register that port delays count from is one of many within 0.05 ps of the
+# mean arrival, whose early arrivals spread over 2.55 ps at FF.
+set setup_margin 25
 set hold_margin 1
+set ::wire_source spef
 set input_hold_margin 3
 set_hold_margins $hold_margin $input_hold_margin
 set setup [sta::worst_slack -max]

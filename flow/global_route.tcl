@@ -25,9 +25,11 @@ report_stage global_route_first
 # within 20 ps of the limit lost 3.2 to 3.8 ps of hold at the 99th
 # percentile, and the worst 2,000 setup paths at most 2.7 ps. The routed ECO
 # repairs the endpoints that lose more than the hold margin, on sign-off's
-# extraction. Hold repair keeps enough setup for +10 ps in sign-off.
+# extraction. Hold repair keeps the setup target of +25 ps at SS, which this
+# stage reads about 5 ps under sign-off.
 set hold_margin 3
-set setup_margin 13
+set setup_margin 25
+set ::wire_source global_routing
 set before [instance_names]
 global_route -start_incremental
 repair_design
