@@ -111,15 +111,49 @@ proc read_flow_constraints {} {
 
 # HOLD MARGINS
 # A stage's hold margin is added to the hold uncertainty (8 ps, as in
-# constraints/clock.sdc), and input ports may take more through their -min
-# delay. Repair itself then aims just under 0, because with a positive margin
-# the router also pads every endpoint that meets hold narrowly. The SRAM clock
+# constraints/clock.sdc), and input ports take a margin of their own through
+# their -min delay, the stage's unless one is given. Repair itself then aims
+# just under 0, because with a positive margin the router also pads every
+# endpoint that meets hold narrowly. The SRAM clock
 # pins take no extra uncertainty, since on sign-off's extraction this timer
 # reads hold at the SRAM input pins at most 0.75 ps better than sign-off at
 # FF on the 2.1 final layout.
-proc set_hold_margins {margin {input_margin 0}} {
+proc set_hold_margins {margin {input_margin ""}} {
+  if {$input_margin eq ""} {
+    set input_margin $margin
+  }
   set_clock_uncertainty -hold [expr {8 + $margin}] [get_clocks clk]
-  set_input_delay {*}$::outside -min [expr {$margin - max($margin, $input_margin)}] [all_inputs -no_clocks]
+  set_input_delay {*}$::outside -min [expr {$margin - $input_margin}] [all_inputs -no_clocks]
+}
+
+# REFERENCE REGISTER
+# How much later at one corner the port reference of this session launches
+# than the register nearest that corner's mean, early arrivals, 0 if sooner.
+proc reference_spread {corner} {
+  set reference [lindex $::outside [expr {[lsearch $::outside -reference_pin] + 1}]]
+  set sinks [dict get [::clock_arrival::sinks clk] $corner]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+  set nearest ""
+  set distance inf
+  dict for {pin time} $sinks {
+    if {abs($time - $mean) < $distance} {
+      set distance [expr {abs($time - $mean)}]
+      set nearest $pin
+    }
+  }
+  set spread [expr {[early_arrival $reference $corner] - [early_arrival $nearest $corner]}]
+  puts [format "REFERENCE %s against %s at %s: %.2f ps" [get_full_name $reference] [get_full_name $nearest] $corner $spread]
+  return [expr {max(0.0, $spread)}]
+}
+
+proc early_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival at [get_full_name $pin] at $corner"
+  }
+  return $early
 }
 
 # REPORTS

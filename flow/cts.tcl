@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 open_stage detail_place {SS FF}
 set block [ord::get_db_block]
@@ -137,6 +138,12 @@ foreach {pin gate leaf} $macro_feeds {
   puts [format "CLOCK %s/%s %.1f ps from its leaf, %d levels up" [$macro getName] $pin_name $error $level]
 }
 
+# PORT REGISTER CLOCKS
+# Port delays count from the mean arrival, so the port registers' own
+# arrivals set the padding that their inputs need, at SS as well as FF.
+set ::clock_tree_built 1
+plan_port_clocks SS
+
 assign_load_domains $before
 assign_domains $before
 clear_region
@@ -254,12 +261,25 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # Hold repair keeps the setup target of +25 ps at SS. This stage reads setup
-# about 10 ps under sign-off, so the margin holds there with room.
+# 10 to 17 ps under the routed layout, so the margin holds there. Each port
+# input takes one hold cell here, and repair then leaves the inputs to the
+# routed ECO through their -min delay, during setup repair too, which mends
+# hold on its way. Global routes read port paths worse than both placement
+# and the routed layout: padded there, 264 of 555 inputs stayed short after
+# their largest hold cell, against 9 here.
 set setup_margin 25
 estimate_parasitics -placement
+set_hold_margins 0 -80
 repair_design
 repair_timing -setup -skip_gate_cloning
 set_hold_margins 1
+# Inputs aim at 9 ps over the stage's margin, room for the ECO's input
+# margin and for the move from placement estimates to routed wires. This
+# stage reads the export gates' enables about 15 ps under the routed layout
+# (30.9 against 45.9 ps at u_intake.clockgate$_3 in one run), so the clock
+# moves for port inputs keep 15 ps less than the margin.
+pad_port_inputs 9 [expr {$setup_margin - 15}]
+set_hold_margins 1 -80
 repair_hold $setup_margin
 set_hold_margins 0
 assign_load_domains $before

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] closure.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 open_stage detail_route {SS FF}
 set ::clock_tree_built 1
@@ -17,13 +18,16 @@ read_flow_constraints
 # The stage changes nothing while setup and hold meet their margins (ps) at
 # both corners, setup the release target of +25 ps at SS. On sign-off's
 # extraction this timer read hold within 0.13 ps of sign-off on register
-# paths of the 2.0 layout near the limit. Input ports carry more, since the
-# register that port delays count from is one of many within 0.05 ps of the
-# mean arrival, whose early arrivals spread over 2.55 ps at FF.
+# paths of the 2.0 layout near the limit, and at FF alone port inputs within
+# 0.2 ps on the 2.1 layout, so inputs take 0.5 ps. Port delays here count
+# from the one register that is nearest the mean at both corners, and
+# sign-off's from the one nearest it at FF alone, so inputs also carry the
+# difference of the two registers' early arrivals at FF.
 set setup_margin 25
 set hold_margin 1
 set ::wire_source spef
-set input_hold_margin 3
+set input_hold_margin [expr {0.5 + [reference_spread FF]}]
+puts [format "ECO input hold margin %.2f ps" $input_hold_margin]
 set_hold_margins $hold_margin $input_hold_margin
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -38,9 +42,10 @@ if {$setup >= $setup_margin && $hold >= 0} {
 }
 
 # REPAIR
-# Cells that stand keep their places, so that only new and resized cells
-# move. Nets whose pins change or move lose their wires and are routed again
-# from incremental global routes.
+# Setup repair mends hold on its way, so port inputs are kept from it and
+# first grow their own hold cell. Cells that stand keep their places, so
+# that only new and resized cells move. Nets whose pins change or move lose
+# their wires and are routed again from incremental global routes.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -68,8 +73,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set_hold_margins $hold_margin -80
 repair_design
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
+set_hold_margins $hold_margin $input_hold_margin
+grow_port_hold_cells $setup_margin
 repair_hold $setup_margin
 assign_load_domains $before
 assign_domains $before

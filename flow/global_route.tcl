@@ -26,15 +26,17 @@ report_stage global_route_first
 # percentile, and the worst 2,000 setup paths at most 2.7 ps. The routed ECO
 # repairs the endpoints that lose more than the hold margin, on sign-off's
 # extraction. Hold repair keeps the setup target of +25 ps at SS, which this
-# stage reads about 5 ps under sign-off.
+# stage reads about 5 ps under sign-off. Port inputs are left to the ECO, as
+# at the clock tree stage.
 set hold_margin 3
+set input_hold_margin -80
 set setup_margin 25
 set ::wire_source global_routing
 set before [instance_names]
 global_route -start_incremental
+set_hold_margins $hold_margin $input_hold_margin
 repair_design
 repair_timing -setup -skip_gate_cloning
-set_hold_margins $hold_margin
 repair_hold $setup_margin
 set_hold_margins 0
 assign_load_domains $before
