@@ -182,6 +182,20 @@ proc report_stage {stage} {
   }
   with_output_to_variable text {report_design_area}
   puts "AREA $stage $text"
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  puts [format "AREA %s cells, taps and macros %.0f um2 in a core of %.0f um2, utilization %.2f%%" $stage $cell_area $core_area \
+    [expr {100.0 * $cell_area / $core_area}]]
+  set file [open $report a]
+  puts $file [format "utilization %.2f%% (%.0f of %.0f um2)" [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area]
+  close $file
   report_design_area >> $report
   if {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagated]} {
     report_clock_skew -digits 1 >> $report
