@@ -1,10 +1,18 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 # LAYOUT AND CONSTRAINTS
+# The clock tree stage is timed on placement estimates, the final layout on
+# its extraction.
 set corner $::env(CHECK_CORNER)
-open_stage final $corner
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+open_stage $stage $corner
 set ::clock_tree_built 1
-read_spef $::env(CHECK_SPEF)
+if {$stage eq "final"} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  set_wire_model
+  estimate_parasitics -placement
+}
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -14,6 +22,11 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set clock [get_clocks clk]
 set period [get_property $clock period]
 set port_window [expr {max(0.05 * $period, 30.0)}]
+
+# The release target is tighter than the limit at SS.
+if {$corner eq "SS" && [info exists ::env(CHECK_TARGET)] && $::env(CHECK_TARGET) ne ""} {
+  set port_window [expr {min($port_window, $::env(CHECK_TARGET))}]
+}
 set slew_limit 60.0
 
 # SINKS
@@ -102,8 +115,8 @@ if {$counted == 0} {
   exit 1
 }
 set failed 0
-puts [format "corner %s: %d clock pins, mean latency %.1f ps; %d port registers, worst %.1f ps from the mean at %s (window %.1f ps)" \
-  $corner [dict size $latency] $mean $counted $worst $worst_pin $port_window]
+puts [format "%s corner %s: %d clock pins, mean latency %.1f ps; %d port registers, worst %.1f ps from the mean at %s (window %.1f ps)" \
+  $stage $corner [dict size $latency] $mean $counted $worst $worst_pin $port_window]
 if {$worst > $port_window} {
   puts [format "FAIL port register %s is %.1f ps from the mean clock arrival, over %.1f ps" $worst_pin $worst $port_window]
   set failed 1
