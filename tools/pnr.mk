@@ -32,24 +32,29 @@ $(HANDOFF_DIR)/gbuffer_writer.lef: $(FLOW_BUILD_DIR)/final.odb flow/abstract.tcl
 	$(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/abstract.log flow/abstract.tcl
 
 # Clock arrival at the port registers against the mean, and clock slew at TT,
-# on the final layout in every mode and corner.
+# on the final layout in every mode and corner, and at SS on the clock tree
+# stage, where the port registers get their arrivals. At SS the release
+# target of 30 ps applies.
 CLOCK_PORT_MODES := func dcc_off shift
 CLOCK_PORT_CORNERS := SS TT FF
 CLOCK_PORT_DIR := $(FLOW_BUILD_DIR)/checks
 CLOCK_PORT_SPEF = $(HANDOFF_DIR)/gbuffer_writer_$(1).spef
+CLOCK_PORT_TARGET := 30
 
 .PHONY: check_clock_ports check_clock_ports_fails
-check_clock_ports: $(foreach corner,$(CLOCK_PORT_CORNERS),$(call CLOCK_PORT_SPEF,$(corner)))
+check_clock_ports: $(FLOW_BUILD_DIR)/cts.odb $(foreach corner,$(CLOCK_PORT_CORNERS),$(call CLOCK_PORT_SPEF,$(corner)))
 	@mkdir -p $(CLOCK_PORT_DIR)
-	@for mode in $(CLOCK_PORT_MODES); do for corner in $(CLOCK_PORT_CORNERS); do \
-	  log=$(CLOCK_PORT_DIR)/clock_ports_$${mode}_$$corner.log; \
-	  if ! CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/gbuffer_writer_$$corner.spef CHECK_SDC=constraints/$$mode.sdc \
+	@for mode in $(CLOCK_PORT_MODES); do for run in cts:SS final:SS final:TT final:FF; do \
+	  stage=$${run%:*}; corner=$${run#*:}; log=$(CLOCK_PORT_DIR)/clock_ports_$${stage}_$${mode}_$$corner.log; \
+	  if ! CHECK_STAGE=$$stage CHECK_CORNER=$$corner CHECK_TARGET=$(CLOCK_PORT_TARGET) \
+	    CHECK_SPEF=$(HANDOFF_DIR)/gbuffer_writer_$$corner.spef CHECK_SDC=constraints/$$mode.sdc \
 	    $(LAYPNR) scripts/clock_ports.tcl > $$log 2>&1; then \
-	    grep -E "^(FAIL|Error)" $$log; echo "check_clock_ports FAIL: $$mode at $$corner, see $$log"; exit 1; fi; \
-	  echo "$$mode: $$(grep -E '^corner' $$log | paste -sd ' ')"; done; done
+	    grep -E "^(FAIL|Error)" $$log; echo "check_clock_ports FAIL: $$mode at $$corner on the $$stage layout, see $$log"; exit 1; fi; \
+	  echo "$$mode: $$(grep -E '^(cts|final) corner' $$log | paste -sd ' ')"; done; done
 	@echo "check_clock_ports PASS"
 
-# The check must refuse an export-port register clocked 80 ps late.
+# The check must refuse an export-port register clocked 80 ps late, and one
+# 50 ps late against the release target.
 check_clock_ports_fails: $(call CLOCK_PORT_SPEF,SS)
 	@mkdir -p $(CLOCK_PORT_DIR)
 	@log=$(CLOCK_PORT_DIR)/clock_ports_late_register.log; \
@@ -58,6 +63,13 @@ check_clock_ports_fails: $(call CLOCK_PORT_SPEF,SS)
 	  echo "check_clock_ports_fails FAIL: a register clocked 80 ps late passed"; exit 1; fi; \
 	if ! grep -q "^FAIL port register u_intake.capture_data\[5\]" $$log; then \
 	  echo "check_clock_ports_fails FAIL: the check failed for another reason, see $$log"; exit 1; fi; \
+	echo "check_clock_ports_fails PASS: refused with '$$(grep -m1 '^FAIL' $$log)'"
+	@log=$(CLOCK_PORT_DIR)/clock_ports_target_register.log; \
+	if CHECK_CASE=tests/cases/clock_ports_target_register.tcl CHECK_CORNER=SS CHECK_TARGET=$(CLOCK_PORT_TARGET) \
+	  CHECK_SPEF=$(call CLOCK_PORT_SPEF,SS) CHECK_SDC=constraints/func.sdc $(LAYPNR) scripts/clock_ports.tcl > $$log 2>&1; then \
+	  echo "check_clock_ports_fails FAIL: a register clocked 50 ps late passed the target of $(CLOCK_PORT_TARGET) ps"; exit 1; fi; \
+	if ! grep -q "^FAIL port register u_intake.capture_data\[5\].* over $(CLOCK_PORT_TARGET).0 ps" $$log; then \
+	  echo "check_clock_ports_fails FAIL: the target case failed for another reason, see $$log"; exit 1; fi; \
 	echo "check_clock_ports_fails PASS: refused with '$$(grep -m1 '^FAIL' $$log)'"
 
 # FLOORPLAN CHECKS
