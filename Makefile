@@ -216,14 +216,16 @@ idle: final
 	$(MAKE) idle_power IDLE_NAME=1.1
 	$(MAKE) idle_power
 
-# The project's own checks of the final netlist run first, all of them even where one fails, and
-# the target fails at the end if any did, after the sign-off command has run.
+# The project's own checks of the final netlist run first, all of them even where one fails, with
+# the rebuilds of releases 2.0 and 2.1 to their checksums, and the target fails at the end if any
+# did, after the sign-off command has run.
 signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k bench_checked bench_checked_fails bench_checked_reach_fails netlist_checks netlist_checks_fails \
 	  check_final check_clock_ports check_clock_ports_fails check_handoff_sdc check_handoff_sdc_fails check_domains \
 	  check_domains_fails check_gating check_gating_fails check_hold_buffers check_hold_buffers_fails idle check_idle_power \
-	  check_idle_power_fails \
+	  check_idle_power_fails check_hold_fast check_hold_fast_fails check_handoff_clocks check_handoff_clocks_fails \
+	  release_2.1 release_2.0 \
 	  || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
