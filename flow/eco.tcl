@@ -16,7 +16,8 @@ read_flow_constraints
 
 # CHECK
 # The stage changes nothing while setup and hold meet their margins (ps) at
-# both corners, setup the release target of +25 ps at SS. On sign-off's
+# both corners, setup the release target of +25 ps at SS, and the port
+# registers lie within 27 ps of the mean at SS, 3 ps inside the target. On sign-off's
 # extraction this timer read hold within 0.13 ps of sign-off on register
 # paths of the 2.0 layout near the limit, and at FF alone port inputs within
 # 0.2 ps on the 2.1 layout, so inputs take 0.5 ps. Port delays here count
@@ -31,8 +32,11 @@ puts [format "ECO input hold margin %.2f ps" $input_hold_margin]
 set_hold_margins $hold_margin $input_hold_margin
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "ECO routed setup %.1f hold %.1f ps beyond margins of %.1f and %.1f" $setup $hold $setup_margin $hold_margin]
-if {$setup >= $setup_margin && $hold >= 0} {
+set window_edge 27
+set window_misses [dict size [port_window_misses $window_edge]]
+puts [format "ECO routed setup %.1f hold %.1f ps beyond margins of %.1f and %.1f, %d port registers beyond %d ps" \
+  $setup $hold $setup_margin $hold_margin $window_misses $window_edge]
+if {$setup >= $setup_margin && $hold >= 0 && !$window_misses} {
   puts "ECO nothing to repair"
   set_hold_margins 0
   report_stage eco
@@ -77,6 +81,7 @@ set_hold_margins $hold_margin -80
 repair_design
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
 set_hold_margins $hold_margin $input_hold_margin
+fit_port_window $window_edge
 grow_port_hold_cells $setup_margin
 repair_hold $setup_margin
 assign_load_domains $before

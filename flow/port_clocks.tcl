@@ -1,7 +1,9 @@
 # PORT REGISTERS
 # Registers that capture an input through buffers only, or drive an output
 # through buffers only. Scan enable and test mode are constant in every mode
-# that sign-off times, and the clock is no data.
+# that sign-off times, and the clock is no data. A register that does both,
+# such as the last flop of a chain behind scan_out, counts as capturing,
+# since its input's hold binds and the output is timed in shift alone.
 proc is_buffer_cell {master} {
   return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
@@ -79,8 +81,9 @@ proc port_registers {} {
         }
         set driver [net_driver_iterm [$input getNet]]
       }
-      if {$driver ne "NULL" && [is_register [$driver getInst]]} {
-        dict set found [[$driver getInst] getName] [list launch $port]
+      set name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+      if {$name ne "" && [is_register [$driver getInst]] && !([dict exists $found $name] && [lindex [dict get $found $name] 0] eq "capture")} {
+        dict set found $name [list launch $port]
       }
     }
   }
@@ -160,27 +163,43 @@ proc registers_below {cell} {
   return $found
 }
 
-# Loads of a buffer go to its input net, and the buffer is removed.
+# Loads of a buffer go to its input net, and come back if that misses. The
+# buffer is removed once the move stands.
 proc bypass_clock_buffer {cell} {
   set input [[$cell findITerm A] getNet]
   set output [[output_iterm $cell] getNet]
+  set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
       $iterm connect $input
+      lappend loads $iterm
     }
   }
+  return $loads
+}
+
+proc restore_clock_buffer {cell loads} {
+  set output [[output_iterm $cell] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+proc remove_clock_buffer {cell} {
+  set output [[output_iterm $cell] getNet]
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
 }
 
 # PLAN
-# Each kind of port register has a band of offsets at SS and a centre that
-# the moves aim at. A register that captures an input directly is clocked
-# early, so that its input takes one hold cell, and a launch register of an
-# output near the mean. Registers behind input logic (l2w_ready into the
+# Each kind of port register has a band of offsets at SS and a centre. A
+# register that captures an input directly is clocked as early as the band
+# allows, so that its input takes one hold cell, and a launch register of an
+# output near the centre. Registers behind input logic (l2w_ready into the
 # burst writer) are not port registers here and keep their clock.
-set port_clock_plan {capture {-25.0 5.0 -15.0} launch {-20.0 20.0 0.0}}
+set port_clock_plan {capture {-25.0 5.0 -12.0} launch {-20.0 20.0 0.0}}
 
 # Two moves: a buffer between a clock gate and its flops that serves port
 # registers alone is bypassed, and a leaf buffer above port registers is made
@@ -191,9 +210,14 @@ set port_clock_plan {capture {-25.0 5.0 -15.0} launch {-20.0 20.0 0.0}}
 # their band, since its other registers are then as late. Each move is kept
 # where it brings its port registers nearer their centre and leaves them
 # inside their band.
+proc port_registers_cache {} {
+  return $::port_register_cache
+}
+
 proc plan_port_clocks {scene} {
   global port_clock_plan
   set registers [port_registers]
+  set ::port_register_cache $registers
   lassign [port_clock_offsets $registers $scene] mean offsets
   set counts [dict create]
   dict for {name entry} $registers {
@@ -260,8 +284,7 @@ proc plan_port_clocks {scene} {
       $cell swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
       lappend applied [list upsize $cell_name $old $below]
     } else {
-      lappend applied [list bypass $cell_name [[$cell getMaster] getName] $below]
-      bypass_clock_buffer $cell
+      lappend applied [list bypass $cell_name [[$cell getMaster] getName] $below [bypass_clock_buffer $cell]]
     }
   }
   if {![llength $applied]} {
@@ -270,39 +293,69 @@ proc plan_port_clocks {scene} {
   }
 
   # CHECK
-  # An upsized leaf that did not help is restored. A bypass cannot be undone
-  # here, so it must land inside the band or the stage fails.
+  # A move that did not help or left its band is taken back. A bypass that
+  # lands too early is tried once more as a stronger buffer. The band's
+  # early edge leaves 5 ps of the window to the routed layout, which clocked
+  # bypassed export flops up to 4 ps earlier than this stage's estimates.
   estimate_parasitics -placement
   lassign [port_clock_offsets $registers $scene] mean after
-  set restored 0
+  set retried {}
   foreach entry $applied {
-    lassign $entry action cell_name old below
-    set before_distance 0.0
-    set after_distance 0.0
-    set inside 1
-    foreach register $below {
-      lassign [dict get $port_clock_plan [lindex [dict get $registers $register] 0]] low high centre
-      set before_distance [expr {max($before_distance, abs([dict get $offsets $register] - $centre))}]
-      set value [dict get $after $register]
-      set after_distance [expr {max($after_distance, abs($value - $centre))}]
-      if {$value < $low - 3.0 || $value > $high + 15.0} {
-        set inside 0
+    lassign $entry action cell_name old below loads
+    set cell [[ord::get_db_block] findInst $cell_name]
+    if {![judge_port_move $action $cell_name $old $below $offsets $after]} {
+      if {$action eq "upsize"} {
+        $cell swapMaster [[ord::get_db] findMaster $old]
+      } else {
+        restore_clock_buffer $cell $loads
+        $cell swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+        lappend retried [list upsize $cell_name $old $below]
+      }
+    } elseif {$action eq "bypass"} {
+      remove_clock_buffer $cell
+    }
+  }
+  estimate_parasitics -placement
+  lassign [port_clock_offsets $registers $scene] mean again
+  if {[llength $retried]} {
+    foreach entry $retried {
+      lassign $entry action cell_name old below
+      if {![judge_port_move $action $cell_name $old $below $offsets $again]} {
+        [[ord::get_db_block] findInst $cell_name] swapMaster [[ord::get_db] findMaster $old]
       }
     }
-    puts [format "PORTCLOCK %s %s (%s, %d registers): worst distance from centre %.1f -> %.1f ps%s" $action $cell_name \
-      $old [llength $below] $before_distance $after_distance [expr {$inside ? "" : ", outside the band"}]]
-    if {$action eq "upsize" && ($after_distance >= $before_distance || !$inside)} {
-      [[ord::get_db_block] findInst $cell_name] swapMaster [[ord::get_db] findMaster $old]
-      incr restored
-    } elseif {$action eq "bypass" && !$inside} {
-      error "bypassing $cell_name moved its registers outside their band"
+    estimate_parasitics -placement
+    lassign [port_clock_offsets $registers $scene] mean again
+  }
+  report_port_offsets $registers $again after
+}
+
+proc judge_port_move {action cell_name old below offsets after} {
+  global port_clock_plan
+  set before_distance 0.0
+  set after_distance 0.0
+  set inside 1
+  set registers [port_registers_cache]
+  foreach register $below {
+    set kind [lindex [dict get $registers $register] 0]
+    lassign [dict get $port_clock_plan $kind] low high centre
+    set value [dict get $after $register]
+    if {$kind eq "capture"} {
+      set before_distance [expr {max($before_distance, [dict get $offsets $register] - $low)}]
+      set after_distance [expr {max($after_distance, $value - $low)}]
+    } else {
+      set before_distance [expr {max($before_distance, abs([dict get $offsets $register] - $centre))}]
+      set after_distance [expr {max($after_distance, abs($value - $centre))}]
+    }
+    if {$value < $low || $value > $high + 15.0} {
+      set inside 0
     }
   }
-  if {$restored} {
-    estimate_parasitics -placement
-    lassign [port_clock_offsets $registers $scene] mean after
-  }
-  report_port_offsets $registers $after after
+  set kept [expr {$inside && $after_distance < $before_distance}]
+  puts [format "PORTCLOCK %s %s (%s, %d registers): worst distance from the aim %.1f -> %.1f ps%s, %s" $action $cell_name \
+    $old [llength $below] $before_distance $after_distance [expr {$inside ? "" : ", outside the band"}] \
+    [expr {$kept ? "kept" : "taken back"}]]
+  return $kept
 }
 
 proc report_port_offsets {registers offsets label} {
@@ -464,12 +517,26 @@ proc worst_setup_at {pins} {
   return $worst
 }
 
+# The earliest offset at SS among the port registers of a list.
+proc earliest_port_register {registers names scene} {
+  set port_names [lmap name $names {expr {[dict exists $registers $name] ? $name : [continue]}}]
+  if {![llength $port_names]} {
+    return 0.0
+  }
+  set subset [dict filter $registers script {name entry} {expr {$name in $port_names}}]
+  lassign [port_clock_offsets $subset $scene] mean offsets
+  return [tcl::mathfunc::min {*}[dict values $offsets]]
+}
+
 # Where the largest hold cell is not enough, the leaf buffer above the
 # capturing register or its gate is made stronger, one leaf at a time, and
-# kept only if the input gains and the setup slack of the gate enables and
+# kept only if the input gains, no port register below it comes earlier than
+# the plan's early edge, and the setup slack of the gate enables and
 # registers below the leaf stays above the margin, or no lower where it was
 # already under it.
 proc speed_up_port_leaves {ports aim setup_margin} {
+  global port_clock_plan
+  set early_edge [lindex [dict get $port_clock_plan capture] 0]
   set registers [port_registers]
   set leaves {}
   dict for {name entry} $registers {
@@ -504,9 +571,11 @@ proc speed_up_port_leaves {ports aim setup_margin} {
     estimate_parasitics_again
     set hold_after [tcl::mathfunc::min {*}[lmap port $leaf_ports {get_property [get_ports $port] slack_min}]]
     set setup_after [worst_setup_at $checked]
-    set kept [expr {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin)}]
-    puts [format "PORTHOLD leaf %s %s -> BUFx16f for %d inputs: hold %.1f -> %.1f, setup below it %.1f -> %.1f ps, %s" \
-      $name $old [llength $leaf_ports] $hold_before $hold_after $setup_before $setup_after [expr {$kept ? "kept" : "undone"}]]
+    set earliest [earliest_port_register $registers [registers_below $leaf] SS]
+    set kept [expr {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin) && $earliest >= $early_edge}]
+    puts [format "PORTHOLD leaf %s %s -> BUFx16f for %d inputs: hold %.1f -> %.1f, setup below it %.1f -> %.1f ps, earliest port register %.1f ps, %s" \
+      $name $old [llength $leaf_ports] $hold_before $hold_after $setup_before $setup_after $earliest \
+      [expr {$kept ? "kept" : "undone"}]]
     if {!$kept} {
       $leaf swapMaster [[ord::get_db] findMaster $old]
       estimate_parasitics_again
@@ -584,5 +653,71 @@ proc speed_up_capture_gates {port setup_margin} {
     if {!$kept} {
       $gate swapMaster [[ord::get_db] findMaster $old]
     }
+  }
+}
+
+# WINDOW ON THE ROUTED LAYOUT
+# The clock tree stage's estimates put some bypassed export flops 8 to 22 ps
+# later than the routed layout does. A port register beyond the window's
+# inner edge at SS moves back inside it here, by the size of the buffer that
+# drives its clock pin: smaller where it is early, larger where it is late,
+# the first size that brings it inside or else the one that comes nearest.
+# Hold repair follows, with the routed wires.
+set slower_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set faster_clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc port_window_misses {edge} {
+  set registers [port_registers]
+  lassign [port_clock_offsets $registers SS] mean offsets
+  return [dict filter $offsets script {name offset} {expr {abs($offset) > $edge}}]
+}
+
+proc worst_port_offset {subset} {
+  lassign [port_clock_offsets $subset SS] mean offsets
+  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+}
+
+proc fit_port_window {edge} {
+  global slower_clock_buffers faster_clock_buffers
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  set buffers [dict create]
+  dict for {name offset} [port_window_misses $edge] {
+    set driver [lindex [clock_cells_above [$block findInst $name]] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "PORTCLOCK %s %.1f ps from the mean at SS, and its clock driver is no buffer" $name $offset]
+      continue
+    }
+    dict lappend buffers [$driver getName] [list $name $offset]
+  }
+  dict for {buffer_name entries} $buffers {
+    set buffer [$block findInst $buffer_name]
+    set old [[$buffer getMaster] getName]
+    set names [lmap entry $entries {lindex $entry 0}]
+    set subset [dict filter $registers script {name entry} {expr {$name in $names}}]
+    set first [worst_port_offset $subset]
+    set candidates [expr {[lindex $entries 0 1] < 0 ? $slower_clock_buffers : $faster_clock_buffers}]
+    set best $old
+    set best_offset $first
+    foreach master $candidates {
+      if {$master eq $old} {
+        continue
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set offset [worst_port_offset $subset]
+      if {$offset < $best_offset} {
+        set best $master
+        set best_offset $offset
+      }
+      if {$offset <= $edge} {
+        break
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $old} {
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "PORTCLOCK %s %s -> %s for %d port registers: %.1f -> %.1f ps from the mean at SS" $buffer_name $old \
+      $best [llength $names] $first $best_offset]
   }
 }
