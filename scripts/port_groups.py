@@ -6,7 +6,7 @@ import re
 import sys
 
 # Port registers by group, from the tables of scripts/port_registers.tcl at SS
-# and FF and the hold buffer list of scripts/hold_buffers.py.
+# and FF and the port list of scripts/hold_buffers.py.
 GROUPS = [
     ("export inputs", lambda port, way: port.startswith("exp_") and way == "in"),
     ("export outputs", lambda port, way: port.startswith("exp_") and way == "out"),
@@ -45,16 +45,20 @@ def read_table(path):
     return rows
 
 
+# The hold buffer check's list of port inputs and the hold buffers on each.
 def read_buffers(path):
     counts = collections.Counter()
     with open(path) as handle:
         header = handle.readline().split()
-        if header[:6] != ["buffer", "master", "stage", "class", "relation", "source"]:
-            sys.exit(f"FAIL {path} is not a hold buffer list")
+        if header != ["port", "hold_buffers"]:
+            sys.exit(f"FAIL {path} is not a list of port inputs and their hold buffers")
         for line in handle:
             fields = line.split()
-            if len(fields) >= 6 and fields[3] == "D_from_a_port":
-                counts[fields[5]] += 1
+            if len(fields) != 2 or not fields[1].isdigit():
+                sys.exit(f"FAIL {path}: unparsed line {line.strip()}")
+            counts[fields[0]] = int(fields[1])
+    if not counts:
+        sys.exit(f"FAIL {path} lists no port input")
     return counts
 
 
