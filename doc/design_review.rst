@@ -376,6 +376,78 @@ the sign-off figures of H1 to H3 (the 2.1 layout record, section Release run):
 
 H4 is covered, and its failing case has been seen to fail.
 
+Release 2.2 review
+------------------
+
+The port clocking and hand-off plan of release 2.2 was read against the requirements, the locked
+limits and the 2.1 records and flow scripts, hunting faults in operation, at mode and corner
+changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Port paths get no common path credit, so the OCV on the insertion delay makes a register
+       captured at the mean need padding, and a target built only on moving registers early
+       misses: no padding at all would need the registers about 43 ps early at SS, beyond the
+       window.
+     - high
+     - Each port group's arrival is planned from the path equation with the OCV term. Inputs
+       captured directly take one hold cell each, sized for the larger of the SS and FF needs,
+       and their registers are clocked early where their gates' enables allow. The targets are
+       at most one hold cell on each port input and 1,100 in all, with the port registers within
+       30 ps of the mean at SS.
+     - The by-group tables on 2.1 and 2.2 in the 2.2 layout record. make check_hold_buffers (total
+       and one on each input) and check_clock_ports (the 30 ps target at SS, on the clock tree
+       stage and the final layout) with their failing cases, in the release run.
+   * - J2
+     - The clock tree stage repaired hold with no setup margin, which is how the l2w_ready port
+       buffer became HB1xp67, and its 138 ps slew on the next gate cost more than the cell's own
+       delay. Global routing kept 13 ps and the ECO stopped at 10 ps, so +25 ps was never aimed
+       at.
+     - high
+     - Hold repair keeps +25 ps of setup at every stage, the clock tree stage included. Every cell
+       that hold repair resized or added is timed again, the slew on the next gate included, and
+       undone where setup falls under the margin. The routed ECO repairs setup to +25 ps.
+     - Setup at SS at the clock tree and global routing stages in the 2.2 layout record. Sign-off
+       setup at SS and the l2w_ready path in the 2.2 worst paths, from the release run.
+   * - J3
+     - Hold repair in a session at FF alone would compare its setup margin against FF setup, so
+       every hold cell looks free and the l2w_ready case comes back. A session of SS and FF drops
+       the FF-only arc of the XOR2 and XNOR2 cells.
+     - high
+     - Hold repair stays a two-corner session, with the FF libraries read first so that the arc is
+       timed. A session at FF alone, with its own port reference register, checks and reports hold
+       on the final layout and fails on a negative slack.
+     - The correlation tables against sign-off's FF rows in Fast-corner timing of release 2.2.
+       make check_hold_fast and check_hold_fast_fails in the release run.
+   * - J4
+     - The floorplan check fails a routed layout under 53.0% of 2.0's core (16,858 um2), and
+       removing the port inputs' extra cells could cross it.
+     - medium
+     - Utilization is reported at each stage. The outline is derived again only if fewer cells
+       would cross the floor, and the design is never padded to stay above it.
+     - The stage reports and the 2.2 layout record (53.13% of the core on the final layout), and
+       the floorplan check in the release run.
+   * - J5
+     - The hand-off constraints counted port delays from a register in PD_DCC behind the DCC
+       domain's clock gate, and registers near the mean spread their early arrivals over a few
+       picoseconds, so a PD_TOP pin chosen by another rule moves every port path.
+     - medium
+     - The hand-off files name a PD_TOP register on an ungated branch of the tree at each corner,
+       and offset each delay by that pin's arrival against the mean register's (late for -max and
+       early for -min on inputs, the other way on outputs), so that the hand-off check still
+       agrees within 1 ps.
+     - make check_handoff_sdc in every mode and corner, and check_handoff_sdc_fails, which refuses
+       a file whose reference pin sits behind a clock gate. make check_handoff_clocks and its
+       failing case for the shift files. The 2.2 section of Hand-off views.
+
 Open cases
 ----------
 
