@@ -1,6 +1,70 @@
 Release runs
 ============
 
+Release 2.2
+-----------
+
+Release 2.2 is the 2.0 RTL and placement with the port registers' clocks planned, one hold cell on
+each port input, +25 ps of setup held through hold repair, and the hand-off views on sign-off's
+extraction (runs/layout_2.2.rst). Its release run is ``make signoff`` from a clean clone of commit
+70e63e3, with an empty ``build/`` and an empty HOME, in a folder whose link ``shared`` beside the
+clone names the folder that holds the lock, so that the sign-off command compared the locked files.
+
+The clone started at 00:29:07 and the sign-off command at 01:13:30. The flow rebuilt the final
+layout of flow run U byte for byte (final.def sha256 ff1e5adb...). Every project check passed, each
+with its bad input refused: 643 hold buffers against the limit of 1,100 and no port input with more
+than one, the port registers within 30 ps of the mean at SS on the clock tree stage and the final
+layout, the hand-off constraints within 1 ps in every mode and corner with no register left
+unclocked, hold at FF alone +3.82 ps, idle 15.673 mW (18.0% of 1.1's 87.304 mW), 92.0% of 18,512
+registers gated and SLVT 4.07% of 71,551 cells. Releases 2.1 and 2.0 rebuilt to the checksums of
+their release runs, and 1.1 and 1.0 to theirs. The run ended at 02:11:35, 1 h 42 min after the
+clone started, with::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   ...
+   PASS  exceptions   3 of 3 items passed, 3463 s
+   PASS  constrained  26 of 26 items passed, 3465 s
+   PASS  clocks       15 of 15 items passed, 3465 s
+   PASS  sdc          29 of 29 items passed, 3466 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS gbuffer_writer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``make signoff`` exited 0. Release 2.2 is signed off at commit 70e63e3. The lock check found
+none of the 6 locked files missing or changed. The timing audit wrote its scripts at 01:21:26 and
+closed its logs at 02:11:11 in func (49.8 minutes), 02:09:32 in dcc_off (48.0 minutes) and 02:10:33
+in shift (49.0 minutes), 14% of its 360-minute time-out. That is about as long as 2.0's audit and
+longer than 2.1's 26.6 to 28.8 minutes; we did not trace why. runs/signoff.csv holds the run's
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure
+     - pass; 67,699 synthesized cells, the netlist of 2.0
+   * - bench, coverage, mutants
+     - pass; compressed fill 50%, raw fill 100%; lines 99.52%, branches 99.43%; 27 of 30 mutants
+       caught and 18 of 20 in control logic, as in 2.1
+   * - gatesim, equiv, rtl, crossings
+     - pass
+   * - placement, macros, grid, routing, lvs, drc
+     - pass; 556.2 mm of routed wire (2.1: 552.8 mm), no router violation
+   * - power, ir
+     - pass; 79.79 mW at the workload at TT (2.1: 79.71 mW); drop 0.87% on VDD, 0.71% on VDD_DCC,
+       0.58% on VSS (estimates)
+   * - corners, parasitics, electrical
+     - pass
+   * - slack
+     - pass in every mode and corner (54 items): setup +29.4 / +120.0 / +158.9 ps at SS / TT / FF,
+       hold +14.6 / +9.2 / +3.9 ps
+   * - clocks
+     - pass; port registers within 22.0 / 18.4 / 17.1 ps of the mean at SS / TT / FF (limit
+       47.15 ps in func and dcc_off, target 30 ps at SS); clock slew 39.3 ps at TT (limit 60 ps)
+   * - sdc, constrained, exceptions, goals
+     - pass
+
 Release 2.1
 -----------
 
