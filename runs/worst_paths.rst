@@ -1,6 +1,56 @@
 Worst paths of the final layouts
 ================================
 
+Release 2.2
+-----------
+
+These are the worst paths that the sign-off timing check reported on the 2.2 layout, in the release
+run of commit 70e63e3 (``make signoff`` from a clean checkout), with the sign-off command's own
+extraction and 5% OCV. That run ended SIGNOFF PASS (Release runs, section Release 2.2). None of the
+paths below touches an SRAM macro.
+
+Release 2.2 keeps the RTL and placement of 2.0, plans the port registers' clocks at the clock tree
+stage and gives each port input one hold cell; hold repair keeps +25 ps of setup at SS and the
+routed ECO repairs setup to it (runs/layout_2.2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - func
+     - +29.4
+     - +14.6
+     - +158.9
+     - +3.9
+   * - dcc_off
+     - +29.4
+     - +14.6
+     - +158.9
+     - +3.9
+   * - shift
+     - +9,086.4
+     - +14.6
+     - +9,278.9
+     - +3.9
+
+The three modes share their worst setup path at SS and their worst hold path at FF.
+
+* Setup at SS is a register path inside the tile, ``u_tile.slot_pending[1]`` to
+  ``u_tile.pending_index[3]``: 29 gates of the pending-slot priority logic, launched at 337.1 ps
+  and arriving at 1,173.6 ps, with 32.0 ps of common path credit. Its registers sit on free leaves,
+  so the port clocking did not move it.
+* Hold at FF is a scan stitch inside one gate's flops, ``u_tile.u_raw_reader.hold_data[199]`` QN to
+  ``hold_data[253]`` SI, with 14.6 ps of common path credit and +3.9 ps of slack, which the ECO's
+  1 ps margin held.
+* l2w_ready into ``u_burst.fifo_count[1]`` reads +90.8 ps at SS (2.1: +20.1 ps). The port's own
+  buffer ``rebuffer10084`` is BUFx6f_ASAP7_75t_SL, sized by setup repair, where 2.1's clock tree stage
+  had made it HB1xp67 (82.0 ps, 138 ps of slew into the next AND gate). The capturing register is
+  +2.0 ps from the mean at SS (2.1: +5.3 ps).
+
 Release 2.1
 -----------
 
