@@ -40,15 +40,24 @@ the other rail's domain and the macros, whose nodes the solver does not report.
      - 0.74%, 5.15 mV at leaf clock buffer ``clkbuf_leaf_8__0003_`` (127.5, 44.6 um)
      - 0.58%, 4.05 mV at the tag macro
      - ``make signoff`` from a clean checkout
+   * - Release 2.2, port register clocks and one hold cell on each input, on the 2.0 placement
+       (release run, commit 70e63e3)
+     - 0.87%, 6.06 mV at clock buffer ``clkbuf_4_2__f_clk`` (43.7, 60.2 um)
+     - 0.71%, 4.95 mV at the tag macro
+     - 0.58%, 4.04 mV at the tag macro
+     - ``make signoff`` from a clean checkout
 
 The grid is the same on both 1.x outlines, and the smaller die moves no bump off its strap
 crossings, so the drop hardly changed between them. In release 2.0 the drop fell with the
 workload's power (80.0 mW in its release run against 131.8 mW in 1.x), and the worst VDD and
 VDD_DCC nodes are now clock tree buffers (BUFx12) rather than macro supply pins. Release 2.1 keeps
 the grid, placement and clock tree of 2.0 and draws 79.7 mW on the workload, so each rail's drop
-moved by 0.04 mV or less, at the same worst nodes.
+moved by 0.04 mV or less, at the same worst nodes. Release 2.2 keeps the grid and placement and
+changes the tree at the port registers (stronger leaves above the export gates and the BIST
+results), which moved the worst VDD node to ``clkbuf_4_2__f_clk`` and the worst VDD_DCC node to the
+tag macro, with each rail's drop within 0.2 mV of 2.1.
 
-The maps below are drawn from the voltage files of the 2.1 release run (commit c30c6da) at a
+The maps below are drawn from the voltage files of the 2.2 release run (commit 70e63e3) at a
 supply of 0.7 V.
 
 VDD:
