@@ -3,7 +3,7 @@ Release 2.2 layout
 
 Release 2.2 is the 2.0 design (RTL commit ad42114, the same netlist) on the 2.0 placement: the flow
 rebuilds ``detail_place.def`` byte for byte (sha256 e9a06ec9...) in every run below. The changes
-start at the clock tree stage:
+start at the clock tree stage, whose tree differs from 2.0's once the FF libraries are read first:
 
 * The port registers take planned clock arrivals at the clock tree stage.
 * Each port input takes one hold cell, sized at the clock tree stage and placed at its pin. Global
@@ -188,7 +188,8 @@ group from that:
      - One cell on each input.
    * - BIST results
      - near the mean, within 20 ps
-     - Stronger leaves above their gates. Output setup is +153.9 ps or more.
+     - Stronger leaves above their gates where they lie beyond 20 ps. Output setup is +153.9 ps or
+       more.
    * - test
      - as captures (scan_in) and launches (scan_out)
      - ``scan_in[2]`` follows the BIST results.
@@ -335,8 +336,10 @@ Notes on the runs:
   the final layout of I for ``exp_pixel_mask`` and ``exp_target``, outside the window, because
   the stage's estimates of that gate's output net were 26 ps slow. The move was dropped in J.
 * E. With the FF libraries first, the stages read hold at FF as sign-off does on the XOR2 and
-  XNOR2 paths. Global routing added 37 cells, 5 of them on inputs it read narrowly, and the ECO 12
-  more on inputs.
+  XNOR2 paths, and the tree builder built a different tree: the BIST result flops came out within
+  20 ps of the mean at the clock tree stage (+0.9 to +19.4 ps, against +35.0 to +39.0 in A), so
+  from E on the plan had no BIST leaf to move. Global routing added 37 cells, 5 of them on
+  inputs it read narrowly, and the ECO 12 more on inputs.
 * F. Global routing read the inputs up to 12 ps worse than the clock tree stage and padded 537 of
   them with a second cell. H confirmed it: padded at global routing, 264 of 555 inputs stayed
   short after their largest cell, against 9 at the clock tree stage, while the routed layout read
@@ -365,3 +368,169 @@ Notes on the runs:
 Hold buffers fell from 1,517 to 643 on the flow's count of U. The design area is 16,910 um2 (2.1:
 16,930 um2), 53.16% of the core and above the floor of 53.0% of 2.0's core (16,858 um2). An
 HB4xp67 takes 0.10 um2 where HB3xp67 and HB2xp67 took 0.16 um2 together.
+
+Port registers of the 2.2 layout
+--------------------------------
+
+The same tables on the final layout of U, which the release run rebuilt byte for byte (final.def
+sha256 ff1e5adb...), with the hold buffer check's count of each input:
+
+.. list-table:: Port registers of the 2.2 final layout (ps)
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Clock path
+     - Offset at SS
+     - Offset at FF
+     - OCV at FF
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+     - Hold buffers (inputs)
+   * - export inputs
+     - 549
+     - gate (532), gate and 1 buffer (16), free leaf (1)
+     - -22.1 to -0.1
+     - -11.4 to -1.1
+     - +23.7 to +28.2
+     - +93.0
+     - +4.5
+     - +27.7
+     - 549 (549, at most 1 on one)
+   * - export output
+     - 1
+     - free leaf
+     - -5.2
+     - -0.6
+     - +27.7
+     - +128.3
+     - +32.7
+     - +83.4
+     - -
+   * - write port input (l2w_ready)
+     - 42
+     - gate (32), free leaf (10)
+     - -0.7 to +5.5
+     - -0.7 to +7.8
+     - +28.0 to +29.3
+     - +82.3
+     - +26.7
+     - +56.6
+     - 0 (1, at most 0 on one)
+   * - write port outputs
+     - 318
+     - gate (316), free leaf (2)
+     - -0.7 to +5.5
+     - -2.0 to +7.9
+     - +28.2 to +29.3
+     - +227.6
+     - +28.7
+     - +77.1
+     - -
+   * - handshake
+     - 3
+     - free leaf (3)
+     - -5.6 to +2.0
+     - -1.7 to +0.9
+     - +27.5 to +28.7
+     - +175.0
+     - +10.8
+     - +38.0
+     - 1 (1, at most 1 on one)
+   * - reset
+     - 3
+     - free leaf (4)
+     - -5.2 to +2.3
+     - -0.6 to +0.8
+     - +27.7 to +28.0
+     - +137.3
+     - +17.2
+     - +57.4
+     - 1 (2, at most 1 on one)
+   * - errors
+     - 3
+     - free leaf (3)
+     - -6.3 to +2.4
+     - -4.4 to +1.0
+     - +27.8 to +28.7
+     - +210.7
+     - +40.4
+     - +118.3
+     - -
+   * - BIST results
+     - 13
+     - gate (12), free leaf (1)
+     - +1.8 to +19.7
+     - +3.0 to +17.1
+     - +27.9 to +32.6
+     - +192.8
+     - +34.0
+     - +86.6
+     - -
+   * - test (shift)
+     - 17
+     - gate (13), free leaf (4)
+     - -8.1 to +14.3
+     - -4.0 to +13.0
+     - +27.2 to +34.1
+     - +9205.3
+     - +6.4
+     - +31.8
+     - 6 (9, at most 1 on one)
+
+Every port register lies within 22.1 ps of the mean at SS (``u_intake.capture_data[372]``, behind
+a gate whose leaf was made stronger), against 42.4 ps in 2.1. Each input that needs padding takes
+one cell: the 549 export inputs, and the handshake, reset and scan inputs that need one. The export
+captures keep +93.0 ps of setup at SS where 2.1 kept +49.4 ps, since one HB4xp67 (about 65 ps at
+SS) stands where two cells took 133 ps.
+
+Release run
+-----------
+
+The release run, ``make signoff`` from a clean clone of 70e63e3 with an empty ``build/``, an empty
+HOME and the lock compared, rebuilt this layout and ended SIGNOFF PASS in 1 h 42 min (Release runs,
+section Release 2.2). Its figures against 2.1's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (c30c6da)
+     - 2.2 (70e63e3)
+   * - Hold buffers (make check_hold_buffers)
+     - 1,517, 1,108 on 552 inputs
+     - 643, at most one on each input
+   * - Port registers from the mean at SS / TT / FF (sign-off)
+     - 42.4 / 31.2 / 24.7 ps
+     - 22.0 / 18.4 / 17.1 ps
+   * - Setup at SS / TT / FF (sign-off)
+     - +20.1 / +117.0 / +152.3 ps
+     - +29.4 / +120.0 / +158.9 ps
+   * - Hold at SS / TT / FF (sign-off)
+     - +19.8 / +12.4 / +5.4 ps
+     - +14.6 / +9.2 / +3.9 ps
+   * - Hold at FF alone, the flow (make check_hold_fast)
+     - not run
+     - +3.82 ps
+   * - Utilization of the routed layout
+     - 53.2%
+     - 53.16%
+   * - Final netlist cells
+     - 72,114
+     - 71,551
+   * - Routed wire (sign-off)
+     - 552.8 mm
+     - 556.2 mm
+   * - Workload and idle power (estimates)
+     - 79.71 mW, 15.509 mW
+     - 79.79 mW, 15.673 mW
+
+What failed along the way is in the notes on the runs above. What stays open:
+
+* The clock tree stage's estimates of some gate output nets in the intake are 8 to 22 ps off the
+  routed layout, so the plan's moves there are corrected by the ECO's window check rather than
+  placed right at the tree.
+* Hold repair still pads every endpoint within about 5 ps of its margin; the ECO grows an input's
+  own cell first so that the input keeps one.
+
