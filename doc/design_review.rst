@@ -448,6 +448,21 @@ changes, and against the budgets.
        a file whose reference pin sits behind a clock gate. make check_handoff_clocks and its
        failing case for the shift files. The 2.2 section of Hand-off views.
 
+The 2.2 release run (``make signoff`` from a clean checkout of 70e63e3) ended SIGNOFF PASS and gave
+the figures of J1 to J5 (the 2.2 layout record and Release runs, section Release 2.2):
+
+* J1. The port registers lie within 22.0 ps of the mean at SS in sign-off's clocks check (2.1:
+  42.4 ps), and the final layout holds 643 hold buffers with at most one on any port input.
+* J2. Sign-off setup at SS is +29.4 ps, and l2w_ready into the burst writer reads +90.8 ps with its
+  port buffer a BUFx6f. The setup guard in hold repair undid no cell in the release run.
+* J3. At FF alone the flow reads hold +3.82 ps against sign-off's +3.90 ps, and in the two-corner
+  session register-to-D hold reads at most 0.15 ps better than sign-off over 17,920 endpoints.
+* J4. The routed layout's utilization is 53.16%, above the floor, so the outline stands.
+* J5. check_handoff_sdc agrees within 1 ps in all 9 pairs, with PD_TOP references on ungated
+  branches, and check_handoff_clocks finds no register without a clock.
+
+Every row is covered, and each new check has been seen to fail on its bad input.
+
 Open cases
 ----------
 
