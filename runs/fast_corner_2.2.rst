@@ -326,14 +326,73 @@ endpoint that meets the margin, the SRAM pins take no buffer at 8 or 10 ps, and 
 1,144, with hold at FF in the global routing stage at +3.5 ps against the stage margin of 3 ps.
 That setting belongs to hold repair and is not part of these changes.
 
+On the 2.2 release layout
+-------------------------
+
+The committed flow routed the 2.2 layout, which the 2.2 release run of 70e63e3 rebuilt byte for
+byte and signed off. We timed that final layout in a two-corner session as the flow's stages do,
+with the FF libraries first, on its sign-off-style extraction and constraints/func.sdc, and
+compared each endpoint's hold at FF with sign-off's func rows of the same run (flow minus sign-off,
+ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Mean
+     - Largest
+     - Smallest
+     - Worst, flow
+     - Worst, sign-off
+   * - register to D
+     - 17,920
+     - -1.72
+     - +0.15
+     - -19.03
+     - +8.42
+     - +8.40
+   * - register to SI
+     - 18,476
+     - +0.00
+     - +0.20
+     - -0.16
+     - +3.82
+     - +3.90
+   * - port to D
+     - 562
+     - -0.31
+     - -0.20
+     - -10.20
+     - +4.17
+     - +4.47
+   * - scan input to SI
+     - 8
+     - -0.30
+     - -0.21
+     - -0.41
+     - +6.10
+     - +6.52
+   * - SRAM pins
+     - 1,536
+     - -1.24
+     - +0.77
+     - -16.08
+     - +6.49
+     - +8.46
+
+Register to D reads at most 0.15 ps better than sign-off, within the target of 0.5 ps. In the same
+run ``make check_hold_fast``, at FF alone with its own port reference register, read +3.82 ps
+against sign-off's +3.90 ps and passed, and its failing case was refused.
+
 Not run or unchecked
 --------------------
 
-* No layout was routed from the changed flow, so the ECO, the final hold and sign-off of the
-  changed flow are not measured. The runs of the last table stop after global routing.
+* The scratch runs of the SRAM pin tables stop after global routing; the committed flow's routed
+  layout is measured in the section above.
 * The correlation tables time func alone in the two-corner session. TT was not timed.
 * The pessimistic tail of register to D is traced on its worst path only.
 * The scratch runs used 4 threads where the flow uses 8. The 2.1 flow at 4 threads rebuilt the
   release run's clock tree and global routing DEF files exactly, so the counts compare.
-* ``make check_hold_fast`` and its failing case ran on copies of the release run's final layout and
-  extraction, not in a full ``make signoff``.
+* ``make check_hold_fast`` and its failing case ran on copies of the 2.1 release run's files for the
+  tables on 2.1, and in the 2.2 release run's ``make signoff`` for the section above.
