@@ -207,3 +207,22 @@ rest on their typical-only view and are estimates.
      - not rerun
      - 31,808 core, 53.2% used
      - handoff.rst
+   * - Release 2.2 flow runs A to U on the 2.0 placement: port register clocks planned, one hold
+       cell on each port input, +25 ps of setup through hold repair (1,517 to 643 hold buffers)
+     - GDS
+     - +28.4 flow on sign-off's extraction (run U)
+     - 0
+     - +3.8 flow on sign-off's extraction (FF)
+     - 25 edges after repair (run U)
+     - 0 router
+     - 16,910 design area, 53.16% used
+     - layout_2.2.rst
+   * - Release 2.2, release run of 70e63e3 with the lock compared
+     - GDS, whole sign-off
+     - +29.4 sign-off (SS)
+     - 0
+     - +3.9 sign-off (FF)
+     - 25 edges after repair
+     - 0 router
+     - 31,808 core, 53.16% used
+     - signoff.rst, layout_2.2.rst
