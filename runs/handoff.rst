@@ -124,8 +124,9 @@ Release 2.2 hand-off views
 --------------------------
 
 We built and measured the 2.2 hand-off method on the final layout of the 2.1 release run (commit
-c30c6da), copied from that run's build without rebuilding the layout. Every figure in this section
-comes from that layout and should be replaced by those of the 2.2 release run.
+c30c6da), copied from that run's build without rebuilding the layout. The figures of the
+subsections below come from that layout, except the last, On the 2.2 release layout, which gives
+those of the 2.2 release run (commit 70e63e3).
 
 SPEF and timing views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -330,3 +331,54 @@ Not checked
   unused collar outputs), which the extraction writes no net for.
 * The failing case of ``check_handoff_clocks`` runs at SS only.
 * TT setup on the hand-off files reads 1.80 ps below sign-off, for the reason above.
+
+On the 2.2 release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.2 release run (``make signoff`` from a clean clone of 70e63e3, SIGNOFF PASS) wrote the hand-off
+views by this method. Its reference registers, all on ungated PD_TOP branches of the tree, are
+``u_tile.close_hold_targets[0]`` at SS, ``u_tile.slot_held[30]`` at TT and ``u_tile.port_cov[3]`` at
+FF, the same in every mode, with input delay offsets of -1.86 / -1.57, -0.14 / +0.06 and
++1.15 / -1.15 ps (-max / -min). ``make check_handoff_sdc`` passed in all 9 pairs and its three
+failing cases were refused, and ``make check_handoff_clocks`` found no register without a clock in
+any mode and corner, with its failing case refused at 17,640.
+
+After the run, ``make handoff_timing`` timed each hand-off file with the hand-off netlist on its
+SPEF in OpenROAD, beside the run's sign-off rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off / sign-off
+     - Hold, hand-off / sign-off
+   * - func, dcc_off
+     - SS
+     - +29.45 / +29.45 ps
+     - +14.57 / +14.57 ps
+   * - func, dcc_off
+     - TT
+     - +119.72 / +120.00 ps
+     - +9.18 / +9.18 ps
+   * - func, dcc_off
+     - FF
+     - +158.84 / +158.88 ps
+     - +3.90 / +3.90 ps
+   * - shift
+     - SS
+     - +9,086.45 / +9,086.45 ps
+     - +14.57 / +14.57 ps
+   * - shift
+     - TT
+     - +9,217.34 / +9,217.62 ps
+     - +9.18 / +9.18 ps
+   * - shift
+     - FF
+     - +9,278.81 / +9,278.85 ps
+     - +3.90 / +3.90 ps
+
+Every worst slack lies within 0.28 ps of sign-off's, on the same start and end points. The largest
+difference, TT setup on exp_valid into the enable of ``u_intake.clockgate$_34``, is 0.28 ps, inside
+the 1 ps of the target.
+
