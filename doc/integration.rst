@@ -7,13 +7,14 @@ signal pins on the north, south and west edges and feeds its supplies through bu
 on M9. Behaviour at the ports is specified in the interface specification, and the units, floorplan and
 grid in the design plan.
 
-The layout handed off is release 2.1. It keeps the RTL, placement and clock tree of release 2.0 and
-repairs hold by class, so its final layout holds 1,517 hold buffers where 2.0 held 6,332, and its
-final netlist 72,114 cells where 2.0 had 76,907. The pins, outline, bump array and VDD_DCC region are
-those of 2.0, and the LEF view is the same file, so a chip floorplan built around 2.0 needs no change.
-The chip must take the new netlist, GDS, timing views, SPEF, hand-off constraints and chain order
-file. The chains keep their flops, but the order within each chain is new (Test, below), and so are
-the reference registers of the hand-off constraints.
+The layout handed off is release 2.2. It keeps the RTL and placement of release 2.0, plans the
+clock arrivals of the port registers, and gives each port input one hold cell, so its final layout
+holds 643 hold buffers where 2.1 held 1,517 and 2.0 held 6,332, and its final netlist 71,551 cells
+(2.1: 72,114). The pins, outline, bump array and VDD_DCC region are those of 2.0, and the LEF view is
+the same file, so a chip floorplan built around 2.0 or 2.1 needs no change. The chip must take the
+new netlist, GDS, timing views, SPEF and hand-off constraints. The hand-off SPEF and timing views now
+come from the flow's sign-off-style extraction, and the hand-off constraints count port delays from
+a PD_TOP register on an ungated branch of the tree (Timing, below).
 
 Release 2.0 gates the clock of all 20 macro ports and of most registers to cut power, and it is a new
 layout of that RTL at 54% utilisation. The clock gates are described in the clock gating notes. The
@@ -21,14 +22,15 @@ behaviour at the ports, the pins, their order and their layers are those of rele
 bump array, VDD_DCC region, clock tree and scan chains of 2.0 are new against 1.x, so a chip
 floorplan built around 1.x must take the new abstract and bump map.
 
-Figures that depend on the layout come from the 2.1 release run, ``make signoff`` on a clean clone of
-commit c30c6da with an empty build folder, which ended SIGNOFF PASS, unless a section names another
-source. Its die is 221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um margin, as
-in 2.0, at 53.2% utilisation by the floorplan check (2.0: 54.4%), since the placement is that of 2.0
-and the hold buffers are fewer.
+Figures that depend on the layout come from the 2.2 release run, ``make signoff`` on a clean clone of
+commit 70e63e3 with an empty build folder, which ended SIGNOFF PASS, unless a section names another
+source.
+Its die is 221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um margin, as in 2.0, at
+53.16% utilisation by the floorplan check (2.1: 53.2%, 2.0: 54.4%), since the placement is that of
+2.0 and the hold buffers are fewer.
 
-Release 2.0 (commit 51718c3) stays signed off. Release 1.1 (commit 4fc2484) was the 1.0 layout with
-a functional ECO, on a die of 225.99 x 150.66 um.
+Releases 2.1 (commit c30c6da) and 2.0 (commit 51718c3) stay signed off. Release 1.1 (commit 4fc2484)
+was the 1.0 layout with a functional ECO, on a die of 225.99 x 150.66 um.
 
 Abstract
 --------
@@ -196,8 +198,8 @@ holds the clamps closed at their enable flop. Shift holds both at 1.
 
 The mean is taken over the 18,524 rising-edge register clock pins of the tree, macros and clock
 gates aside, each at the midpoint of its early and late arrival. Our own check (``make
-check_clock_ports``) times it on the hand-off SPEF, and the sign-off's clocks check on its own
-extraction. In the release run:
+check_clock_ports``) times it on the hand-off SPEF, which is now the flow's sign-off-style
+extraction, and the sign-off's clocks check on its own extraction. In the release run:
 
 .. list-table::
    :header-rows: 1
@@ -206,38 +208,30 @@ extraction. In the release run:
      - SS
      - TT
      - FF
-   * - Mean arrival after the clk pin, hand-off SPEF
-     - 305.9 ps
-     - 228.8 ps
-     - 184.5 ps
    * - Mean arrival after the clk pin, sign-off
-     - 307.4 ps
-     - 230.4 ps
-     - 186.2 ps
-   * - Farthest of the 605 port registers from the mean, hand-off SPEF
-     - 41.7 ps
-     - 30.6 ps
-     - 24.1 ps
+     - 309.8 ps
+     - 231.6 ps
+     - 186.8 ps
    * - Farthest port register from the mean, sign-off
-     - 42.4 ps
-     - 31.2 ps
-     - 24.7 ps
+     - 22.0 ps
+     - 18.4 ps
+     - 17.1 ps
 
-Both stay inside the window of 47.2 ps (5% of the period), and sign-off finds none of its 908 port
-registers outside it. The farthest register is a BIST result flop in both, ``u_bist.bist_fail[2]``
-(whose scan input comes from scan_in[2]) in our check and ``u_bist.bist_fail[0]`` in sign-off's.
-The clock slew at the registers is at most 38.4 ps at TT in sign-off, against the specification's
-60 ps. A chip register that talks to the block should see its clock about one mean arrival later
-than the block's clk pin does, so that the budgets above hold as planned.
+The port registers stay within the release target of 30 ps at SS and the window of 47.2 ps (5% of
+the period) at every corner, and sign-off finds none of its 909 port registers outside it. The
+farthest at SS is an export capture flop behind a gate whose leaf was made stronger
+(``u_intake.capture_data[372]``), and at TT and FF the BIST result flop ``u_bist.bist_done``. The
+port registers' arrivals are planned by group (runs/layout_2.2.rst): the export capture flops come
+at or before the mean, so that each input needs one hold cell, and the outputs' launch registers
+near it. The clock slew at the registers is at most 39.3 ps at TT in sign-off, against the
+specification's 60 ps. A chip register that talks to the block should see its clock about one mean
+arrival later than the block's clk pin does, so that the budgets above hold as planned.
 
 A clock gate's enable is timed against the clock at the gate, which the tree reaches earlier than
 the registers behind it, so an enable path has less time than a register path. This matters most for
 the gates whose enables come from exp_valid and l2w_ready. In the release run the flow's final
-report on sign-off's extraction gives the worst enable slack as +43.2 ps for the intake's gates
-(from exp_valid), +37.0 ps for the burst writer's (from l2w_ready) and +31.7 ps overall
-(``u_dcc.u_metadata.clockgate$_3``). On the router's own extraction, which the hand-off views are
-written from, the same gates read +43.9, +28.1 and +22.5 ps. At TT and FF the sign-off's worst setup
-path runs from exp_valid to the enable of ``u_intake.clockgate$_5``.
+report on sign-off's extraction gives the worst enable slack as +36.6 ps for the intake's gates
+(from exp_valid) and +94.7 ps for the burst writer's (from l2w_ready).
 
 The sign-off slack comes from the release run's slack and electrical checks. Slew and capacitance
 met their limits there in every mode and corner.
@@ -250,51 +244,56 @@ met their limits there in every mode and corner.
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +20.1 ps
-     - +117.0 ps
-     - +152.3 ps
+     - +29.4 ps
+     - +120.0 ps
+     - +158.9 ps
    * - Hold, every mode
-     - +19.8 ps
-     - +12.4 ps
-     - +5.4 ps
+     - +14.6 ps
+     - +9.2 ps
+     - +3.9 ps
    * - Setup, shift
-     - +9,032.1 ps
-     - +9,176.1 ps
-     - +9,250.3 ps
+     - +9,086.4 ps
+     - +9,217.6 ps
+     - +9,278.9 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
-does not have. The hand-off files are written by the timer from those constraints on the final
-layout, and each names the register clock pin nearest the mean at its corner with
-``-reference_pin``. That register differs between corners, and so does its common clock path with
-the port registers, so each corner has its own file. In the release run the reference registers are:
+does not have. The hand-off files name, at each corner, a PD_TOP register on an ungated branch of the
+tree with ``-reference_pin``, the one that shares the most clock nets with the register nearest the
+mean, and offset each port delay by that pin's arrival against the mean register's (late arrival
+for -max and early for -min on inputs, the other way on outputs), so that no gate and no mode can
+stop the reference's clock. In the release run:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Reference clock pin
+     - Input delay offset, -max / -min
    * - SS
-     - ``u_dcc.u_encoder.line_data[900]$_DFFE_PP_/CLK``
+     - ``u_tile.close_hold_targets[0]$_DFF_P_/CLK``
+     - -1.86 / -1.57 ps
    * - TT
-     - ``u_burst.l2w_data[29]$_DFFE_PP_/CLK``
+     - ``u_tile.slot_held[30]$_SDFF_PP0_/CLK``
+     - -0.14 / +0.06 ps
    * - FF
-     - ``u_dcc.u_encoder.queue[241]$_DFFE_PP_/CLK``
+     - ``u_tile.port_cov[3]$_DFF_P_/CLK``
+     - +1.15 / -1.15 ps
 
-The SS and FF registers lie in PD_DCC behind the DCC clock gate, the TT register in PD_TOP. Each
-corner's register is the same in func, dcc_off and shift, and the dcc_off files time with it as the
-others do (check_handoff_sdc below). The references are picked anew on each layout, and all three
-changed from 2.0.
+Each corner's register is the same in func, dcc_off and shift. The references are picked anew on
+each layout. In shift the files hold scan_en and test_mode at 1 on the pins they drive rather than
+at the ports, so that a timer that stops a clock gate's edge under a constant test enable (OpenSTA,
+for one) still clocks every register: ``make check_handoff_clocks`` finds none of the 18,524
+registers without a clock in any mode and corner.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
 and once with the hand-off file, and fails on a difference over 1 ps in worst setup or hold slack or
-in the slack through any port. Both sides of each pair time the hand-off SPEF. In the release run
-every one of the 9 pairs agrees within 1 ps, over 905 timed ports in func and dcc_off and 907 in
-shift, and the worst slacks agree to 0.01 ps. The router's timer reads worst setup
-+6.4 / +115.5 / +151.6 ps and hold +19.9 / +12.5 / +6.1 ps at SS / TT / FF in func and dcc_off, and
-shift setup +9,018.4 ps at SS. It reads setup at SS 13.7 ps worse than sign-off does, because of the
-extraction (Caveats). A copy with the write port's output budget 10 ps over is refused, and so is
-a file that sources the sign-off command's helper.
+in the slack through any port, and on a reference pin behind a clock gate. Both sides of each pair
+time the hand-off SPEF. In the release run every one of the 9 pairs agrees within 1 ps. Timed on
+their own SPEF in OpenROAD, the hand-off netlist and files read the worst setup and hold of each
+mode and corner beside sign-off's (Hand-off views, section Release 2.2). A copy with the write
+port's output budget 10 ps over is refused, and so are a file that sources the sign-off command's
+helper and a file whose reference pin sits behind a clock gate.
 
 Test
 ----
@@ -340,11 +339,10 @@ The floorplan check traces each chain from its scan input on the final layout an
 whose chains differ from the file. In the release run it found all 8 chains, 18,484 flops, in the
 file's order.
 
-Release 2.1 keeps the flops and the length of every chain from 2.0. The clock tree stage orders
-each chain by clock gate and leaf buffer, so that it visits the flops of one gate, or the ungated
-flops of one leaf buffer, one after another. The order within each chain therefore differs from
-2.0, and six of the eight chains start at a new flop, so a chip test flow must take the file of
-2.1.
+Releases 2.1 and 2.2 keep the flops and the length of every chain from 2.0. The clock tree stage
+orders each chain by clock gate and leaf buffer, so that it visits the flops of one gate, or the
+ungated flops of one leaf buffer, one after another. Each chain of 2.2 starts and ends at the flops
+of 2.1's, and a chip test flow must take the file of the release it tests.
 
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
@@ -417,9 +415,9 @@ A sparser bump array, or a bump map that does not follow the rule above, raises 
 leaves less of the 3% to the chip.
 
 The design plan holds the block to 100.0 mW on the compressed-fill workload at the typical corner,
-against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 79.71 mW for
-2.1 in its release run, against 80.02 mW for 2.0, and idle power is 15.509 mW, 17.8% of 1.1's
-87.304 mW (Power of release 2.1). Both are estimates, because the macros' power rests on their
+against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 79.79 mW for
+2.2 in its release run, against 79.71 mW for 2.1, and idle power is 15.673 mW, 18.0% of 1.1's
+87.304 mW (Power of release 2.2). Both are estimates, because the macros' power rests on their
 typical-only views and on fixed estimates.
 
 Spare cells
@@ -441,9 +439,8 @@ AO22x1 with one of the group's inverters on the select stands in for one.
 
 doc/spare_cells.csv lists the spare cells with their name, cell, place, orientation and supply. It is
 written by ``make spare_list`` from the final DEF, and the list in the repository was written from
-the 2.1 release layout. Against 2.0 every spare keeps its name, cell and supply, but the
-legalisation after hold repair moved 72 of them, in 20 groups, by up to 1.51 um, and 34 of those
-sit in another row with the other orientation.
+the 2.2 release layout. Against 2.1 every spare keeps its name, cell and supply, but legalisation
+moved 100 of them by up to 1.24 um, and 46 of those sit in another row with the other orientation.
 
 A metal-only change cuts a spare's inputs from its group's tie net and wires them and its output to
 the logic it joins, on the metal and via layers only. A spare must serve logic of the same domain. A
@@ -457,18 +454,9 @@ Caveats
   derate, and their power is the specification's estimate. Every timing and IR figure here is
   therefore an estimate, and so are the macro arcs of the block's Liberty views.
 * The GDS holds the SRAM macros as empty cells, since the kit's macros have no layout.
-* Release 1.1 is signed off at commit 4fc2484, release 2.0 at commit 51718c3 and release 2.1 at
-  commit c30c6da (Release runs).
-* The hand-off SPEF and timing views are written from the router's own extraction
-  (flow/handoff.tcl), which reads about 11% more capacitance than sign-off's (101.0 against
-  91.3 pF on the 2.1 layout). They therefore read setup worse than sign-off does. On those SPEFs
-  ``make check_handoff_sdc`` reads func setup at SS +6.4 ps where sign-off reads +20.1 ps. Hold
-  reads within 0.1 ps of sign-off at SS and TT, and 0.7 ps better at FF (+6.1 against +5.4 ps).
+* Release 1.1 is signed off at commit 4fc2484, release 2.0 at commit 51718c3, release 2.1 at
+  commit c30c6da and release 2.2 at commit 70e63e3 (Release runs).
 * The block's Liberty views are written from the func constraints without the driving cell, one
-  corner a session.
-* In shift the case analysis holds scan_en at 1, and with it the test enable of every clock gate.
-  A timer that passes no clock edge through a gate held open that way (OpenSTA, for one) leaves the
-  registers behind the gates, the shift files' reference registers among them, without a clock.
-  The sign-off's shift figures above time them.
-* The port registers lie within 42.4 ps of the mean clock arrival at SS in sign-off, against a
-  window of 47.2 ps. The farthest are the BIST result flops behind the bist_fail outputs.
+  corner a session, from the flow's sign-off-style extraction.
+* The hand-off shift files hold scan_en and test_mode on the pins they drive instead of at
+  the ports, which makes them about 1.7 MB each.
