@@ -35,7 +35,8 @@ none of the 6 locked files missing or changed. The timing audit wrote its script
 closed its logs at 02:11:11 in func (49.8 minutes), 02:09:32 in dcc_off (48.0 minutes) and 02:10:33
 in shift (49.0 minutes), 14% of its 360-minute time-out. That is about as long as 2.0's audit and
 longer than 2.1's 26.6 to 28.8 minutes; we did not trace why. runs/signoff.csv holds the run's
-figures.
+figures. CI (``.ci/run``) passed on a clean clone of commit fef5821, which differs from 70e63e3 in
+records only, in 935 s.
 
 .. list-table::
    :header-rows: 1
