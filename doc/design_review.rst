@@ -454,7 +454,7 @@ the figures of J1 to J5 (the 2.2 layout record and Release runs, section Release
 * J1. The port registers lie within 22.0 ps of the mean at SS in sign-off's clocks check (2.1:
   42.4 ps), and the final layout holds 643 hold buffers with at most one on any port input.
 * J2. Sign-off setup at SS is +29.4 ps, and l2w_ready into the burst writer reads +90.8 ps with its
-  port buffer a BUFx6f. The setup guard in hold repair undid no cell in the release run.
+  port buffer a BUFx3. The setup guard in hold repair undid no cell in the release run.
 * J3. At FF alone the flow reads hold +3.82 ps against sign-off's +3.90 ps, and in the two-corner
   session register-to-D hold reads at most 0.15 ps better than sign-off over 17,920 endpoints.
 * J4. The routed layout's utilization is 53.16%, above the floor, so the outline stands.

@@ -213,7 +213,7 @@ rest on their typical-only view and are estimates.
      - +28.4 flow on sign-off's extraction (run U)
      - 0
      - +3.8 flow on sign-off's extraction (FF)
-     - 25 edges after repair (run U)
+     - 21 edges after repair (run U)
      - 0 router
      - 16,910 design area, 53.16% used
      - layout_2.2.rst
@@ -222,7 +222,7 @@ rest on their typical-only view and are estimates.
      - +29.4 sign-off (SS)
      - 0
      - +3.9 sign-off (FF)
-     - 25 edges after repair
+     - 21 edges after repair
      - 0 router
      - 31,808 core, 53.16% used
      - signoff.rst, layout_2.2.rst

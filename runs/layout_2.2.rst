@@ -330,8 +330,9 @@ Notes on the runs:
   their gates earlier too, and the enables from exp_valid fell to -17.8 ps at the clock tree
   stage. From B on, the plan leaves the leaves above capturing gates alone.
 * B. The setup guard in hold repair never had to undo a cell in these runs, because with the
-  +25 ps margin hold repair itself kept off the slow paths. In O the l2w_ready port buffer is
-  BUFx6f, sized by setup repair, where 2.1 had HB1xp67.
+  +25 ps margin hold repair itself kept off the slow paths. In U and the release run the l2w_ready
+  port buffer is BUFx3 (BUFx6f after the clock tree stage, then sized by global routing's setup
+  repair), where 2.1 had HB1xp67.
 * D to I. Moving a register one buffer earlier read -17.9 ps at the clock tree stage and -44 ps on
   the final layout of I for ``exp_pixel_mask`` and ``exp_target``, outside the window, because
   the stage's estimates of that gate's output net were 26 ps slow. The move was dropped in J.

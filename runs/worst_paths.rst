@@ -43,11 +43,12 @@ The three modes share their worst setup path at SS and their worst hold path at 
   ``u_tile.pending_index[3]``: 29 gates of the pending-slot priority logic, launched at 337.1 ps
   and arriving at 1,173.6 ps, with 32.0 ps of common path credit. Its registers sit on free leaves,
   so the port clocking did not move it.
-* Hold at FF is a scan stitch inside one gate's flops, ``u_tile.u_raw_reader.hold_data[199]`` QN to
-  ``hold_data[253]`` SI, with 14.6 ps of common path credit and +3.9 ps of slack, which the ECO's
-  1 ps margin held.
+* Hold at FF is a scan stitch between the flops of two gates, ``u_tile.u_raw_reader.hold_data[199]``
+  behind ``clockgate$_109`` QN to ``hold_data[253]`` SI behind ``clockgate$_116``, with 14.6 ps of
+  common path credit and +3.9 ps of slack, which the ECO's 1 ps margin held.
 * l2w_ready into ``u_burst.fifo_count[1]`` reads +90.8 ps at SS (2.1: +20.1 ps). The port's own
-  buffer ``rebuffer10084`` is BUFx6f_ASAP7_75t_SL, sized by setup repair, where 2.1's clock tree stage
+  buffer ``rebuffer10084`` is BUFx3_ASAP7_75t_SL (BUFx6f after the clock tree stage, BUFx3 from
+  global routing's setup repair), where 2.1's clock tree stage
   had made it HB1xp67 (82.0 ps, 138 ps of slew into the next AND gate). The capturing register is
   +2.0 ps from the mean at SS (2.1: +5.3 ps).
 
