@@ -75,7 +75,8 @@
       "+test=metadata",
       "+test=reset,inject",
       "+test=power",
-      "+test=bist"
+      "+test=bist",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -756,6 +756,7 @@ module gbuffer_writer_tb;
       "power": run_power();
       "inject": run_inject();
       "bist": run_bist();
+      "order": run_order();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

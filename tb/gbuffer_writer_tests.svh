@@ -1114,3 +1114,92 @@
     send_random_blocks(12);
     flush_and_check("after the self-tests");
   endtask
+
+  // ORDER OF EFFECTS
+
+  task automatic run_order();
+    int tile;
+    int total;
+    block_style style;
+    longint first;
+    real percent;
+    bit sender_done;
+
+    // A raw fill of eight RGBA16F targets in quad rows across surfaces three blocks wide, so that
+    // 24 blocks are open and the bursts of each block row leave while the next row opens its blocks.
+    // A quad that merges into an open block does not wait for a free slot.
+    for (int t = 0; t < 8; t++)
+      configure(t, FORMAT_RGBA16F, 0, (t + 8) << 16, 3);
+    wait_sent();
+    total = 16 * 2 * 12 * 8;
+    first = accepted;
+    rate_from = first + 384;
+    rate_to = first + total - 192;
+    for (int qy = 0; qy < 32; qy++)
+      for (int qx = 0; qx < 12; qx++)
+        for (int t = 0; t < 8; t++)
+          send(block_quad(t, qx / 4, qy / 2, 4 * (qy % 2) + qx % 4, 4'hF, plain_style(FORMAT_RGBA16F, STYLE_RANDOM)));
+    measure_rate(rate_from, rate_to, percent);
+    $display("FIGURE raw_raster_rate_pct %0.2f", percent);
+    if (percent < 99.0)
+      fail($sformatf("raw fill of eight RGBA16F targets in quad rows ran at %0.2f%% of the export rate", percent));
+    flush_and_check("raw fill in quad rows");
+
+    // ECC_INJECT right behind the quad that completes a compressed block, or up to three cycles
+    // later, with that quad at each of four phases. The block's update comes first, so the two-bit
+    // mask lands on the next update, of another target in the same tile, and the walk drops the
+    // tile's fields.
+    for (int fmt = 0; fmt < 4; fmt++) begin
+      configure(0, fmt, 1, 'h1_0000, 32);
+      configure(1, fmt, 1, 'h2_0000, 32);
+      set_metadata_base('h60_0000 + 'h1000 * fmt);
+      for (int step = 0; step < 16; step++) begin
+        style = style_for_class(fmt, 1 + step % 3);
+        tile = step;
+        for (int q = 0; q < quads_per_block(fmt) - 1; q++)
+          send(block_quad(0, tile % 32, tile / 32, q, 4'hF, style));
+        wait_sent();
+        tick(step % 4);
+        send(block_quad(0, tile % 32, tile / 32, quads_per_block(fmt) - 1, 4'hF, style));
+        if (step >= 4) begin
+          wait_sent();
+          tick(step / 4 - 1);
+        end
+        inject(30'h0000_0003 << step);
+        send_block(1, tile % 32, tile / 32, style_for_class(fmt, 2));
+        flush_and_check($sformatf("ECC_INJECT behind the quad that completes a block of format %0d, case %0d", fmt, step));
+      end
+    end
+
+    // Writes of the same bytes from the raw path and from the encoder: target 2 with compression and
+    // target 3 without, on one surface. L2 keeps the block closed last. The encoder's blocks do not
+    // fit, so they are written as four full bursts.
+    configure(2, FORMAT_RGBA8, 1, 'h3_0000, 32);
+    configure(3, FORMAT_RGBA8, 0, 'h3_0000, 32);
+    configure(4, FORMAT_RGBA8, 0, 'h4_0000, 32);
+    for (int b = 0; b < 4; b++) begin
+      send_block(2, b, 0, style_for_class(FORMAT_RGBA8, 0));
+      send_block(3, b, 0, plain_style(FORMAT_RGBA8, STYLE_RANDOM));
+    end
+    flush_and_check("a raw block right behind the encoder's block at the same address");
+
+    // the raw block first, behind raw blocks of another target that a held L2 keeps waiting
+    ready_low = 1;
+    sender_done = 0;
+    fork
+      begin
+        for (int b = 0; b < 12; b++)
+          send_block(4, b, 2, plain_style(FORMAT_RGBA8, STYLE_RANDOM));
+        for (int b = 8; b < 10; b++) begin
+          send_block(3, b, 0, plain_style(FORMAT_RGBA8, STYLE_RANDOM));
+          send_block(2, b, 0, style_for_class(FORMAT_RGBA8, 0));
+        end
+        sender_done = 1;
+      end
+    join_none
+    tick(400);
+    ready_low = 0;
+    while (!sender_done)
+      tick();
+    flush_and_check("the encoder's block behind a raw block at the same address and a raw backlog");
+  endtask
