@@ -138,10 +138,10 @@ module tile_assembly #(
   wire [4:0]       candidate_index = a_same ? last_index : hit_index;
   wire             use_hit = |(candidate & open_live);
   wire             need_alloc = a_writes & ~use_hit;
-  // Stage A waits while no slot is free even if its quad hits, to keep the
-  // lookup off f_ready. At most 24 slots are open, so a read-out always
-  // frees one. It also waits in the cycle after close_valid.
-  wire             a_stall = pending_any | close_hold | ~free_any;
+  // Stage A waits for a free slot only when its quad opens a block. At most
+  // 24 slots are open, so a read-out always frees one. It also waits in the
+  // cycle after close_valid.
+  wire             a_stall = pending_any | close_hold | (need_alloc & ~free_any);
   wire             a_advance = a_valid & ~a_stall;
   wire             do_write = a_advance & a_writes;
   wire             do_alloc = a_advance & need_alloc;
