@@ -139,6 +139,7 @@ module gbuffer_writer #(
 
     wire         clamped_busy;
     wire         clamped_walk_done;
+    wire         enc_busy;
 
     target_config u_config (
         .clk              (clk),
@@ -171,6 +172,7 @@ module gbuffer_writer #(
         .close_targets    (close_targets),
         .slot_busy        (slot_busy),
         .dcc_busy         (clamped_busy),
+        .enc_busy         (enc_busy),
         .walk_req         (walk_req),
         .walk_done        (clamped_walk_done),
         .md_base          (md_base),
@@ -240,6 +242,10 @@ module gbuffer_writer #(
     wire           blk_full;
     wire [63:0]    blk_strobe;
 
+    wire           clamped_dcc_valid;
+    wire           dcc_ready;
+    wire [27:0]    clamped_dcc_addr;
+
     tile_assembly #(
         .W (W)
     ) u_tile (
@@ -277,6 +283,11 @@ module gbuffer_writer #(
         .blk_block     (blk_block),
         .blk_full      (blk_full),
         .blk_strobe    (blk_strobe),
+        .dcc_valid     (clamped_dcc_valid),
+        .dcc_ready     (dcc_ready),
+        .dcc_block     (clamped_dcc_addr[27:2]),
+        .dcc_busy      (clamped_busy),
+        .enc_busy      (enc_busy),
         .bist_en       (bist_en),
         .bist_clear    (bist_clear),
         .bist_addr     (bist_addr),
@@ -325,7 +336,6 @@ module gbuffer_writer #(
     );
 
     // DCC DOMAIN
-    wire         dcc_ready;
     wire         md_ready;
 
     wire         domain_blk_ready;
@@ -394,9 +404,7 @@ module gbuffer_writer #(
     );
 
     // DCC CLAMPS
-    wire         clamped_dcc_valid;
     wire [255:0] clamped_dcc_data;
-    wire [27:0]  clamped_dcc_addr;
     wire [15:0]  clamped_dcc_strobe;
     wire         clamped_dcc_last;
     wire         clamped_md_valid;

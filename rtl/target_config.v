@@ -33,6 +33,7 @@ module target_config (
     output reg [7:0]   close_targets,
     input      [7:0]   slot_busy,
     input              dcc_busy,
+    input              enc_busy,          // compressed blocks closed, not yet in the domain
     output reg         walk_req,
     input              walk_done,
     output reg [27:0]  md_base,
@@ -207,7 +208,7 @@ module target_config (
     // An ECC_INJECT that takes effect waits for the domain too: after a block reset with
     // pwr_dcc_req high, the domain spends 16 cycles in reset with pwr_dcc_ack high.
     wire ecc_early = is_ecc & in_dcc_available & ~dcc_available;
-    wire quiet = ~dcc_busy & (slots_idle | is_ecc) & ~ecc_early;
+    wire quiet = ~dcc_busy & (slots_idle | (is_ecc & ~enc_busy)) & ~ecc_early;
 
     // slot_busy and dcc_busy come from two units that hand a block over with registered flags, so the
     // idle condition must hold for four cycles in a row before it is trusted.

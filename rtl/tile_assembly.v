@@ -41,6 +41,12 @@ module tile_assembly #(
   output wire           blk_full,
   output wire [63:0]    blk_strobe,
 
+  input  wire           dcc_valid,    // compressed beats into the burst writer
+  input  wire           dcc_ready,
+  input  wire [25:0]    dcc_block,
+  input  wire           dcc_busy,
+  output reg            enc_busy,
+
   input  wire           bist_en,
   input  wire           bist_clear,
   input  wire [7:0]     bist_addr,
@@ -67,6 +73,9 @@ module tile_assembly #(
   reg [64*SLOTS-1:0] slot_cov;       // one bit a dword
   reg [SLOTS-1:0]    slot_full;      // every dword of slot_cov written
   reg [5*SLOTS-1:0]  slot_next;      // read-out list links
+  reg [26*SLOTS-1:0] slot_addr;
+  reg [SLOTS-1:0]    slot_wait;      // held behind the other path
+  reg [7*SLOTS-1:0]  slot_mark;      // other path's close count to wait for
 
   // Base (address less block index) and format of each target. A config
   // packet waits for slot_busy, so neither changes under a held slot.
@@ -390,6 +399,7 @@ module tile_assembly #(
       always @(posedge clk) begin
         if (alloc_slot[g]) begin
           slot_key[29*g +: 29] <= {a_target, a_block};
+          slot_addr[26*g +: 26] <= a_addr;
           slot_compress[g] <= a_compress;
         end
         if (alloc_slot[g] | write_slot[g]) begin
@@ -556,6 +566,163 @@ module tile_assembly #(
       phase <= ~phase;
   end
 
+  // SAME-ADDRESS ORDER
+  // The two paths drain their lists independently, so a block that shares its
+  // address with a block of the other path listed before it is held at its
+  // list head until every block listed ahead of it on that path has reached
+  // the burst writer. The check runs in the cycle after the block is listed,
+  // when the raw reader cannot pop it yet, and the encoder reader takes its
+  // result directly.
+  localparam TRACK = 6;
+
+  wire             raw_free_valid;
+  wire             enc_side_load;
+  wire             enc_reader_busy;
+  wire             track_pop;
+  wire             track_hit;
+  reg  [6:0]       raw_closed;
+  reg  [6:0]       raw_done;
+  reg  [6:0]       enc_closed;
+  reg  [6:0]       enc_done;
+  reg              check_valid;
+  reg  [SLOTS-1:0] check_hot;
+  reg              check_compress;
+  reg  [25:0]      check_addr;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      raw_closed <= 7'd0;
+      raw_done <= 7'd0;
+      enc_closed <= 7'd0;
+      enc_done <= 7'd0;
+      check_valid <= 1'b0;
+    end else begin
+      raw_closed <= raw_closed + {6'd0, raw_push};
+      raw_done <= raw_done + {6'd0, raw_free_valid};
+      enc_closed <= enc_closed + {6'd0, enc_push};
+      enc_done <= enc_done + {6'd0, track_pop};
+      check_valid <= close_any;
+    end
+  end
+
+  always @(posedge clk) begin
+    check_hot <= close_slot;
+    check_compress <= close_compress;
+  end
+
+  always @(*) begin
+    check_addr = 26'd0;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+      check_addr = check_addr | (slot_addr[26*s +: 26] & {26{check_hot[s]}});
+    end
+  end
+
+  wire [SLOTS-1:0] slot_listed = slot_held & ~slot_open & ~slot_pending;
+  wire [SLOTS-1:0] same_addr;
+
+  generate
+    for (g = 0; g < SLOTS; g = g + 1) begin : address_match
+      assign same_addr[g] = slot_addr[26*g +: 26] == check_addr;
+    end
+  endgenerate
+
+  wire       raw_ahead = |(same_addr & slot_listed & ~slot_compress);
+  wire       enc_ahead = |(same_addr & slot_listed & slot_compress) | track_hit;
+  wire       check_wait = check_valid & (check_compress ? raw_ahead : enc_ahead);
+  wire [6:0] check_mark = check_compress ? raw_closed : enc_closed;
+
+  generate
+    for (g = 0; g < SLOTS; g = g + 1) begin : waits
+      wire [6:0] other_done = slot_compress[g] ? raw_done : enc_done;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          slot_wait[g] <= 1'b0;
+        else if (check_wait && check_hot[g])
+          slot_wait[g] <= 1'b1;
+        else if (other_done == slot_mark[7*g +: 7])
+          slot_wait[g] <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (check_valid && check_hot[g])
+          slot_mark[7*g +: 7] <= check_mark;
+      end
+    end
+  endgenerate
+
+  wire [SLOTS-1:0] enc_head_hot = {{SLOTS-1{1'b0}}, 1'b1} << enc_head;
+  wire raw_head_wait = |(slot_wait & raw_head_hot);
+  wire enc_head_wait = |((slot_wait | (check_hot & {SLOTS{check_wait}})) & enc_head_hot);
+
+  // ENCODER BLOCKS IN FLIGHT
+  // A block handed to the domain stays listed here until its last beat
+  // reaches the burst writer. The domain writes each block's bursts in order,
+  // at least one and all at the block's address, so a beat at another address
+  // retires the oldest entry, and so does an idle domain. A block starts only
+  // with room for itself and for the one ahead that may not be listed yet.
+  reg  [26*TRACK-1:0] track_addr;
+  reg  [TRACK-1:0]    track_valid;
+  reg  [2:0]          track_write;
+  reg  [2:0]          track_read;
+  reg  [2:0]          track_count;
+  reg                 handed;           // a beat entered the domain last cycle
+  reg  [25:0]         track_head;
+  reg  [TRACK-1:0]    track_same;
+
+  always @(*) begin
+    track_head = 26'd0;
+    for (s = 0; s < TRACK; s = s + 1) begin
+      if (track_read == s[2:0])
+        track_head = track_addr[26*s +: 26];
+      track_same[s] = track_valid[s] & (track_addr[26*s +: 26] == check_addr);
+    end
+  end
+
+  assign track_hit = |track_same;
+  wire track_any = |track_valid;
+  wire track_beat = dcc_valid & dcc_ready & (dcc_block != track_head);
+  wire track_idle = ~dcc_busy & ~enc_reader_busy & ~handed;
+  assign track_pop = track_any & (track_beat | track_idle);
+  wire track_room = track_count < TRACK - 1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      track_valid <= {TRACK{1'b0}};
+      track_write <= 3'd0;
+      track_read <= 3'd0;
+      track_count <= 3'd0;
+      handed <= 1'b0;
+    end else begin
+      for (s = 0; s < TRACK; s = s + 1) begin
+        if (enc_side_load && track_write == s[2:0])
+          track_valid[s] <= 1'b1;
+        else if (track_pop && track_read == s[2:0])
+          track_valid[s] <= 1'b0;
+      end
+      if (enc_side_load)
+        track_write <= (track_write == TRACK - 1) ? 3'd0 : track_write + 3'd1;
+      if (track_pop)
+        track_read <= (track_read == TRACK - 1) ? 3'd0 : track_read + 3'd1;
+      track_count <= track_count + {2'd0, enc_side_load} - {2'd0, track_pop};
+      handed <= blk_valid & blk_ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < TRACK; s = s + 1) begin
+      if (enc_side_load && track_write == s[2:0])
+        track_addr[26*s +: 26] <= port_addr;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      enc_busy <= 1'b0;
+    else
+      enc_busy <= |(slot_held & slot_compress & (~slot_open | slot_full)) | track_any;
+  end
+
   // READERS
   // Each reader owns all eight bank read ports in alternate cycles and reads a
   // whole bank row, so the raw and encoder paths never meet on a bank.
@@ -563,7 +730,6 @@ module tile_assembly #(
   wire         raw_read_enable;
   wire [4:0]   raw_read_slot;
   wire [1:0]   raw_read_row;
-  wire         raw_free_valid;
   wire [4:0]   raw_free_index;
   wire         enc_read_enable;
   wire [4:0]   enc_read_slot;
@@ -575,7 +741,7 @@ module tile_assembly #(
     .clk         (clk),
     .rst_n       (rst_n),
     .phase       (phase),
-    .list_valid  (raw_listed & port_raw_ok),
+    .list_valid  (raw_listed & port_raw_ok & ~raw_head_wait),
     .list_head   (raw_head),
     .list_pop    (raw_pop),
     .port_cov    (port_cov),
@@ -600,7 +766,7 @@ module tile_assembly #(
     .clk         (clk),
     .rst_n       (rst_n),
     .phase       (phase),
-    .list_valid  (enc_listed),
+    .list_valid  (enc_listed & ~enc_head_wait & track_room),
     .list_head   (enc_head),
     .list_pop    (enc_pop),
     .port_slot   (enc_port_slot),
@@ -615,6 +781,8 @@ module tile_assembly #(
     .row_data    (row_data),
     .free_valid  (enc_free_valid),
     .free_slot   (enc_free_index),
+    .side_load   (enc_side_load),
+    .busy        (enc_reader_busy),
     .blk_valid   (blk_valid),
     .blk_ready   (blk_ready),
     .blk_data    (blk_data),

@@ -20,6 +20,8 @@ module tile_encoder_reader #(
   input  wire [511:0]   row_data,
   output wire           free_valid,
   output wire [4:0]     free_slot,
+  output wire           side_load,   // port_addr is the block's address
+  output wire           busy,
   output wire           blk_valid,
   input  wire           blk_ready,
   output wire [8*W-1:0] blk_data,
@@ -115,7 +117,7 @@ module tile_encoder_reader #(
   end
 
   always @(posedge clk) begin
-    if (capture && flight_row == 2'd0) begin
+    if (side_load) begin
       side_target <= port_target;
       side_format <= port_format;
       side_block <= port_block;
@@ -159,5 +161,7 @@ module tile_encoder_reader #(
 
   assign free_valid = out_leaving & (out_row == 2'd3);
   assign free_slot = out_slot;
+  assign side_load = capture & (flight_row == 2'd0);
+  assign busy = flight_valid | out_valid;
 
 endmodule
