@@ -124,6 +124,19 @@ release_2.1:
 	$(call release_make,$(RELEASE_2_1_DIR)) final
 	cd $(RELEASE_2_1_DIR)/tree && sha256sum -c $(CURDIR)/release/2.1/netlist.sha256 $(CURDIR)/release/2.1/layout.sha256
 
+# Release 2.2 is built in the same way from release/2.2 and tools/release_2.2. Its sums come from a
+# rebuild of the release commit (70e63e3), whose final DEF is the one of the release run.
+RELEASE_2_2_DIR := build/release_2.2
+
+stage_release_2_2 = rm -rf $(1)/tree && mkdir -p $(1)/tree $(1)/build && cp -a release/2.2/. $(1)/tree && \
+  rm -f $(1)/tree/README.rst $(1)/tree/netlist.sha256 $(1)/tree/layout.sha256 && \
+  cp -a tools/release_2.2/. $(1)/tree/tools && ln -s ../build $(1)/tree/build
+
+release_2.2:
+	@$(call stage_release_2_2,$(RELEASE_2_2_DIR))
+	$(call release_make,$(RELEASE_2_2_DIR)) final
+	cd $(RELEASE_2_2_DIR)/tree && sha256sum -c $(CURDIR)/release/2.2/netlist.sha256 $(CURDIR)/release/2.2/layout.sha256
+
 # POWER SOURCES
 # Writes the [power] sources of the sign-off configuration from the bumps over the layout. The
 # grid is complete from the power grid stage on, so a placed layout serves until one is routed.
@@ -217,15 +230,15 @@ idle: final
 	$(MAKE) idle_power
 
 # The project's own checks of the final netlist run first, all of them even where one fails, with
-# the rebuilds of releases 2.0 and 2.1 to their checksums, and the target fails at the end if any
-# did, after the sign-off command has run.
+# the rebuilds of releases 2.0, 2.1 and 2.2 to their checksums, and the target fails at the end if
+# any did, after the sign-off command has run.
 signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k bench_checked bench_checked_fails bench_checked_reach_fails netlist_checks netlist_checks_fails \
 	  check_final check_clock_ports check_clock_ports_fails check_handoff_sdc check_handoff_sdc_fails check_domains \
 	  check_domains_fails check_gating check_gating_fails check_hold_buffers check_hold_buffers_fails idle check_idle_power \
 	  check_idle_power_fails check_hold_fast check_hold_fast_fails check_handoff_clocks check_handoff_clocks_fails \
-	  release_2.1 release_2.0 \
+	  release_2.2 release_2.1 release_2.0 \
 	  || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
 	test ! -e build/checks/failed
@@ -237,6 +250,7 @@ help:
 	@echo "make release_1.1  release 1.1: the ECO of the 1.0 layout to GDS and hand-off views, checksums matched"
 	@echo "make release_2.0  release 2.0: its layout from release/2.0 in $(RELEASE_2_0_DIR), checksums matched"
 	@echo "make release_2.1  release 2.1: its layout from release/2.1 in $(RELEASE_2_1_DIR), checksums matched"
+	@echo "make release_2.2  release 2.2: its layout from release/2.2 in $(RELEASE_2_2_DIR), checksums matched"
 	@echo "make release_check    the 1.0 netlist from release/1.1 against its checksum"
 	@echo "make equivalence  equivalence of the last netlist with the RTL"
 	@echo "make check_gating    macro clock pins and registers behind clock gates, on the last netlist"
@@ -248,4 +262,4 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 
-.PHONY: synth base release_1.1 release_2.0 release_2.1 release_check release_check_fails bumps validate lock bench early ci idle signoff help
+.PHONY: synth base release_1.1 release_2.0 release_2.1 release_2.2 release_check release_check_fails bumps validate lock bench early ci idle signoff help
