@@ -31,6 +31,13 @@ $(HANDOFF_DIR)/gbuffer_writer.lef: $(FLOW_BUILD_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(dir $@)
 	$(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/abstract.log flow/abstract.tcl
 
+# The hand-off UPF is written from the final database, which the hand-off
+# netlist is written from too, so that it names that netlist's cells.
+$(HANDOFF_DIR)/gbuffer_writer.upf: $(FLOW_BUILD_DIR)/final.odb $(FLOW_BUILD_DIR)/final.v scripts/handoff_upf.tcl \
+  upf/gbuffer_writer.upf
+	@mkdir -p $(dir $@)
+	UPF_NETLIST=$(FLOW_BUILD_DIR)/final.v UPF_OUT=$@ $(LAYPNR) -log $(FLOW_BUILD_DIR)/logs/handoff_upf.log scripts/handoff_upf.tcl
+
 # Clock arrival at the port registers against the mean, and clock slew at TT,
 # on the final layout in every mode and corner, and at SS on the clock tree
 # stage, where the port registers get their arrivals. At SS the release
