@@ -236,8 +236,9 @@ signoff: synth final bumps
 	mkdir -p build/checks && rm -f build/checks/failed
 	$(MAKE) -k bench_checked bench_checked_fails bench_checked_reach_fails netlist_checks netlist_checks_fails \
 	  check_final check_clock_ports check_clock_ports_fails check_handoff_sdc check_handoff_sdc_fails check_domains \
-	  check_domains_fails check_gating check_gating_fails check_hold_buffers check_hold_buffers_fails idle check_idle_power \
-	  check_idle_power_fails check_hold_fast check_hold_fast_fails check_handoff_clocks check_handoff_clocks_fails \
+	  check_domains_fails check_handoff_upf check_handoff_upf_fails check_gating check_gating_fails check_hold_buffers \
+	  check_hold_buffers_fails idle check_idle_power check_idle_power_fails check_hold_fast check_hold_fast_fails \
+	  check_handoff_clocks check_handoff_clocks_fails \
 	  release_2.2 release_2.1 release_2.0 \
 	  || touch build/checks/failed
 	signoff run $(SIGNOFF_CONFIG) --record
@@ -259,6 +260,7 @@ help:
 	@echo "make bench        sign-off of the design, testbench, coverage and mutants"
 	@echo "make early        sign-off of the constraints on $(EARLY_INPUT)"
 	@echo "make check_handoff_sdc | check_domains    hand-off SDC against constraints/, final layout against the UPF"
+	@echo "make check_handoff_upf    hand-off UPF against the hand-off netlist and the final layout"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      everything, to GDS and the whole sign-off"
 

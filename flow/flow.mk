@@ -125,7 +125,7 @@ HANDOFF_MODES := func dcc_off shift
 HANDOFF_SDC_DIR := $(FLOW_BUILD_DIR)/handoff_sdc
 HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/gbuffer_writer.lef $(HANDOFF_DIR)/gbuffer_writer.v $(HANDOFF_DIR)/gbuffer_writer.gds \
-  $(HANDOFF_DIR)/gbuffer_writer_scan_chains.txt \
+  $(HANDOFF_DIR)/gbuffer_writer.upf $(HANDOFF_DIR)/gbuffer_writer_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gbuffer_writer_$(corner).lib $(HANDOFF_DIR)/gbuffer_writer_$(corner).spef) \
   $(HANDOFF_SDC_VIEWS)
 export HANDOFF_DIR
@@ -212,6 +212,59 @@ handoff_timing: $(HANDOFF_SDC_VIEWS) $(HANDOFF_DIR)/gbuffer_writer.v \
 	    touch $(HANDOFF_TIMING_DIR)/timing_failed; continue; fi; \
 	  grep "^$$mode $$corner \(setup\|hold\): " $$log; done; done
 	@if [ -e $(HANDOFF_TIMING_DIR)/timing_failed ]; then echo "handoff_timing FAIL"; exit 1; fi
+
+# HAND-OFF UPF
+# The hand-off UPF must name only cells, pins and nets of the hand-off
+# netlist, put every cell in the domain whose supply it has in the final
+# layout, and isolate every net out of PD_DCC at a named isolation cell.
+HANDOFF_UPF_DIR = $(FLOW_BUILD_DIR)/checks/handoff_upf
+HANDOFF_UPF_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)
+CHECK_HANDOFF_UPF = python3 scripts/check_handoff_upf.py $(1) $(HANDOFF_DIR)/gbuffer_writer.v $(FLOW_FINAL_DEF) \
+  --lef $(HANDOFF_UPF_LEFS)
+
+.PHONY: check_handoff_upf check_handoff_upf_fails
+check_handoff_upf: $(HANDOFF_DIR)/gbuffer_writer.upf $(HANDOFF_DIR)/gbuffer_writer.v $(FLOW_FINAL_DEF)
+	@mkdir -p $(HANDOFF_UPF_DIR)
+	@log=$(HANDOFF_UPF_DIR)/handoff_upf.log; \
+	if ! $(call CHECK_HANDOFF_UPF,$(HANDOFF_DIR)/gbuffer_writer.upf) > $$log 2>&1; then \
+	  grep -E "^(FAIL|Traceback)" $$log; echo "check_handoff_upf FAIL, see $$log"; exit 1; fi; \
+	grep "^ok" $$log
+	@echo "check_handoff_upf PASS"
+
+# The check must refuse the RTL UPF, and the hand-off UPF with one cell that
+# the flow added to PD_DCC left out, with one clamp under its RTL name and
+# with the resized clamps under the RTL's size.
+check_handoff_upf_fails: $(HANDOFF_DIR)/gbuffer_writer.upf $(HANDOFF_DIR)/gbuffer_writer.v $(FLOW_FINAL_DEF)
+	@mkdir -p $(HANDOFF_UPF_DIR)/cases
+	@cases=$(HANDOFF_UPF_DIR)/cases; \
+	if $(call CHECK_HANDOFF_UPF,upf/gbuffer_writer.upf) > $$cases/rtl.log 2>&1; then \
+	  echo "check_handoff_upf_fails FAIL: the RTL UPF passed"; exit 1; fi; \
+	for line in "upf/gbuffer_writer.upf names no netlist in its header" \
+	  "PD_DCC element u_dcc is no instance of the netlist" "iso_dcc_low element u_dcc/blk_ready is no pin of the netlist" \
+	  "clamp_low instance u_clamp_blk_ready is no instance of the netlist"; do \
+	  grep -qxF "FAIL $$line" $$cases/rtl.log \
+	    || { echo "check_handoff_upf_fails FAIL: no line 'FAIL $$line', see $$cases/rtl.log"; exit 1; }; done; \
+	echo "check_handoff_upf_fails PASS: the RTL UPF refused with '$$(grep -m1 '^FAIL PD_DCC' $$cases/rtl.log)'"; \
+	python3 tests/cases/handoff_upf_faults.py $(HANDOFF_DIR)/gbuffer_writer.upf $$cases > $$cases/faults.txt || exit 1; \
+	read -r _ element < <(grep "^dropped_element " $$cases/faults.txt); \
+	read -r _ clamp rtl_name < <(grep "^renamed_clamp " $$cases/faults.txt); \
+	read -r _ resized actual named < <(grep "^resized_clamp " $$cases/faults.txt); \
+	[ -n "$$element" ] && [ -n "$$rtl_name" ] && [ -n "$$named" ] \
+	  || { echo "check_handoff_upf_fails FAIL: no cases in $$cases/faults.txt"; exit 1; }; \
+	for fault in dropped_element renamed_clamp resized_clamp; do \
+	  if $(call CHECK_HANDOFF_UPF,$$cases/$$fault.upf) > $$cases/$$fault.log 2>&1; then \
+	    echo "check_handoff_upf_fails FAIL: the UPF with a $${fault/_/ } passed"; exit 1; fi; done; \
+	grep -F "FAIL $$element (" $$cases/dropped_element.log | grep -qF "in the layout, but the UPF puts it in PD_TOP" \
+	  || { echo "check_handoff_upf_fails FAIL: $$element was not refused, see $$cases/dropped_element.log"; exit 1; }; \
+	grep -qF " instance $$rtl_name is no instance of the netlist" $$cases/renamed_clamp.log \
+	  && grep -F "reaches $$clamp/" $$cases/renamed_clamp.log | grep -qF "without a named isolation cell" \
+	  || { echo "check_handoff_upf_fails FAIL: $$rtl_name was not refused, see $$cases/renamed_clamp.log"; exit 1; }; \
+	grep -qF " instance $$resized is $$actual, not $$named" $$cases/resized_clamp.log \
+	  || { echo "check_handoff_upf_fails FAIL: $$resized as $$named passed, see $$cases/resized_clamp.log"; exit 1; }; \
+	for fault in dropped_element renamed_clamp resized_clamp; do \
+	  echo "check_handoff_upf_fails PASS: the UPF with a $${fault/_/ } refused with" \
+	    "'$$(grep -m1 '^FAIL' $$cases/$$fault.log)'"; done
 
 # PICTURE AND CHECKS
 $(FLOW_BUILD_DIR)/layout.png: $(FLOW_BUILD_DIR)/picture.inputs | $(FLOW_BUILD_DIR)/detail_place.odb
