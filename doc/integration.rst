@@ -32,6 +32,31 @@ Its die is 221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um m
 Releases 2.1 (commit c30c6da) and 2.0 (commit 51718c3) stay signed off. Release 1.1 (commit 4fc2484)
 was the 1.0 layout with a functional ECO, on a die of 225.99 x 150.66 um.
 
+Hand-off views
+--------------
+
+``make final`` writes the hand-off views into ``build/handoff`` from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - gbuffer_writer.v
+     - Flat netlist, without taps, decap and fill
+   * - gbuffer_writer.upf
+     - Power intent of that netlist (Power intent and sequence)
+   * - gbuffer_writer.gds, gbuffer_writer.lef
+     - Layout and abstract
+   * - gbuffer_writer_SS.lib, gbuffer_writer_TT.lib, gbuffer_writer_FF.lib
+     - Timing views
+   * - gbuffer_writer_SS.spef, gbuffer_writer_TT.spef, gbuffer_writer_FF.spef
+     - Parasitics
+   * - sdc/MODE_CORNER.sdc
+     - Constraints of func, dcc_off and shift at SS, TT and FF (Timing)
+   * - gbuffer_writer_scan_chains.txt
+     - Scan chain order (Test)
+
 Abstract
 --------
 
@@ -128,7 +153,30 @@ VSS), and PD_TOP holds the rest on SS_TOP (VDD, VSS). The outputs of PD_DCC are 
 ordinary AND gates (clamp value 0), and by OR gates (clamp value 1) on the two metadata BIST fail
 flags, all enabled by ``u_sequencer/clamp_open``. Inputs into PD_DCC need no clamp. Scan stitching adds
 two NOR gates in PD_TOP (``scan_clamp_6``, ``scan_clamp_7``) that hold scan_out[6] and scan_out[7]
-low outside test mode. They are written after the UPF and are not named in it.
+low outside test mode.
+
+upf/gbuffer_writer.upf goes with the RTL. The hand-off netlist is flat, so it comes with a UPF of its
+own, ``gbuffer_writer.upf`` among the hand-off views, which the flow writes from the final layout that
+the netlist is written from. Its header gives the top, instance count and sha256 of the netlist it belongs to, and the chip must
+take both files from one hand-off, because cell and net names change with every layout. It keeps the
+supplies, supply sets and power states of the RTL UPF and names the netlist's own objects:
+
+* PD_DCC holds every netlist instance whose supply pin is on VDD_DCC in the layout. That is ``u_dcc``
+  with its two macros, and the clock, repair and hold buffers and the spare cells that the flow put
+  in the region.
+* iso_dcc_low and iso_dcc_high keep their clamp values. Their elements are the PD_DCC output pins that
+  drive the clamps, and use_interface_cell names each clamp with the lib cell that repair left it.
+  Their isolation signal is the net driven by the OR gate in ``u_sequencer`` that forms clamp_open
+  from the enable flop and test_mode, active low.
+* iso_dcc_scan is added for the two scan clamps, with clamp value 0 and test_mode as isolation
+  signal, active low.
+
+Names are written as the netlist declares them, without the Verilog escape (``u_dcc.u_tag_ram.u_macro``
+for ``\u_dcc.u_tag_ram.u_macro``). In the release layout the hand-off UPF puts 22,744 of the 71,563
+instances in PD_DCC, 21,867 of ``u_dcc`` and 877 added by the flow (607 repair, 170 clock tree and 23
+hold buffers and 77 spare cells). It names 374 isolation cells (366 AND2x2_ASAP7_75t_R, 3
+AND2x2_ASAP7_75t_SL, 1 AND2x2_ASAP7_75t_L, 2 OR2x4_ASAP7_75t_R and the two NOR2 scan clamps), and
+``_1528_`` is the clamp_open net.
 
 Clock gates follow their domain. The 697 gates of ``u_dcc``, the two metadata macro gates among them,
 are VDD_DCC cells in the region with enables from the same domain. The gate of the whole domain
@@ -138,9 +186,18 @@ are VDD_DCC cells in the region with enables from the same domain. The gate of t
 in the region with its supply pins on VDD_DCC, every clamp and every other cell outside it on VDD,
 and no signal of PD_DCC reaching PD_TOP except through a clamp. Buffers that the flow adds to the
 domain's nets and clock branch carry no hierarchy in their names, so they take the domain of the
-region's group. In the release run the check passes with 54,310 cells in PD_DCC, 2 macros among
-them, and 121,116 in PD_TOP, 376 clamp gates among them (the counts include fill and tap cells). It
+region's group. On the release layout the check passes with 54,365 cells in PD_DCC, 2 macros among
+them, and 119,940 in PD_TOP, 376 clamp gates among them (the counts include fill and tap cells). It
 refuses a region cell moved onto VDD, an intake cell moved onto VDD_DCC and a bypassed clamp.
+
+``make check_handoff_upf`` reads the hand-off UPF with the hand-off netlist and the final DEF. It fails
+unless the header matches the netlist, every instance, pin and net that the UPF names is in the
+netlist, every PD_DCC instance is on VDD_DCC and every other instance on VDD, and every isolation cell
+has its named lib cell, lies in PD_TOP on VDD and is forced to its clamp value by its isolation
+signal through buffers and inverters. Every net out of PD_DCC must reach PD_TOP only at the data input
+of a named isolation cell. It passes on the release layout. It refuses the RTL UPF, and the hand-off
+UPF with one of the flow's PD_DCC clock buffers left out, with one clamp under its RTL name and with the
+two OR2x4 clamps named as the RTL's OR2x2.
 
 The chip's power controller drives a four-phase handshake on pwr_dcc_req and pwr_dcc_ack,
 synchronous to clk:
