@@ -570,9 +570,7 @@ module tile_assembly #(
   // The two paths drain their lists independently, so a block that shares its
   // address with a block of the other path listed before it is held at its
   // list head until every block listed ahead of it on that path has reached
-  // the burst writer. The check runs in the cycle after the block is listed,
-  // when the raw reader cannot pop it yet, and the encoder reader takes its
-  // result directly.
+  // the burst writer. The check runs as the block is listed.
   localparam TRACK = 6;
 
   wire             raw_free_valid;
@@ -584,10 +582,7 @@ module tile_assembly #(
   reg  [6:0]       raw_done;
   reg  [6:0]       enc_closed;
   reg  [6:0]       enc_done;
-  reg              check_valid;
-  reg  [SLOTS-1:0] check_hot;
-  reg              check_compress;
-  reg  [25:0]      check_addr;
+  reg  [25:0]      close_addr;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -595,25 +590,18 @@ module tile_assembly #(
       raw_done <= 7'd0;
       enc_closed <= 7'd0;
       enc_done <= 7'd0;
-      check_valid <= 1'b0;
     end else begin
       raw_closed <= raw_closed + {6'd0, raw_push};
       raw_done <= raw_done + {6'd0, raw_free_valid};
       enc_closed <= enc_closed + {6'd0, enc_push};
       enc_done <= enc_done + {6'd0, track_pop};
-      check_valid <= close_any;
     end
   end
 
-  always @(posedge clk) begin
-    check_hot <= close_slot;
-    check_compress <= close_compress;
-  end
-
   always @(*) begin
-    check_addr = 26'd0;
+    close_addr = 26'd0;
     for (s = 0; s < SLOTS; s = s + 1) begin
-      check_addr = check_addr | (slot_addr[26*s +: 26] & {26{check_hot[s]}});
+      close_addr = close_addr | (slot_addr[26*s +: 26] & {26{close_slot[s]}});
     end
   end
 
@@ -622,14 +610,14 @@ module tile_assembly #(
 
   generate
     for (g = 0; g < SLOTS; g = g + 1) begin : address_match
-      assign same_addr[g] = slot_addr[26*g +: 26] == check_addr;
+      assign same_addr[g] = slot_addr[26*g +: 26] == close_addr;
     end
   endgenerate
 
   wire       raw_ahead = |(same_addr & slot_listed & ~slot_compress);
   wire       enc_ahead = |(same_addr & slot_listed & slot_compress) | track_hit;
-  wire       check_wait = check_valid & (check_compress ? raw_ahead : enc_ahead);
-  wire [6:0] check_mark = check_compress ? raw_closed : enc_closed;
+  wire       close_wait = close_any & (close_compress ? raw_ahead : enc_ahead);
+  wire [6:0] close_mark = close_compress ? raw_closed : enc_closed;
 
   generate
     for (g = 0; g < SLOTS; g = g + 1) begin : waits
@@ -638,22 +626,22 @@ module tile_assembly #(
       always @(posedge clk) begin
         if (!rst_n)
           slot_wait[g] <= 1'b0;
-        else if (check_wait && check_hot[g])
+        else if (close_wait && close_slot[g])
           slot_wait[g] <= 1'b1;
         else if (other_done == slot_mark[7*g +: 7])
           slot_wait[g] <= 1'b0;
       end
 
       always @(posedge clk) begin
-        if (check_valid && check_hot[g])
-          slot_mark[7*g +: 7] <= check_mark;
+        if (close_slot[g])
+          slot_mark[7*g +: 7] <= close_mark;
       end
     end
   endgenerate
 
   wire [SLOTS-1:0] enc_head_hot = {{SLOTS-1{1'b0}}, 1'b1} << enc_head;
   wire raw_head_wait = |(slot_wait & raw_head_hot);
-  wire enc_head_wait = |((slot_wait | (check_hot & {SLOTS{check_wait}})) & enc_head_hot);
+  wire enc_head_wait = |(slot_wait & enc_head_hot);
 
   // ENCODER BLOCKS IN FLIGHT
   // A block handed to the domain stays listed here until its last beat
@@ -675,7 +663,7 @@ module tile_assembly #(
     for (s = 0; s < TRACK; s = s + 1) begin
       if (track_read == s[2:0])
         track_head = track_addr[26*s +: 26];
-      track_same[s] = track_valid[s] & (track_addr[26*s +: 26] == check_addr);
+      track_same[s] = track_valid[s] & (track_addr[26*s +: 26] == close_addr);
     end
   end
 
