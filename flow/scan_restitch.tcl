@@ -233,9 +233,12 @@ proc drop_unloaded {net} {
 }
 
 # The scan output buffer of a chain of the default domain, or the clamp gate
-# of one in the region, wherever repair left it.
+# of one in the region, wherever repair left it. Repair may have replaced the
+# buffer by pairs of inverters, and then the first of them takes the chain.
 proc scan_output_pin {chain domain} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  set inverted 0
+  set first NULL
   while {1} {
     set driver [driver_pin $net]
     if {$driver eq "NULL"} {
@@ -243,13 +246,18 @@ proc scan_output_pin {chain domain} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$domain eq "default" && [regexp {^(BUF|HB)} $master] || $domain eq "dcc" && [string match NOR2* $master]} {
+    if {!$inverted && ($domain eq "default" && [regexp {^(BUF|HB)} $master] || $domain eq "dcc" && [string match NOR2* $master])} {
       return [$inst findITerm A]
     }
-    if {![regexp {^(BUF|HB)} $master]} {
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {!$inverted && $domain eq "default" && $first ne "NULL"} {
+      return $first
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       error "scan_out\[$chain\] is driven by [$inst getName] ($master)"
     }
-    set net [[$inst findITerm A] getNet]
+    set first [$inst findITerm A]
+    set net [$first getNet]
   }
 }
 
