@@ -22,7 +22,7 @@ LAYOUT ?= new
 ifneq ($(LAYOUT),new)
 $(error LAYOUT=$(LAYOUT) is gone: make base builds release 1.0 and make release_1.1 builds release 1.1)
 endif
-RELEASE := 2.2
+RELEASE := 2.3
 FLOW_BUILD_DIR := build/layout
 
 # SHARED WITH THE FLOW
