@@ -235,6 +235,51 @@ module gbuffer_writer_checked_tb;
         end
   end
 
+  // SLOW ENCODER
+  // With +encoder_slow=N the domain's compressed beats are kept from the burst writer for N cycles
+  // after each block is handed to the encoder, and the export port is held for N / 2 cycles after
+  // each compressed block closes, so that the next block is listed while the one before it is
+  // inside the domain. A raw block listed then at the address of such a block must wait for it,
+  // and the count shows that this case was reached. Valid and ready are held together, between
+  // edges, so that no beat is half taken.
+  int     encoder_slow = 0;
+  int     output_hold = 0;
+  int     export_hold = 0;
+  longint raw_behind_domain = 0;
+
+  initial
+    void'($value$plusargs("encoder_slow=%d", encoder_slow));
+
+  always @(negedge clk) begin
+    if (encoder_slow > 0) begin
+      if (running && bench.dut.u_tile.enc_side_load === 1'b1)
+        output_hold = encoder_slow;
+      else if (output_hold > 0)
+        output_hold--;
+      if (running && bench.dut.u_tile.close_any === 1'b1 && bench.dut.u_tile.close_compress === 1'b1)
+        export_hold = encoder_slow / 2;
+      else if (export_hold > 0)
+        export_hold--;
+      if (output_hold > 0) begin
+        force bench.dut.clamped_dcc_valid = 1'b0;
+        force bench.dut.dcc_ready = 1'b0;
+      end else begin
+        release bench.dut.clamped_dcc_valid;
+        release bench.dut.dcc_ready;
+      end
+      if (export_hold > 0) begin
+        force bench.dut.exp_valid = 1'b0;
+        force bench.exp_ready = 1'b0;
+      end else begin
+        release bench.dut.exp_valid;
+        release bench.exp_ready;
+      end
+      if (running && bench.dut.u_tile.close_wait === 1'b1 && bench.dut.u_tile.close_compress === 1'b0
+          && bench.dut.u_tile.track_hit === 1'b1)
+        raw_behind_domain++;
+    end
+  end
+
   // CASES REACHED
   final begin
     string test_name;
@@ -244,6 +289,11 @@ module gbuffer_writer_checked_tb;
     $display("%0d captures checked against the export fields, %0d cycles checked with the intake's head empty", captures_checked, heads_empty);
     $display("a second beat waited for L2 under rst_n in %0d cycles and went out in %0d", beat1_waits_in_reset, beat1_sent_in_reset);
     $display("%0d open slots checked for slot_full", full_flags_checked);
+    if (encoder_slow > 0) begin
+      $display("%0d raw blocks listed behind a block of their address inside the domain", raw_behind_domain);
+      if (raw_behind_domain == 0)
+        $error("no raw block was listed behind a block of its address inside the domain, so the case was not reached");
+    end
     if (full_flags_checked == 0)
       $error("no open slot was checked for slot_full");
     if (captures_checked == 0)

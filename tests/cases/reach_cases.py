@@ -64,6 +64,12 @@ CASES = {
                    "    rst_n = 1;\n"
                    "    tick(2);\n"
                    "    ready_low = 0;\n"),
+
+    # test=order puts the raw target on a surface of its own, so no raw block shares an address
+    # with an encoder block
+    "encoder_slow": ("tb/gbuffer_writer_tests.svh",
+                     "    configure(3, FORMAT_RGBA8, 0, 'h3_0000, 32);\n",
+                     "    configure(3, FORMAT_RGBA8, 0, 'h5_0000, 32);\n"),
 }
 
 if len(sys.argv) != 3 or sys.argv[1] not in CASES:
