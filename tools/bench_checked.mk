@@ -1,13 +1,17 @@
 # CHECKED BENCH
-# The sign-off bench with assertions on signals inside the design, over every run in design.json.
+# The sign-off bench with assertions on signals inside the design, over every run in design.json,
+# and the order test once more with a slow encoder.
 
 BENCH_CHECKED := tools/bench_checked.sh
 BENCH_CHECKED_ROOT ?= build
 BENCH_CHECKED_DIR := $(BENCH_CHECKED_ROOT)/tbc_bench
 BENCH_CHECKED_JOBS ?= 6
 
+BENCH_CHECKED_SLOW_RUN := +test=order +encoder_slow=60
+
 bench_checked:
 	@$(BENCH_CHECKED) --jobs $(BENCH_CHECKED_JOBS) $(BENCH_CHECKED_DIR)
+	@$(BENCH_CHECKED) --name bench_checked_slow $(BENCH_CHECKED_DIR)_slow '$(BENCH_CHECKED_SLOW_RUN)'
 
 # MUTANTS
 # Mutants that survive the sign-off bench: three since 1.1, two of which move cycles that the
@@ -52,12 +56,15 @@ MUTANT_MESSAGE_read_gate := u_tile.u_bank0 read port: the macro clock pulsed 0 t
 MUTANT_RUN_metadata_gate := +test=bist
 MUTANT_MESSAGE_metadata_gate := u_dcc.u_tag_ram: the BIST collar compared an unknown read word
 
-# A registered slot full flag that misses the quad which fills its slot.
-FLAG_MUTANTS := full_flag
+# A registered slot full flag that misses the quad which fills its slot, and a raw block that does not
+# wait for an encoder block at its address once that block has left its slot.
+FLAG_MUTANTS := full_flag domain_order
 FLAG_MUTANT_TARGETS := $(addprefix bench_checked_flag_,$(FLAG_MUTANTS))
 
 MUTANT_RUN_full_flag := +test=raw
 MUTANT_MESSAGE_full_flag := u_tile: slot
+MUTANT_RUN_domain_order := $(BENCH_CHECKED_SLOW_RUN)
+MUTANT_MESSAGE_domain_order := a raw block right behind the encoder's block at the same address
 
 bench_checked_fails: $(BENCH_MUTANT_TARGETS) $(GATING_MUTANT_TARGETS) $(FLAG_MUTANT_TARGETS)
 
@@ -86,11 +93,11 @@ $(FLAG_MUTANT_TARGETS): bench_checked_flag_%:
 	  $(BENCH_CHECKED_ROOT)/tbc_flag_$* '$(MUTANT_RUN_$*)'
 
 # REACH CHECKS AND GUARDS
-# Three checks that a run reached its case (two of the sign-off bench, one of the checked bench) and
+# Four checks that a run reached its case (two of the sign-off bench, two of the checked bench) and
 # four guards of the checked bench against a check that compared nothing. Each case changes a copy
 # of tb/ or rtl/ so that its run misses what the check looks for, and the run must fail with the
 # check's own message.
-REACH_CASES := inject_sweep export_stall target_writeback read_known capture full_flags reset_beat
+REACH_CASES := inject_sweep export_stall target_writeback read_known capture full_flags reset_beat encoder_slow
 REACH_CASE_TARGETS := $(addprefix bench_checked_reach_,$(REACH_CASES))
 
 REACH_RUN_inject_sweep := +test=inject
@@ -107,6 +114,8 @@ REACH_RUN_full_flags := +test=bist
 REACH_MESSAGE_full_flags := no open slot was checked for slot_full
 REACH_RUN_reset_beat := +test=reset
 REACH_MESSAGE_reset_beat := no second beat waited for L2 through rst_n and then went out, so the case was not reached
+REACH_RUN_encoder_slow := $(BENCH_CHECKED_SLOW_RUN)
+REACH_MESSAGE_encoder_slow := no raw block was listed behind a block of its address inside the domain, so the case was not reached
 
 bench_checked_reach_fails: $(REACH_CASE_TARGETS)
 
