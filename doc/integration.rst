@@ -209,7 +209,9 @@ synchronous to clk:
 * Power-down: the controller lowers pwr_dcc_req while ack is high. The block holds quads of
   compression-enabled targets, closes their open blocks, drains the encoder, writes back every held
   metadata field, closes the clamps, stops the domain clock and lowers pwr_dcc_ack. The controller
-  may switch VDD_DCC off only after ack has fallen.
+  may switch VDD_DCC off only after ack has fallen. For a mode without compression, the controller
+  lowers pwr_dcc_req only after a packet sent behind the last TARGET that turns compression off has
+  been accepted.
 * While VDD_DCC is off, targets without compression are written as usual. A quad of a
   compression-enabled target stops the export port (exp_ready low) until the domain is back, so the
   chip switches the domain off only in modes where no target is compressed.
@@ -404,13 +406,12 @@ of 2.1's, and a chip test flow must take the file of the release it tests.
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
 BIST runs March C- on all 12 macros at once at the functional clock. A rising edge of bist_start from
-an idle block starts a run, bist_done falls on the second edge after bist_start is sampled high, and
-the run takes 10,246 cycles (release run, final netlist, also from a random register start).
+an idle block starts a run, timed as the interface specification gives (Memory self-test).
 bist_fail is valid while bist_done is high, one bit a macro: 0 to 7 the tile banks, 8 metadata tags,
 9 metadata state, 10 burst data queue, 11 burst address queue. BIST clocks each macro through its
 gate, because the collar's multiplexer drives the gate's enable. A run overwrites every macro, so the
-block must be reset with rst_n before it is used again. While the DCC domain is off, bits 8 and 9
-read 1.
+block must be reset with rst_n before it is used again. While the DCC domain is off and bist_done is
+high, bits 8 and 9 read 1.
 
 Error outputs
 -------------

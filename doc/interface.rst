@@ -137,12 +137,14 @@ Export packets
 
 A quad (``exp_kind`` = 0) carries four pixels of one render target at quad position (qx, qy). Pixel 0 is
 at (2qx, 2qy), pixel 1 at (2qx+1, 2qy), pixel 2 at (2qx, 2qy+1) and pixel 3 at (2qx+1, 2qy+1). Only
-the pixels whose mask bit is set are written. A quad with a zero mask is accepted and has no effect.
+the pixels whose mask bit is set are written. A quad with a zero mask is accepted and has no effect,
+also while the DCC domain is off.
 Quads may arrive in any order and may write a pixel again. Within one block the later write of a pixel
 wins.
 
 A configuration packet (``exp_kind`` = 1) carries an opcode in ``exp_data[3:0]``. ``exp_quad_x``,
-``exp_quad_y`` and ``exp_pixel_mask`` are ignored.
+``exp_quad_y`` and ``exp_pixel_mask`` are ignored, and so are ``exp_target`` for every opcode but
+TARGET and the bits of ``exp_data`` outside the opcode and the fields listed below.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +226,8 @@ and b bytes a pixel.
 
 The block index is N = by x pitch + bx, taken modulo 2^26, and the block's address is base + N in
 256-byte units, also modulo 2^26. The burst address of byte offset o is 4 (base + N) + o / 64 in 64-byte
-units, taken modulo 2^28.
+units, taken modulo 2^28. A block is identified by its target and N, so positions with the same N share
+one block.
 
 Block writes
 ------------
@@ -303,7 +306,8 @@ target:
 In memory, tile N takes 32 bytes at the metadata base + 32 N bytes, one dword a target (dword t for
 target t) with the state in bits 2:0 and zeros above. A metadata write is one burst at burst address
 md_base + N / 2 (modulo 2^28), whose beat N mod 2 carries the tile and whose strobes cover the dwords
-of the targets whose state is held. The other beat has no strobes.
+of the targets whose state is held. The other beat has no strobes. A line with no held field is not
+written back.
 
 The block keeps the metadata of 256 tiles in a direct-mapped cache indexed by N mod 256. Each state
 word is protected by a Hsiao SEC-DED code, with 6 check bits over the 24 state bits (Combined methods
@@ -313,13 +317,15 @@ for SRAM fault tolerance in SoC, thesis abstract, section 1.1, and the Hsiao cod
   held another tile, that tile's held fields are written back first.
 * Each block that the encoder writes updates its tile's field for its target, in the order the blocks
   were closed.
-* A partial block that lands on a field that the cache holds with state 1, 2 or 3 sets
+* A partial block of a compression-enabled target that lands on a field that the cache holds with
+  state 1, 2 or 3 sets
   err_partial_overwrite. The field still becomes 0. Where the field is not held, the case is not
   detected.
 * A single-bit error in a state word is corrected, written back to the macro corrected, and pulses
   err_ecc_single.
 * A double-bit error sets every field of that line to 7 (the memory copy stands) and sets
   err_ecc_double. The update or walk then goes on with the line.
+* The outcome of an error of three or more bits is free.
 
 The contract with software: while compression is enabled, a block that has been written compressed is
 not written again in the same pass. The block has no read path from L2, so it cannot merge a partial
@@ -362,7 +368,9 @@ every later packet waits behind it.
        both high at the clock edge that accepted it, and any other ECC_INJECT has no effect, even when
        its wait ends after ack has risen. One that takes effect applies its mask to the first state
        word written after it, and only to that word, so a test sends it after a FLUSH to aim it at a
-       known update. A mask that no state word has taken by the time ack falls is dropped.
+       known update. A later ECC_INJECT that takes effect before a state word has taken an earlier
+       one's mask replaces that mask. A mask that no state word has taken by the time ack falls is
+       dropped.
    * - ECC_INJECT accepted while the DCC domain is in reset after rst_n with req high
      - Takes effect, since ack stays high through that reset. It waits until the domain is out of
        reset, so its mask lands on the first state word written after it.
@@ -383,6 +391,8 @@ every later packet waits behind it.
        fields reading 7 with err_ecc_double set.
    * - Back-to-back blocks of one tile (different targets) and repeated updates of one field
      - Each update sees every earlier one, at any spacing.
+   * - Blocks closed together by one TARGET, FLUSH, METADATA_BASE or power-down
+     - Free order among themselves.
    * - L2 writes of different addresses
      - The order is free.
    * - L2 writes of the same bytes
@@ -425,9 +435,13 @@ Resets
        reset. Every packet in flight, open block, queue entry and metadata line is discarded and
        every target record returns to its reset value. A burst of which the first beat has been sent
        is finished first, when L2 is ready, and l2w_valid then stays low until the write port is out of
-       reset. A first beat that L2 has not taken is withdrawn. The sticky error flags clear. The power sequencer restarts in the state that
-       pwr_dcc_req implies: with req high the DCC domain is reset behind closed clamps and ack stays
-       high; with req low the domain is off and ack is low.
+       reset. A first beat that L2 has not taken is withdrawn. The write port acts on a reset one edge
+       after the intake, so in the cycle after the first edge that samples rst_n or por_n low it may
+       still offer a beat, and L2 may take it. The sticky error flags clear. The power sequencer
+       restarts in the state that pwr_dcc_req implies: with req high the DCC domain is reset behind
+       closed clamps and ack stays high; with req low the domain is off and ack is low. A change of
+       pwr_dcc_req while rst_n or por_n is low is answered at the release, or by a normal power-up
+       after it. A reset of one cycle is enough.
    * - por_n low
      - As rst_n, and the write port's output stage clears at once, whatever its state.
    * - First cycle after a reset ends
@@ -450,7 +464,9 @@ fallen.
   ECC_INJECT that takes effect ahead of the power-down applies; every open block of those targets is
   closed; the encoder drains; the metadata cache writes back every held field and invalidates its
   lines; the clamps close; the domain clock stops; ack falls. Quads of other targets keep flowing
-  until a compressed target's quad reaches the head of the stream.
+  until a compressed target's quad reaches the head of the stream. Which of the compressed quads
+  accepted before, or up to one cycle after, the edge that samples req low are merged before their
+  blocks are closed is free. The rest are held in order.
 * Off: blocks of targets without compression are written as usual. A quad of a compression-enabled
   target waits at the head of the stream until the domain is back, and everything behind it waits.
 * Power-up (req rises while ack is low): the domain clock starts with the domain in reset for 16 cycles,
@@ -463,9 +479,11 @@ A rising edge of bist_start, while no run is in progress, starts March C- (Combi
 fault tolerance in SoC, thesis abstract, reference list: the March tests of van de Goor et al.) on all
 12 macros at once, with four data backgrounds. bist_done falls when the run starts and rises when it
 ends. bist_fail is valid while bist_done is high. The macros have no spare columns, so no repair is
-made. A run is started only from an idle block, and the block must be reset with rst_n before it is used
-again, since the run overwrites every macro. bist_done is low after reset, falls on the second edge
-after bist_start is sampled high, and a run takes 10,246 cycles. While the DCC domain is off, bist_fail
-bits 8 and 9 read 1, and after a power-up they mean nothing until the next run. In test mode the clock
-of the DCC domain runs and its clamps are open whatever pwr_dcc_req is, so a run started in test mode
-also tests the two metadata macros while the domain is off, and bits 8 and 9 give their result.
+made. A run is started only from an idle block, and the block must be reset with rst_n before it is
+used again, since the run overwrites every macro. A rising edge of bist_start while rst_n or por_n is
+low starts no run. bist_done is low after reset. Counting the edge that samples bist_start high as edge
+0, bist_done falls at edge 1 and rises at edge 10,245. While the DCC domain is off and bist_done is
+high, bist_fail bits 8 and 9 read 1, and after a power-up they mean nothing until the next run. In test
+mode the clock of the DCC domain runs and its clamps are open whatever pwr_dcc_req is, so a run started
+in test mode also tests the two metadata macros while the domain is off, and bits 8 and 9 give their
+result.
