@@ -363,8 +363,9 @@ every later packet waits behind it.
      - Performs the whole FLUSH first, then loads the new base. No update or write-back of the old
        surface lands in the new one.
    * - ECC_INJECT
-     - Waits until every quad ahead of it has been merged and the encoder and metadata update are idle.
-       It closes nothing and does not walk. It takes effect only if pwr_dcc_req and pwr_dcc_ack were
+     - Waits until every quad ahead of it has been merged, every block of a compression-enabled target
+       closed ahead of it has made its update, and the encoder and metadata update are idle. It closes
+       nothing and does not walk. It takes effect only if pwr_dcc_req and pwr_dcc_ack were
        both high at the clock edge that accepted it, and any other ECC_INJECT has no effect, even when
        its wait ends after ack has risen. One that takes effect applies its mask to the first state
        word written after it, and only to that word, so a test sends it after a FLUSH to aim it at a
