@@ -260,8 +260,11 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
-# Hold repair keeps the setup target of +25 ps at SS. This stage reads setup
-# 10 to 17 ps under the routed layout, so the margin holds there. Each port
+# Setup repair aims at the setup target of +25 ps at SS, and hold repair
+# keeps it. This stage reads setup 10 to 17 ps under the routed layout on
+# most paths, but only 3 ps under it on the 13 x 13 product of the packet
+# sequencer's address stage, which a repair aimed at 0 here left at +18 ps
+# on the routed layout. Each port
 # input takes one hold cell here, and repair then leaves the inputs to the
 # routed ECO through their -min delay, during setup repair too, which mends
 # hold on its way. Global routes read port paths worse than both placement
@@ -271,7 +274,7 @@ set setup_margin 25
 estimate_parasitics -placement
 set_hold_margins 0 -80
 repair_design
-repair_timing -setup -skip_gate_cloning
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
 set_hold_margins 1
 # Inputs aim at 9 ps over the stage's margin, room for the ECO's input
 # margin and for the move from placement estimates to routed wires. This
