@@ -56,7 +56,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # scan_en after the scan swap, so that shift reaches every flop.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
-synthesize -goal speed -stages $out/stages -removed $out/removed.txt
+synthesize -stages $out/stages -removed $out/removed.txt
 
 # REPORTS
 report_results > $out/results.txt
