@@ -80,6 +80,7 @@ global_route -start_incremental
 set_hold_margins $hold_margin -80
 repair_design
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
+delay_late_captures $setup_margin
 set_hold_margins $hold_margin $input_hold_margin
 fit_port_window $window_edge
 grow_port_hold_cells $setup_margin

@@ -721,3 +721,63 @@ proc fit_port_window {edge} {
       $best [llength $names] $first $best_offset]
   }
 }
+
+# LATE CAPTURES ON THE ROUTED LAYOUT
+# An end under the setup margin whose register sits on a leaf buffer takes a
+# later clock from a smaller leaf, the first size that brings it to the
+# margin or else the one that gains it most, where the registers on that leaf
+# keep the margin on the paths they launch. Leaves of port registers keep
+# their window. Hold repair follows.
+proc delay_late_captures {setup_margin} {
+  global slower_clock_buffers
+  set block [ord::get_db_block]
+  set ports [port_registers]
+  set done {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set register [$block findInst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]
+    if {$register eq "NULL" || ![is_register $register]} {
+      continue
+    }
+    set leaf [lindex [clock_cells_above $register] 0]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || [$leaf getName] in $done} {
+      continue
+    }
+    lappend done [$leaf getName]
+    set below [registers_below $leaf]
+    if {[llength [lmap name $below {expr {[dict exists $ports $name] ? $name : [continue]}}]]} {
+      puts [format "LATECAPTURE %s: leaf %s also clocks port registers" $endpoint [$leaf getName]]
+      continue
+    }
+    set outputs {}
+    foreach name $below {
+      set output [output_iterm [$block findInst $name]]
+      if {$output ne "NULL"} {
+        lappend outputs $name/[[$output getMTerm] getName]
+      }
+    }
+    set old [[$leaf getMaster] getName]
+    set start [get_property [get_pins $endpoint] slack_max]
+    set launch_start [worst_setup_at $outputs]
+    set best $old
+    set best_slack $start
+    foreach master [lrange $slower_clock_buffers [expr {[lsearch $slower_clock_buffers $old] + 1}] end] {
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      set slack [get_property [get_pins $endpoint] slack_max]
+      set launch [worst_setup_at $outputs]
+      if {$slack > $best_slack && $launch >= min($launch_start, $setup_margin)} {
+        set best $master
+        set best_slack $slack
+      }
+      if {$best eq $master && $slack >= $setup_margin} {
+        break
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $old} {
+      $leaf setPlacementStatus PLACED
+    }
+    puts [format "LATECAPTURE %s: leaf %s %s -> %s, setup %.1f -> %.1f ps, paths from its %d registers %.1f ps" \
+      $endpoint [$leaf getName] $old $best $start $best_slack [llength $below] [worst_setup_at $outputs]]
+  }
+}
