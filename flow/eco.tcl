@@ -83,7 +83,11 @@ repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
 delay_late_captures $setup_margin
 set_hold_margins $hold_margin $input_hold_margin
 fit_port_window $window_edge
-grow_port_hold_cells $setup_margin
+# Registers grow for the same 5 ps that hold repair would pad. A grown
+# register slows the clock of its neighbours, so a second pass takes the
+# inputs that the first one left short.
+grow_port_hold_cells $setup_margin 5.0
+grow_port_hold_cells $setup_margin 5.0
 repair_hold $setup_margin
 assign_load_domains $before
 assign_domains $before

@@ -470,6 +470,47 @@ proc pad_port_inputs {aim setup_margin} {
   puts "PORTHOLD [llength $padded] inputs padded, $short still short of 0"
   if {[llength $shortfalls]} {
     speed_up_port_leaves $shortfalls $aim $setup_margin
+    foreach port $shortfalls {
+      if {[get_property [get_ports $port] slack_min] < 0.0} {
+        grow_capture_registers $port $setup_margin
+      }
+    }
+  }
+}
+
+# An input still short after its largest hold cell and a stronger leaf or
+# gate (short of 0 at the clock tree stage, within 5 ps of its margin in the
+# routed ECO) gets SDFHx4 as its capturing register, whose D pin needs about 5 ps less
+# hold at SS than SDFHx1's in each Vt, if the input keeps the setup margin.
+# Its larger clock pin slows the clock cell above it, so no other register
+# is grown.
+proc grow_capture_registers {port setup_margin} {
+  set block [ord::get_db_block]
+  dict for {name entry} [port_registers] {
+    if {[lindex $entry 1] ne $port} {
+      continue
+    }
+    set register [$block findInst $name]
+    set old [[$register getMaster] getName]
+    if {![regexp {^SDFHx[1-3]_ASAP7_75t_(R|L|SL)$} $old -> vt]} {
+      continue
+    }
+    set hold_before [get_property [get_ports $port] slack_min]
+    set setup_before [get_property [get_ports $port] slack_max]
+    set status [$register getPlacementStatus]
+    $register setPlacementStatus PLACED
+    $register swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$vt]
+    estimate_parasitics_again
+    set hold_after [get_property [get_ports $port] slack_min]
+    set setup_after [get_property [get_ports $port] slack_max]
+    set kept [expr {$hold_after > $hold_before && $setup_after >= $setup_margin}]
+    puts [format "PORTHOLD register %s for %s: %s -> SDFHx4, hold %.1f -> %.1f, setup %.1f -> %.1f ps, %s" $name $port \
+      $old $hold_before $hold_after $setup_before $setup_after [expr {$kept ? "kept" : "undone"}]]
+    if {!$kept} {
+      $register swapMaster [[ord::get_db] findMaster $old]
+      $register setPlacementStatus $status
+      estimate_parasitics_again
+    }
   }
 }
 
@@ -588,8 +629,10 @@ proc speed_up_port_leaves {ports aim setup_margin} {
 # endpoint that close with a cell of its own. Where that cell is the
 # largest, the gate that clocks its register directly becomes ICGx5p33DC,
 # whose output comes about 8 ps sooner at SS and whose enable needs about
-# 45 ps more setup, if the enable and the registers below keep the margin.
-proc grow_port_hold_cells {setup_margin} {
+# 45 ps more setup, if the enable and the registers below keep the margin,
+# and else the register grows. A cell changed and then put back keeps its
+# placement status, so that the ECO's locked cells stay where they are.
+proc grow_port_hold_cells {setup_margin register_aim} {
   global port_hold_cells
   set sizes [dict keys $port_hold_cells]
   set block [ord::get_db_block]
@@ -619,6 +662,9 @@ proc grow_port_hold_cells {setup_margin} {
     if {[get_property [get_ports $port] slack_min] < 5.0} {
       speed_up_capture_gates $port $setup_margin
     }
+    if {[get_property [get_ports $port] slack_min] < $register_aim} {
+      grow_capture_registers $port $setup_margin
+    }
     if {[get_property [get_ports $port] slack_min] != $before} {
       puts [format "PORTHOLD %s %s now %s: hold %.1f -> %.1f ps" $port [$cell getName] [[$cell getMaster] getName] \
         $before [get_property [get_ports $port] slack_min]]
@@ -643,6 +689,7 @@ proc speed_up_capture_gates {port setup_margin} {
     set checked [concat [list [$gate getName]/ENA] [setup_pins_below $gate]]
     set hold_before [get_property [get_ports $port] slack_min]
     set setup_before [worst_setup_at $checked]
+    set status [$gate getPlacementStatus]
     $gate setPlacementStatus PLACED
     $gate swapMaster [[ord::get_db] findMaster ICGx5p33DC_ASAP7_75t_R]
     set hold_after [get_property [get_ports $port] slack_min]
@@ -652,6 +699,7 @@ proc speed_up_capture_gates {port setup_margin} {
       $hold_before $hold_after $setup_before $setup_after [expr {$kept ? "kept" : "undone"}]]
     if {!$kept} {
       $gate swapMaster [[ord::get_db] findMaster $old]
+      $gate setPlacementStatus $status
     }
   }
 }
