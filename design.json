@@ -69,14 +69,13 @@
       "+test=formats",
       "+test=partial",
       "+test=partial +seed=2",
-      "+test=ordering",
+      "+test=ordering,order",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=metadata",
       "+test=reset,inject",
       "+test=power",
-      "+test=bist",
-      "+test=order"
+      "+test=bist"
     ]
   },
   "spec": "doc/interface.rst",
