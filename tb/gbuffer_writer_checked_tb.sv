@@ -235,6 +235,26 @@ module gbuffer_writer_checked_tb;
         end
   end
 
+  // SLOT ADDRESSES
+  // The order check compares each held slot's stored address, which must be its block index plus
+  // its target's base.
+  wire [831:0] slot_addr = bench.dut.u_tile.slot_addr;
+  wire [927:0] slot_key = bench.dut.u_tile.slot_key;
+  wire [207:0] record_base = bench.dut.u_tile.record_base;
+  wire [31:0]  slot_held = bench.dut.u_tile.slot_held;
+  longint slot_addresses_checked = 0;
+
+  always @(negedge clk) begin
+    if (running)
+      for (int slot = 0; slot < 32; slot++)
+        if (slot_held[slot] === 1'b1) begin
+          slot_addresses_checked++;
+          slot_address_exact: assert (slot_addr[26*slot +: 26] === slot_key[29*slot +: 26] + record_base[26*slot_key[29*slot+26 +: 3] +: 26])
+            else $error("u_tile: slot %0d holds address %h for block %h of target %0d", slot, slot_addr[26*slot +: 26],
+                        slot_key[29*slot +: 26], slot_key[29*slot+26 +: 3]);
+        end
+  end
+
   // SLOW ENCODER
   // With +encoder_slow=N the domain's compressed beats are kept from the burst writer for N cycles
   // after each block is handed to the encoder, and the export port is held for N / 2 cycles after
@@ -289,6 +309,9 @@ module gbuffer_writer_checked_tb;
     $display("%0d captures checked against the export fields, %0d cycles checked with the intake's head empty", captures_checked, heads_empty);
     $display("a second beat waited for L2 under rst_n in %0d cycles and went out in %0d", beat1_waits_in_reset, beat1_sent_in_reset);
     $display("%0d open slots checked for slot_full", full_flags_checked);
+    $display("%0d held slots checked for their address", slot_addresses_checked);
+    if (slot_addresses_checked == 0)
+      $error("no held slot was checked for its address");
     if (encoder_slow > 0) begin
       $display("%0d raw blocks listed behind a block of their address inside the domain", raw_behind_domain);
       if (raw_behind_domain == 0)

@@ -53,6 +53,16 @@ CASES = {
                    "    flush_and_check(\"after the self-tests\");\n",
                    "    pulse_reset();\n"),
 
+    # the same run again, so that no slot is held and no slot address is checked
+    "slot_addresses": ("tb/gbuffer_writer_tests.svh",
+                       "    pulse_reset();\n"
+                       "    for (int t = 0; t < 8; t++)\n"
+                       "      configure(t, t % 4, t % 2, (t + 1) << 16, 16);\n"
+                       "    set_metadata_base('h78_0000);\n"
+                       "    send_random_blocks(12);\n"
+                       "    flush_and_check(\"after the self-tests\");\n",
+                       "    pulse_reset();\n"),
+
     # the first reset of test=reset holds L2 until two cycles after rst_n rises, so the second beat
     # never goes out in reset
     "reset_beat": ("tb/gbuffer_writer_tests.svh",
