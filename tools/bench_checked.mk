@@ -56,15 +56,18 @@ MUTANT_MESSAGE_read_gate := u_tile.u_bank0 read port: the macro clock pulsed 0 t
 MUTANT_RUN_metadata_gate := +test=bist
 MUTANT_MESSAGE_metadata_gate := u_dcc.u_tag_ram: the BIST collar compared an unknown read word
 
-# A registered slot full flag that misses the quad which fills its slot, and a raw block that does not
-# wait for an encoder block at its address once that block has left its slot.
-FLAG_MUTANTS := full_flag domain_order
+# A registered slot full flag that misses the quad which fills its slot, a raw block that does not
+# wait for an encoder block at its address once that block has left its slot, and a slot whose
+# address is never stored (mutant 110 of the sign-off's mutants check).
+FLAG_MUTANTS := full_flag domain_order slot_address
 FLAG_MUTANT_TARGETS := $(addprefix bench_checked_flag_,$(FLAG_MUTANTS))
 
 MUTANT_RUN_full_flag := +test=raw
 MUTANT_MESSAGE_full_flag := u_tile: slot
 MUTANT_RUN_domain_order := $(BENCH_CHECKED_SLOW_RUN)
 MUTANT_MESSAGE_domain_order := a raw block right behind the encoder's block at the same address
+MUTANT_RUN_slot_address := +test=raw
+MUTANT_MESSAGE_slot_address := u_tile: slot 10 holds address
 
 bench_checked_fails: $(BENCH_MUTANT_TARGETS) $(GATING_MUTANT_TARGETS) $(FLAG_MUTANT_TARGETS)
 
@@ -94,10 +97,11 @@ $(FLAG_MUTANT_TARGETS): bench_checked_flag_%:
 
 # REACH CHECKS AND GUARDS
 # Four checks that a run reached its case (two of the sign-off bench, two of the checked bench) and
-# four guards of the checked bench against a check that compared nothing. Each case changes a copy
+# five guards of the checked bench against a check that compared nothing. Each case changes a copy
 # of tb/ or rtl/ so that its run misses what the check looks for, and the run must fail with the
 # check's own message.
-REACH_CASES := inject_sweep export_stall target_writeback read_known capture full_flags reset_beat encoder_slow
+REACH_CASES := inject_sweep export_stall target_writeback read_known capture full_flags slot_addresses reset_beat \
+  encoder_slow
 REACH_CASE_TARGETS := $(addprefix bench_checked_reach_,$(REACH_CASES))
 
 REACH_RUN_inject_sweep := +test=inject
@@ -112,6 +116,8 @@ REACH_RUN_capture := +test=bist
 REACH_MESSAGE_capture := no capture was checked against the export fields
 REACH_RUN_full_flags := +test=bist
 REACH_MESSAGE_full_flags := no open slot was checked for slot_full
+REACH_RUN_slot_addresses := +test=bist
+REACH_MESSAGE_slot_addresses := no held slot was checked for its address
 REACH_RUN_reset_beat := +test=reset
 REACH_MESSAGE_reset_beat := no second beat waited for L2 through rst_n and then went out, so the case was not reached
 REACH_RUN_encoder_slow := $(BENCH_CHECKED_SLOW_RUN)
