@@ -226,3 +226,23 @@ rest on their typical-only view and are estimates.
      - 0 router
      - 31,808 core, 53.16% used
      - signoff.rst, layout_2.2.rst
+   * - Release 2.3 flow runs A to K on the 2.3 RTL: order check at the listing, setup aimed at +25 ps
+       at the clock tree stage, the largest 3:2 die within the limit, later leaf clocks for late
+       captures, SDFHx4 capture registers for short inputs
+     - GDS
+     - +27.9 flow on sign-off's extraction (run K)
+     - 0
+     - +3.6 flow on sign-off's extraction (FF)
+     - 39 edges after repair (run K)
+     - 0 router
+     - 17,980 design area, 54.09% used
+     - layout_2.3.rst
+   * - Release 2.3, release run of 546f6df with the lock compared
+     - GDS, whole sign-off
+     - +28.6 sign-off (SS)
+     - 0
+     - +3.6 sign-off (FF)
+     - 39 edges after repair
+     - 0 router
+     - 33,239 core, 54.09% used
+     - signoff.rst, layout_2.3.rst

@@ -46,6 +46,11 @@ the other rail's domain and the macros, whose nodes the solver does not report.
      - 0.71%, 4.95 mV at the tag macro
      - 0.58%, 4.04 mV at the tag macro
      - ``make signoff`` from a clean checkout
+   * - Release 2.3, new RTL on a die of 225.99 x 150.66 um (release run, commit 546f6df)
+     - 2.01%, 14.08 mV at the burst address queue's supply pin (52.3, 4.2 um)
+     - 0.69%, 4.83 mV at the tag macro
+     - 0.57%, 4.01 mV at the tag macro
+     - ``make signoff`` from a clean checkout
 
 The grid is the same on both 1.x outlines, and the smaller die moves no bump off its strap
 crossings, so the drop hardly changed between them. In release 2.0 the drop fell with the
@@ -57,7 +62,14 @@ changes the tree at the port registers (stronger leaves above the export gates a
 results), which moved the worst VDD node to ``clkbuf_4_2__f_clk`` and the worst VDD_DCC node to the
 tag macro, with each rail's drop within 0.2 mV of 2.1.
 
-The maps below are drawn from the voltage files of the 2.2 release run (commit 70e63e3) at a
+Release 2.3 has a new outline, and on it the burst address queue macro at the south edge keeps only
+part of its supply straps: the grid stage reports its VDD pin cut off from the main grid and
+lengthens one strap to join it (``PDN-0251``, ``PDN-0255`` in build/layout/logs/pdn.log). Its pin is
+the worst VDD node at 2.01%, under the 2.4% limit, where the next worst node reads 0.90%. We left
+the grid as it is; the map shows the pin as the one orange spot. VDD_DCC and VSS are within 0.1 mV of
+2.2.
+
+The maps below are drawn from the voltage files of the 2.3 release run (commit 546f6df) at a
 supply of 0.7 V.
 
 VDD:

@@ -3,10 +3,10 @@ Release 2.3 layout
 
 Release 2.3 is a new layout of new RTL: the same-address order between the raw path and the
 encoder, ECC_INJECT behind the compressed blocks closed ahead of it, and quads that hit an open
-block while 32 are held (commits bc2b4da, 41f8d1f and 2742c81). The RTL adds about 1,000 flops to
-the tile assembly (the 26-bit address of each slot, the close counts and the encoder's in-flight
-list), so synthesis gives 12,513 um2 of cells against the 2.0 netlist's, and no earlier placement
-or tree carries over. Every run below starts from synthesis on an empty build folder, at the flow's
+block while 32 are held (commits bc2b4da, 41f8d1f and 2742c81). The RTL adds about 1,300
+registers to the tile assembly (the 26-bit address of each slot, the close counts and the
+encoder's in-flight list), so the final netlist holds 19,801 registers against 2.2's 18,512, the
+floorplan sizes 12,513 um2 of cells, and no earlier placement or tree carries over. Every run below starts from synthesis on an empty build folder, at the flow's
 8 threads, in a copy of the repository. Slack is the flow's own on sign-off's extraction of the
 final layout (``final_rc``), at SS unless a column says otherwise. Figures that include the SRAMs
 rest on their typical-only views and are estimates.
@@ -146,5 +146,17 @@ Causes and fixes
   its margin, and hold repair padded it beside the ends it mended, so registers grow within 5 ps,
   the cushion that the input's own cell already aims at.
 
-Run K is the committed flow; its figures on the release run are in the README's targets table and
-in the release runs record.
+Release run
+-----------
+
+Run K is the committed flow. The release run, ``make signoff`` from a clean clone of 546f6df with
+an empty ``build/``, an empty HOME and the lock compared, rebuilt its final layout byte for byte
+(final.def sha256 52ed7c16...) and ended SIGNOFF PASS in 46 min (Release runs, section Release
+2.3): setup +28.6 ps at SS in sign-off, hold +3.6 ps at FF, 709 hold buffers with at most one on
+any port input, the port registers within 23.4 ps of the mean at SS, 54.09% utilization.
+
+.. image:: layout_2.3.png
+   :width: 600
+
+The final layout, with spare cell groups in magenta, clock gates in green and the VDD_DCC region in
+orange.

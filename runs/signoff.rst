@@ -1,6 +1,77 @@
 Release runs
 ============
 
+Release 2.3
+-----------
+
+Release 2.3 is new RTL on a new layout: writes of the same bytes kept in close order across the raw
+path and the encoder, ECC_INJECT behind every compressed block closed ahead of it, quads that hit an
+open block while 32 are held, and a UPF of the hand-off netlist in the hand-off views
+(runs/layout_2.3.rst). Its release run is ``make signoff`` from a clean clone of commit 546f6df,
+with an empty ``build/`` and an empty HOME, in a folder whose link ``shared`` beside the clone names
+the folder that holds the lock, so that the sign-off command compared the locked files.
+
+The clone started at 02:01:16 and the sign-off command at 02:22:22. The flow rebuilt the final
+layout of flow run K byte for byte (final.def sha256 52ed7c16...). Every project check passed, each
+with its bad input refused: 709 hold buffers against the limit of 1,100 and no port input with more
+than one, the port registers within 30 ps of the mean at SS on the clock tree stage (20.3 ps) and
+the final layout (23.5 ps), the hand-off constraints within 1 ps in every mode and corner with no
+register left unclocked, the hand-off UPF against the hand-off netlist, hold at FF alone +3.00 ps,
+idle 17.155 mW (19.6% of 1.1's 87.304 mW), 91.0% of 19,801 registers gated and SLVT 8.67% of 76,957
+cells. Releases 2.2, 2.1 and 2.0 rebuilt to the checksums of their release runs, and 1.1 and 1.0 to
+theirs. The run ended at 02:47:27, 46 min after the clone started, with::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   ...
+   PASS  exceptions   3 of 3 items passed, 1501 s
+   PASS  constrained  26 of 26 items passed, 1501 s
+   PASS  clocks       15 of 15 items passed, 1502 s
+   PASS  sdc          29 of 29 items passed, 1502 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS gbuffer_writer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``make signoff`` exited 0. Release 2.3 is signed off at commit 546f6df. The lock check found
+none of the 6 locked files missing or changed. The timing audit wrote its scripts at 02:25:35 and
+closed its logs at 02:47:15 in func (21.7 minutes), 02:46:07 in dcc_off (20.5 minutes) and 02:46:35
+in shift (21.0 minutes). runs/signoff.csv holds the run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure
+     - pass; 71,022 synthesized cells (70,440 buffers and ties aside), 12 bench runs
+   * - bench, coverage, mutants
+     - pass; compressed fill 50%, raw fill 100%, the raw fill in quad rows of the order test 100%;
+       lines 99.54%, branches 99.45%; 27 of 30 mutants caught and 17 of 20 in control logic
+       (survivors 1, 25, 26, 95, 102 and 110, each refused by the checked bench)
+   * - gatesim, equiv, rtl, crossings
+     - pass; rtl proves 19,756 of 19,794 registers' next states and leaves the rest to 64 random
+       runs of 20,000 cycles
+   * - placement, macros, grid, routing, lvs, drc
+     - pass; 622.5 mm of routed wire (2.2: 556.2 mm) on a die of 225.99 x 150.66 um, no router
+       violation
+   * - power, ir
+     - pass; 81.33 mW at the workload at TT (2.2: 79.79 mW); drop 2.01% on VDD at the burst
+       address queue macro, 0.69% on VDD_DCC, 0.57% on VSS (estimates)
+   * - corners, parasitics, electrical
+     - pass; worst slew 259 ps (limit 320), worst capacitance 7.1 fF (limit 23.0)
+   * - slack
+     - pass in every mode and corner (54 items): setup +28.6 / +124.9 / +164.0 ps at SS / TT / FF,
+       hold +13.8 / +9.3 / +3.6 ps
+   * - clocks
+     - pass; port registers within 23.4 / 17.8 / 14.7 ps of the mean at SS / TT / FF (limit
+       47.15 ps in func and dcc_off, target 30 ps at SS); clock slew 53.6 ps at TT (limit 60 ps)
+   * - sdc, constrained, exceptions, goals
+     - pass
+
+A release run of commit b75321b, started at 01:39, was stopped at 01:47, once CI on the same commit
+failed the design check with 13 bench runs (at most 12). An earlier one of ecf49cb was stopped in
+its sign-off run for the flow change of b75321b, which took the port inputs with a second hold cell
+from 7 to 0.
+
 Release 2.2
 -----------
 

@@ -1,6 +1,51 @@
 Worst paths of the final layouts
 ================================
 
+Release 2.3
+-----------
+
+These are the worst paths that the sign-off timing check reported on the 2.3 layout, in the release
+run of commit 546f6df (``make signoff`` from a clean checkout), with the sign-off command's own
+extraction and 5% OCV. That run ended SIGNOFF PASS (Release runs, section Release 2.3). None of the
+paths below touches an SRAM macro.
+
+Release 2.3 is new RTL on a new layout, with the largest 3:2 die within the specification's limit
+(runs/layout_2.3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - func
+     - +28.6
+     - +13.8
+     - +164.0
+     - +3.6
+   * - dcc_off
+     - +28.6
+     - +13.8
+     - +164.0
+     - +3.6
+   * - shift
+     - +9,085.6
+     - +13.8
+     - +9,300.4
+     - +3.6
+
+* Setup at SS is a path of the encoder's packer in the DCC domain,
+  ``u_dcc.u_encoder.line_data[2558]`` to ``pack1_data[118]``, launched at 334.5 ps behind the domain's
+  clock gate and ``clockgate$_304``, and arriving at 1,177.4 ps with 37.6 ps of common path credit.
+* The packet sequencer's address stage, ``u_config.stage_block_y`` to ``q_addr[25]`` (the 13 x 13
+  product plus the base), is second at +36.0 ps. Its capture register sits on a leaf that the ECO
+  made a BUFx4, which clocks it later (flow: +20.5 to +39.7 ps).
+* Hold at SS is a scan stitch, ``u_tile.u_open_queue.entry[1]`` QN to ``u_format.f_data[112]`` SI.
+* Hold at FF is a register path of the intake, ``u_intake.capture_data[30]`` to ``entry1[30]`` D,
+  +3.6 ps, which the ECO's 1 ps margin held.
+
 Release 2.2
 -----------
 
