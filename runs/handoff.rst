@@ -382,3 +382,51 @@ Every worst slack lies within 0.28 ps of sign-off's, on the same start and end p
 difference, TT setup on exp_valid into the enable of ``u_intake.clockgate$_34``, is 0.28 ps, inside
 the 1 ps of the target.
 
+
+Release 2.3 hand-off views
+--------------------------
+
+The 2.3 hand-off views come from the final layout of the 2.3 release run (commit 546f6df), with the
+method of 2.2. ``make handoff_timing``, which the release run does not call, was run afterwards on
+that run's build and times the hand-off netlist, SPEF and SDC of each mode and corner in OpenROAD.
+Every worst slack lies within 0.93 ps of sign-off's, inside the 1 ps of the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off / sign-off
+     - Hold, hand-off / sign-off
+   * - func, dcc_off
+     - SS
+     - +28.61 / +28.60 ps
+     - +13.84 / +13.84 ps
+   * - func, dcc_off
+     - TT
+     - +125.23 / +124.86 ps
+     - +9.35 / +9.35 ps
+   * - func, dcc_off
+     - FF
+     - +163.02 / +163.96 ps
+     - +2.98 / +3.64 ps
+   * - shift
+     - SS
+     - +9,085.61 / +9,085.60 ps
+     - +13.84 / +13.84 ps
+   * - shift
+     - TT
+     - +9,243.17 / +9,242.81 ps
+     - +9.35 / +9.35 ps
+   * - shift
+     - FF
+     - +9,299.42 / +9,300.35 ps
+     - +2.98 / +3.64 ps
+
+The hand-off files read the same start and end points as sign-off in every row but hold at FF, where
+their worst is the input ``exp_pixel_mask[2]`` into ``u_intake.capture_mask[2]`` (+2.98 ps) and
+sign-off's the register path ``u_intake.capture_data[30]`` to ``entry1[30]`` (+3.64 ps). The
+difference on setup at FF, exp_valid into ``u_intake.clockgate$_65``, is the reference's offset
+(-0.93 ps); we did not trace it further. ``make check_handoff_sdc`` and ``make check_handoff_clocks``
+passed in the release run, and ``make check_handoff_upf`` holds the hand-off UPF (23,039 of 76,969
+instances in PD_DCC, 374 isolation cells) to the hand-off netlist.
