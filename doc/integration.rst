@@ -7,14 +7,16 @@ signal pins on the north, south and west edges and feeds its supplies through bu
 on M9. Behaviour at the ports is specified in the interface specification, and the units, floorplan and
 grid in the design plan.
 
-The layout handed off is release 2.2. It keeps the RTL and placement of release 2.0, plans the
-clock arrivals of the port registers, and gives each port input one hold cell, so its final layout
-holds 643 hold buffers where 2.1 held 1,517 and 2.0 held 6,332, and its final netlist 71,551 cells
-(2.1: 72,114). The pins, outline, bump array and VDD_DCC region are those of 2.0, and the LEF view is
-the same file, so a chip floorplan built around 2.0 or 2.1 needs no change. The chip must take the
-new netlist, GDS, timing views, SPEF and hand-off constraints. The hand-off SPEF and timing views now
-come from the flow's sign-off-style extraction, and the hand-off constraints count port delays from
-a PD_TOP register on an ungated branch of the tree (Timing, below).
+The layout handed off is release 2.3, a new layout of new RTL: L2 writes of the same bytes keep the
+order in which their blocks were closed across the raw path and the encoder, ECC_INJECT waits for
+every compressed block closed ahead of it, and a quad that hits an open block no longer waits while
+32 blocks are held. The behaviour at the ports is otherwise that of 2.2, and the pins keep their
+sides, order and layers. The tile assembly's new registers take the die to 225.99 x 150.66 um, the
+largest 3:2 die within the specification's limit of 34,200 um2, so the outline, pin coordinates,
+bump array and VDD_DCC region are new against 2.0 to 2.2, and a chip floorplan built around 2.2 must
+take the new LEF view and bump map as well as the new netlist, GDS, timing views, SPEF, hand-off
+constraints and UPF. The hand-off set now holds a UPF of the hand-off netlist (Power intent and
+sequence). The final layout holds 709 hold buffers, at most one on any port input.
 
 Release 2.0 gates the clock of all 20 macro ports and of most registers to cut power, and it is a new
 layout of that RTL at 54% utilisation. The clock gates are described in the clock gating notes. The
@@ -22,15 +24,14 @@ behaviour at the ports, the pins, their order and their layers are those of rele
 bump array, VDD_DCC region, clock tree and scan chains of 2.0 are new against 1.x, so a chip
 floorplan built around 1.x must take the new abstract and bump map.
 
-Figures that depend on the layout come from the 2.2 release run, ``make signoff`` on a clean clone of
-commit 70e63e3 with an empty build folder, which ended SIGNOFF PASS, unless a section names another
-source.
-Its die is 221.13 x 147.42 um and its core 218.97 x 145.26 um inside a 1.08 um margin, as in 2.0, at
-53.16% utilisation by the floorplan check (2.1: 53.2%, 2.0: 54.4%), since the placement is that of
-2.0 and the hold buffers are fewer.
+Figures that depend on the layout come from the 2.3 release run, ``make signoff`` on a clean clone of
+commit 546f6df with an empty build folder, which ended SIGNOFF PASS, unless a section names another
+source. Its die is 225.99 x 150.66 um and its core 223.83 x 148.50 um inside a 1.08 um margin, at
+54.09% utilisation (2.2: 53.16% on 221.13 x 147.42 um).
 
-Releases 2.1 (commit c30c6da) and 2.0 (commit 51718c3) stay signed off. Release 1.1 (commit 4fc2484)
-was the 1.0 layout with a functional ECO, on a die of 225.99 x 150.66 um.
+Releases 2.2 (commit 70e63e3), 2.1 (commit c30c6da) and 2.0 (commit 51718c3) stay signed off.
+Release 1.1 (commit 4fc2484) was the 1.0 layout with a functional ECO, on a die of the same size as
+2.3's.
 
 Hand-off views
 --------------
@@ -63,8 +64,7 @@ Abstract
 The LEF view has every signal pin on the die edge and the three supplies as M9 pins. It blocks M1 to
 M9 over the whole die, so the chip routes nothing across the block. The pin sides and layers are set by
 flow/pins.tcl and held by scripts/check_floorplan.tcl in CI and on the final layout. On each edge the
-release layout has the same pins in the same order and on the same layers as the 1.1 release layout,
-and the pins of 2.1 stand exactly where those of 2.0 do.
+release layout has the same pins in the same order and on the same layers as the 1.1 release layout.
 Pins are spread evenly along their edge segment, so their coordinates move with the outline.
 
 .. list-table::
@@ -78,7 +78,7 @@ Pins are spread evenly along their edge segment, so their coordinates move with 
    * - North
      - M5
      - 550 (exp_*) in 560 slots across the core width
-     - x 3.23 to 217.88 um
+     - x 3.28 to 222.73 um
      - exp_data pixels 0 and 1 on the west half, the 38 control pins (exp_valid, exp_ready, exp_kind,
        exp_target, exp_quad_x, exp_quad_y, exp_pixel_mask) in the middle, pixels 2 and 3 on the east
        half, and 5 free slots at each end
@@ -91,7 +91,7 @@ Pins are spread evenly along their edge segment, so their coordinates move with 
    * - West
      - M4 and M6 in turn
      - 40
-     - y 85.69 to 144.53 um
+     - y 85.74 to 147.73 um
      - Above the tile bank row, from the bottom: bist_*, scan_*, test_mode, clk, rst_n, por_n, pwr_*,
        err_*
    * - Top
@@ -129,9 +129,9 @@ Both supplies are at the same voltage (0.63 V at SS), so the block has no level 
 must be switched outside the block, since the block holds no power switch.
 
 Bump sites stand on a 40 um array of whole 16 um pads, centred on the die in each direction. On the
-die of 2.0 and 2.1 that gives 6 columns and 4 rows, with the first site 10.565 um from the west edge
-and 13.71 um from the south edge, so the sites lie at x = 10.565 to 210.565 um and y = 13.71 to
-133.71 um and all pads lie wholly on the die. VSS and supply sites alternate in a checkerboard with
+die of 2.3 that gives 6 columns and 4 rows, with the first site 12.995 um from the west edge and
+15.33 um from the south edge, so the sites lie at x = 12.995 to 212.995 um and y = 15.33 to 135.33 um
+and all pads lie wholly on the die. VSS and supply sites alternate in a checkerboard with
 VSS at the lower-left site. A supply site whose centre lies in the VDD_DCC region carries VDD_DCC,
 every other supply site VDD. The release run's floorplan stage reports 24 whole pads (12 VSS, 9 VDD, 3 VDD_DCC).
 The sites are listed by ``bump_sites`` in flow/setup.tcl, and scripts/bump_sources.py turns the same
@@ -140,9 +140,9 @@ drop figures below no longer hold. The M8 and M9 meshes follow the array, so eve
 straps of its net in each direction.
 
 The VDD_DCC region is a fence in the south-east corner of the core. It runs from one halo and one
-keep-out east of the tile bank row to the east core edge, at x 112.752 to 220.05 um and y 1.08 to
-82.62 um (107.3 x 81.5 um). Its supply sites are (130.565, 13.71), (170.565, 53.71) and
-(210.565, 13.71) um. The region has its own VDD_DCC grid, and VSS is shared. A keep-out of 1.08 um
+keep-out east of the tile bank row to the east core edge, at x 112.752 to 224.91 um and y 1.08 to
+78.84 um (112.2 x 77.8 um). Its supply sites are (132.995, 15.33), (172.995, 55.33) and
+(212.995, 15.33) um. The region has its own VDD_DCC grid, and VSS is shared. A keep-out of 1.08 um
 along its west edge keeps the n-wells of the two domains apart, and its east edge is the core edge.
 
 Power intent and sequence
@@ -172,13 +172,13 @@ supplies, supply sets and power states of the RTL UPF and names the netlist's ow
   signal, active low.
 
 Names are written as the netlist declares them, without the Verilog escape (``u_dcc.u_tag_ram.u_macro``
-for ``\u_dcc.u_tag_ram.u_macro``). In the release layout the hand-off UPF puts 22,744 of the 71,563
-instances in PD_DCC, 21,867 of ``u_dcc`` and 877 added by the flow (607 repair, 170 clock tree and 23
-hold buffers and 77 spare cells). It names 374 isolation cells (366 AND2x2_ASAP7_75t_R, 3
-AND2x2_ASAP7_75t_SL, 1 AND2x2_ASAP7_75t_L, 2 OR2x4_ASAP7_75t_R and the two NOR2 scan clamps), and
-``_1528_`` is the clamp_open net.
+for ``\u_dcc.u_tag_ram.u_macro``). In the release layout the hand-off UPF puts 23,039 of the 76,969
+instances in PD_DCC, 21,788 of ``u_dcc`` and 1,251 added by the flow (976 repair, 164 clock tree and
+34 hold buffers and 77 spare cells). It names 374 isolation cells (366 AND2x2_ASAP7_75t_R, 2
+AND2x2_ASAP7_75t_L, 1 AND2x2_ASAP7_75t_SL, 1 AND2x4_ASAP7_75t_SL, 2 OR2x2_ASAP7_75t_R and the two
+NOR2 scan clamps), and ``_0751_`` is the clamp_open net.
 
-Clock gates follow their domain. The 697 gates of ``u_dcc``, the two metadata macro gates among them,
+Clock gates follow their domain. The 694 gates of ``u_dcc``, the two metadata macro gates among them,
 are VDD_DCC cells in the region with enables from the same domain. The gate of the whole domain
 (``u_dcc_clock_gate``), which stops the DCC clock at power-down, is a VDD cell in PD_TOP.
 
@@ -186,8 +186,8 @@ are VDD_DCC cells in the region with enables from the same domain. The gate of t
 in the region with its supply pins on VDD_DCC, every clamp and every other cell outside it on VDD,
 and no signal of PD_DCC reaching PD_TOP except through a clamp. Buffers that the flow adds to the
 domain's nets and clock branch carry no hierarchy in their names, so they take the domain of the
-region's group. On the release layout the check passes with 54,365 cells in PD_DCC, 2 macros among
-them, and 119,940 in PD_TOP, 376 clamp gates among them (the counts include fill and tap cells). It
+region's group. On the release layout the check passes with 54,246 cells in PD_DCC, 2 macros among
+them, and 130,008 in PD_TOP, 377 clamp gates among them (the counts include fill and tap cells). It
 refuses a region cell moved onto VDD, an intake cell moved onto VDD_DCC and a bypassed clamp.
 
 ``make check_handoff_upf`` reads the hand-off UPF with the hand-off netlist and the final DEF. It fails
@@ -196,8 +196,8 @@ netlist, every PD_DCC instance is on VDD_DCC and every other instance on VDD, an
 has its named lib cell, lies in PD_TOP on VDD and is forced to its clamp value by its isolation
 signal through buffers and inverters. Every net out of PD_DCC must reach PD_TOP only at the data input
 of a named isolation cell. It passes on the release layout. It refuses the RTL UPF, and the hand-off
-UPF with one of the flow's PD_DCC clock buffers left out, with one clamp under its RTL name and with the
-two OR2x4 clamps named as the RTL's OR2x2.
+UPF with one of the flow's PD_DCC clock buffers left out, with one clamp under its RTL name and with a
+resized clamp named as the RTL's AND2x2.
 
 The chip's power controller drives a four-phase handshake on pwr_dcc_req and pwr_dcc_ack,
 synchronous to clk:
@@ -255,7 +255,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps, with derates of 5% early a
 the macros. In func and dcc_off the case analysis holds test_mode and scan_en at 0, and dcc_off also
 holds the clamps closed at their enable flop. Shift holds both at 1.
 
-The mean is taken over the 18,524 rising-edge register clock pins of the tree, macros and clock
+The mean is taken over the 19,813 rising-edge register clock pins of the tree, macros and clock
 gates aside, each at the midpoint of its early and late arrival. Our own check (``make
 check_clock_ports``) times it on the hand-off SPEF, which is now the flow's sign-off-style
 extraction, and the sign-off's clocks check on its own extraction. In the release run:
@@ -268,29 +268,31 @@ extraction, and the sign-off's clocks check on its own extraction. In the releas
      - TT
      - FF
    * - Mean arrival after the clk pin, sign-off
-     - 309.8 ps
-     - 231.6 ps
-     - 186.8 ps
+     - 307.9 ps
+     - 230.7 ps
+     - 186.3 ps
    * - Farthest port register from the mean, sign-off
-     - 22.0 ps
-     - 18.4 ps
-     - 17.1 ps
+     - 23.4 ps
+     - 17.8 ps
+     - 14.7 ps
 
 The port registers stay within the release target of 30 ps at SS and the window of 47.2 ps (5% of
 the period) at every corner, and sign-off finds none of its 909 port registers outside it. The
-farthest at SS is an export capture flop behind a gate whose leaf was made stronger
-(``u_intake.capture_data[372]``), and at TT and FF the BIST result flop ``u_bist.bist_done``. The
-port registers' arrivals are planned by group (runs/layout_2.2.rst): the export capture flops come
-at or before the mean, so that each input needs one hold cell, and the outputs' launch registers
-near it. The clock slew at the registers is at most 39.3 ps at TT in sign-off, against the
+farthest at SS is the export capture flop ``u_intake.capture_quad_y[0]``, and at TT and FF the bank
+collar's ``u_tile.u_bank2.u_collar.bist_en_local``. The port registers' arrivals are planned by
+group (runs/layout_2.2.rst): the export capture flops come at or before the mean, so that each
+input needs one hold cell, and the outputs' launch registers near it. Where an input's largest hold
+cell is not enough, its capturing register is an SDFHx4, whose D pin needs less hold (54 registers
+of the release layout, runs/layout_2.3.rst). The clock slew at the registers is at most 53.6 ps at
+TT in sign-off, against the
 specification's 60 ps. A chip register that talks to the block should see its clock about one mean
 arrival later than the block's clk pin does, so that the budgets above hold as planned.
 
 A clock gate's enable is timed against the clock at the gate, which the tree reaches earlier than
 the registers behind it, so an enable path has less time than a register path. This matters most for
 the gates whose enables come from exp_valid and l2w_ready. In the release run the flow's final
-report on sign-off's extraction gives the worst enable slack as +36.6 ps for the intake's gates
-(from exp_valid) and +94.7 ps for the burst writer's (from l2w_ready).
+report on sign-off's extraction gives the worst enable slack as +52.2 ps for the intake's gates
+(from exp_valid) and +127.6 ps for the burst writer's (from l2w_ready).
 
 The sign-off slack comes from the release run's slack and electrical checks. Slew and capacitance
 met their limits there in every mode and corner.
@@ -303,17 +305,17 @@ met their limits there in every mode and corner.
      - TT
      - FF
    * - Setup, func and dcc_off
-     - +29.4 ps
-     - +120.0 ps
-     - +158.9 ps
+     - +28.6 ps
+     - +124.9 ps
+     - +164.0 ps
    * - Hold, every mode
-     - +14.6 ps
-     - +9.2 ps
-     - +3.9 ps
+     - +13.8 ps
+     - +9.3 ps
+     - +3.6 ps
    * - Setup, shift
-     - +9,086.4 ps
-     - +9,217.6 ps
-     - +9,278.9 ps
+     - +9,085.6 ps
+     - +9,242.8 ps
+     - +9,300.4 ps
 
 The hand-off constraints (``sdc/MODE_CORNER.sdc`` for func, dcc_off and shift at SS, TT and FF) stand
 alone. Our own constraints take the mean arrival from the sign-off command's helper, which the chip
@@ -330,19 +332,19 @@ stop the reference's clock. In the release run:
      - Reference clock pin
      - Input delay offset, -max / -min
    * - SS
-     - ``u_tile.close_hold_targets[0]$_DFF_P_/CLK``
-     - -1.86 / -1.57 ps
+     - ``u_tile.track_write[2]$_SDFFE_PP0P_/CLK``
+     - -5.50 / -3.17 ps
    * - TT
-     - ``u_tile.slot_held[30]$_SDFF_PP0_/CLK``
-     - -0.14 / +0.06 ps
+     - ``u_tile.port_cov[24]$_DFF_P_/CLK``
+     - -0.05 / +0.08 ps
    * - FF
-     - ``u_tile.port_cov[3]$_DFF_P_/CLK``
-     - +1.15 / -1.15 ps
+     - ``u_tile.slot_held[11]$_SDFF_PP0_/CLK``
+     - -0.96 / +0.99 ps
 
 Each corner's register is the same in func, dcc_off and shift. The references are picked anew on
 each layout. In shift the files hold scan_en and test_mode at 1 on the pins they drive rather than
 at the ports, so that a timer that stops a clock gate's edge under a constant test enable (OpenSTA,
-for one) still clocks every register: ``make check_handoff_clocks`` finds none of the 18,524
+for one) still clocks every register: ``make check_handoff_clocks`` finds none of the 19,813
 registers without a clock in any mode and corner.
 
 ``make check_handoff_sdc`` times the final layout in every mode and corner once with constraints/
@@ -350,7 +352,7 @@ and once with the hand-off file, and fails on a difference over 1 ps in worst se
 in the slack through any port, and on a reference pin behind a clock gate. Both sides of each pair
 time the hand-off SPEF. In the release run every one of the 9 pairs agrees within 1 ps. Timed on
 their own SPEF in OpenROAD, the hand-off netlist and files read the worst setup and hold of each
-mode and corner beside sign-off's (Hand-off views, section Release 2.2). A copy with the write
+mode and corner within 0.93 ps of sign-off's (Hand-off views, section Release 2.3). A copy with the write
 port's output budget 10 ps over is refused, and so are a file that sources the sign-off command's
 helper and a file whose reference pin sits behind a clock gate.
 
@@ -360,7 +362,7 @@ Test
 Scan shift runs with test_mode and scan_en high on a 10 ns clock, and all clock gates are open in
 shift. The gates written in the RTL (the 20 macro gates and 13 unit gates, the DCC domain's gate
 among them) take ``scan_en | test_mode`` as their test enable, and the gates that synthesis inferred
-take scan_en. The floorplan check finds all 1,924 gates of the release layout open under scan_en.
+take scan_en. The floorplan check finds all 2,072 gates of the release layout open under scan_en.
 With test_mode high and scan_en low the inferred gates follow their load conditions.
 test_mode opens the clamps and runs the DCC clock whatever pwr_dcc_req is, so VDD_DCC must be on
 during scan and during BIST in test mode.
@@ -374,12 +376,12 @@ the scan shift simulation passed on all 8 chains in 3,536 shift cycles.
    * - Chains
      - Domain
      - Flops each (release layout)
-   * - 0, 2 and 4
+   * - 0, 1, 3 and 4
      - PD_TOP
-     - 2,075
-   * - 1, 3 and 5
+     - 2,290
+   * - 2 and 5
      - PD_TOP
-     - 2,076
+     - 2,291
    * - 6 and 7
      - PD_DCC
      - 3,015 and 3,016
@@ -390,18 +392,17 @@ unchanged. For each chain it holds a line ``chain N DOMAIN LENGTH FIRST LAST`` (
 or ``dcc``), followed by the chain's flops from scan_in to scan_out, one instance name a line,
 indented by two spaces and with brackets escaped as in the DEF. The release run's file begins::
 
-   chain 0 default 2075 u_burst.u_data_queue.rdata\[14\]$_DFFE_PP_ u_tile.u_raw_reader.hold_data\[144\]$_DFFE_PP_
-     u_burst.u_data_queue.rdata\[14\]$_DFFE_PP_
-     u_burst.u_data_queue.rdata\[10\]$_DFFE_PP_
+   chain 0 default 2290 u_burst.u_data_queue.rdata\[1\]$_DFFE_PP_ u_tile.u_raw_reader.out_data\[22\]$_DFFE_PP_
+     u_burst.u_data_queue.rdata\[1\]$_DFFE_PP_
+     u_burst.u_data_queue.rdata\[0\]$_DFFE_PP_
 
 The floorplan check traces each chain from its scan input on the final layout and refuses a layout
-whose chains differ from the file. In the release run it found all 8 chains, 18,484 flops, in the
+whose chains differ from the file. In the release run it found all 8 chains, 19,773 flops, in the
 file's order.
 
-Releases 2.1 and 2.2 keep the flops and the length of every chain from 2.0. The clock tree stage
-orders each chain by clock gate and leaf buffer, so that it visits the flops of one gate, or the
-ungated flops of one leaf buffer, one after another. Each chain of 2.2 starts and ends at the flops
-of 2.1's, and a chip test flow must take the file of the release it tests.
+The clock tree stage orders each chain by clock gate and leaf buffer, so that it visits the flops of
+one gate, or the ungated flops of one leaf buffer, one after another. The chains of 2.3 are new, with
+the tile assembly's new registers, and a chip test flow must take the file of the release it tests.
 
 Outside test mode scan_out[6] and scan_out[7] read 0.
 
@@ -457,25 +458,29 @@ figures.
      - Share of 0.7 V
      - Held to
    * - VDD
-     - 6.20 mV
-     - 0.89%
+     - 14.08 mV
+     - 2.01%
      - 2.4%
    * - VDD_DCC
-     - 5.15 mV
-     - 0.74%
+     - 4.83 mV
+     - 0.69%
      - 2.4%
    * - VSS
-     - 4.05 mV
-     - 0.58%
+     - 4.01 mV
+     - 0.57%
      - 2.4%
+
+The worst VDD node is the supply pin of the burst address queue macro at the south edge, whose straps
+the grid joins to the main grid through one lengthened strap on this outline; the next worst VDD node
+reads 0.90% (Static IR drop).
 
 A sparser bump array, or a bump map that does not follow the rule above, raises the block's drop and
 leaves less of the 3% to the chip.
 
 The design plan holds the block to 100.0 mW on the compressed-fill workload at the typical corner,
-against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 79.79 mW for
-2.2 in its release run, against 79.71 mW for 2.1, and idle power is 15.673 mW, 18.0% of 1.1's
-87.304 mW (Power of release 2.2). Both are estimates, because the macros' power rests on their
+against 131.8 mW for release 1.1 in its release run. The sign-off's power check reads 81.33 mW for
+2.3 in its release run, against 79.79 mW for 2.2, and idle power is 17.155 mW, 19.6% of 1.1's
+87.304 mW (Power of release 2.3). Both are estimates, because the macros' power rests on their
 typical-only views and on fixed estimates.
 
 Spare cells
@@ -497,8 +502,7 @@ AO22x1 with one of the group's inverters on the select stands in for one.
 
 doc/spare_cells.csv lists the spare cells with their name, cell, place, orientation and supply. It is
 written by ``make spare_list`` from the final DEF, and the list in the repository was written from
-the 2.2 release layout. Against 2.1 every spare keeps its name, cell and supply, but legalisation
-moved 100 of them by up to 1.24 um, and 46 of those sit in another row with the other orientation.
+the 2.3 release layout, whose spares stand at new places on the new outline.
 
 A metal-only change cuts a spare's inputs from its group's tie net and wires them and its output to
 the logic it joins, on the metal and via layers only. A spare must serve logic of the same domain. A
@@ -513,7 +517,7 @@ Caveats
   therefore an estimate, and so are the macro arcs of the block's Liberty views.
 * The GDS holds the SRAM macros as empty cells, since the kit's macros have no layout.
 * Release 1.1 is signed off at commit 4fc2484, release 2.0 at commit 51718c3, release 2.1 at
-  commit c30c6da and release 2.2 at commit 70e63e3 (Release runs).
+  commit c30c6da, release 2.2 at commit 70e63e3 and release 2.3 at commit 546f6df (Release runs).
 * The block's Liberty views are written from the func constraints without the driving cell, one
   corner a session, from the flow's sign-off-style extraction.
 * The hand-off shift files hold scan_en and test_mode on the pins they drive instead of at
