@@ -463,6 +463,62 @@ the figures of J1 to J5 (the 2.2 layout record and Release runs, section Release
 
 Every row is covered, and each new check has been seen to fail on its bad input.
 
+Release 2.3 review
+------------------
+
+Three faults of the RTL and one of the hand-off were found against the interface specification and
+the requirements after release 2.2, each with a failing case in the locked bench's order test or a
+reading of the hand-off set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A raw block and an encoder block of the same bytes reached L2 in either order, since the two
+       read-out lists drained independently and the burst writer took their bursts round robin
+       (Ordering: L2 writes of the same bytes are kept in close order).
+     - high
+     - Each slot keeps its block address. A block listed at the address of an earlier block of the
+       other path that has not reached the burst writer waits at its list head until the other
+       path's completion count reaches its close count. Encoder blocks are followed through the
+       domain by a list of addresses retired by the compressed beats.
+     - test=order parts (a) and (b) in the sign-off and checked benches; the checked bench's slow
+       encoder run with its reach check, the domain_order and slot_address mutants, and the slot
+       address assertion.
+   * - K2
+     - An ECC_INJECT accepted within about 6 cycles of the quad that completes a compressed block
+       settled before the block raised the domain's busy, and its mask landed on that block's
+       update.
+     - high
+     - Tile assembly reports enc_busy while any compressed block is full, closed, being read or in
+       flight to the burst writer, and the packet settles only with it low.
+     - test=order, the ECC_INJECT sweep over four formats and four phases.
+   * - K3
+     - A quad that merges into an open block waited while all 32 slots were held, so a raw fill in
+       quad rows of eight RGBA16F targets ran at 98.97%.
+     - medium
+     - Stage A waits for a free slot only when its quad opens a block.
+     - test=order's raw fill in quad rows, measured at 100.00%.
+   * - K4
+     - The UPF named RTL hierarchy (u_dcc, its ports, u_clamp_*) that the flat hand-off netlist
+       does not hold, and the hand-off set had no UPF.
+     - medium
+     - The flow writes a UPF of the hand-off netlist from the final layout, with the domain's flat
+       instances, the clamps as they stand and the clamp_open net, into the hand-off set.
+     - make check_handoff_upf and check_handoff_upf_fails (the RTL UPF, a dropped element, a
+       renamed clamp, a resized clamp) in the release run.
+
+The 2.3 release run (``make signoff`` from a clean checkout of 546f6df) ended SIGNOFF PASS with the
+order test in the bench, the raw fill in quad rows at 100%, every project check passed and the
+hand-off UPF checked against the hand-off netlist (Release runs, section Release 2.3). Every row is
+covered, and each new check has been seen to fail on its bad input.
+
 Open cases
 ----------
 
@@ -510,9 +566,18 @@ Open cases
   drain wait while an ECC_INJECT that has no effect is taken first, so the power-down's bursts and
   the fall of pwr_dcc_ack come a few cycles later and exp_ready differs in the cycles between, while
   no packet is offered. #27 (the encoder reader's bank read enable held high) adds bank reads that
-  no output uses, which changes only the macro reads and the power. All three are caught by the
+  no output uses, which changes only the macro reads and the power; the 2.3 RTL's mutants check
+  numbers it #1. All three are caught by the
   assertions of the bench with internal checks (gbuffer_writer_checked_tb), which reads signals
   inside the design. make bench_checked runs it on every bench run, and bench_checked_fails shows
   each of the three mutants failing it. CI and make signoff run both. The sign-off bench may not
   reach inside the design, and the mutants check simulates a flattened netlist in which that bench
   does not build, so it still counts the three as survivors.
+* Mutant #110 of the 2.3 RTL survives the sign-off bench: slot 10's address is never stored, and the
+  order test's same-address blocks never sit in slot 10. The checked bench compares every held
+  slot's address with its block and its target's base and refuses the mutant in test=raw (make
+  bench_checked_flag_slot_address); the sign-off counts it as a survivor for the reason above.
+* The locked order test reaches a raw block listed while the encoder block at its address is still
+  inside the domain, but its encoder finishes first, so the domain match alone is observed only by
+  the checked bench's slow-encoder run, which holds the domain's output and the export port for a
+  few dozen cycles by forcing signals from the bench.
