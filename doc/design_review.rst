@@ -573,8 +573,8 @@ Open cases
   each of the three mutants failing it. CI and make signoff run both. The sign-off bench may not
   reach inside the design, and the mutants check simulates a flattened netlist in which that bench
   does not build, so it still counts the three as survivors.
-* Mutant #110 of the 2.3 RTL survives the sign-off bench: slot 10's address is never stored, and the
-  order test's same-address blocks never sit in slot 10. The checked bench compares every held
+* Mutant #110 of the 2.3 RTL survives the sign-off bench: slot 10's address is never stored, which
+  changes no L2 write of the bench's stimulus. The checked bench compares every held
   slot's address with its block and its target's base and refuses the mutant in test=raw (make
   bench_checked_flag_slot_address); the sign-off counts it as a survivor for the reason above.
 * The locked order test reaches a raw block listed while the encoder block at its address is still
