@@ -220,7 +220,7 @@ handoff_timing: $(HANDOFF_SDC_VIEWS) $(HANDOFF_DIR)/gbuffer_writer.v \
 HANDOFF_UPF_DIR = $(FLOW_BUILD_DIR)/checks/handoff_upf
 HANDOFF_UPF_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)
-CHECK_HANDOFF_UPF = python3 scripts/check_handoff_upf.py $(1) $(HANDOFF_DIR)/gbuffer_writer.v $(FLOW_FINAL_DEF) \
+CHECK_HANDOFF_UPF = python3 -B scripts/check_handoff_upf.py $(1) $(HANDOFF_DIR)/gbuffer_writer.v $(FLOW_FINAL_DEF) \
   --lef $(HANDOFF_UPF_LEFS)
 
 .PHONY: check_handoff_upf check_handoff_upf_fails
