@@ -34,7 +34,9 @@ theirs. The run ended at 02:47:27, 46 min after the clone started, with::
 and ``make signoff`` exited 0. Release 2.3 is signed off at commit 546f6df. The lock check found
 none of the 6 locked files missing or changed. The timing audit wrote its scripts at 02:25:35 and
 closed its logs at 02:47:15 in func (21.7 minutes), 02:46:07 in dcc_off (20.5 minutes) and 02:46:35
-in shift (21.0 minutes). runs/signoff.csv holds the run's figures.
+in shift (21.0 minutes). runs/signoff.csv holds the run's figures. CI (``.ci/run``) passed on a
+clean clone of commit e69f3d1, which differs from 546f6df in records, documents and the hand-off UPF
+check's ``python3 -B``, in 449 s.
 
 .. list-table::
    :header-rows: 1
